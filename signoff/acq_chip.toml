@@ -1,11 +1,14 @@
-include = "signoff/acq_chip.limits.toml"
+include = ["signoff/acq_chip.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_dir/1_synth.v"
+odb = "$flow_dir/final.odb"
+gds = "$flow_dir/final.gds"
 
 # pad views at each corner
 [[corner]]
