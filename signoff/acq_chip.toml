@@ -4,11 +4,19 @@ patience = 4
 
 [vars]
 flow_dir = "build/flow"
+workload = "frames"
+power_mode = "func"
 
 [files]
 synth = "$flow_dir/1_synth.v"
 odb = "$flow_dir/final.odb"
 gds = "$flow_dir/final.gds"
+
+# Power and IR are judged for two workloads, the default frames in func and
+# the shift run with -D workload=shift -D power_mode=shift.
+[power]
+workload = "test=$workload"
+mode = "$power_mode"
 
 # pad views at each corner
 [[corner]]
@@ -33,6 +41,18 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# scan, stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched after it, so the netlists are compared in func, with the scan enable and test mode low"
+
+# lockup latches between clock trees in a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied high) that the stitch step places where a chain passes from one clock tree to another inside a group, open while the launching tree's clock is low"
+
 # modes
 [[mode]]
 name = "func"
@@ -50,7 +70,81 @@ sdc = ["constraints/capture.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_sck", "spi_csn", "spi_mosi", "host_stop"]
-reason = "outside pins, asynchronous to every clock, synchronized on clk_host"
+modes = ["func"]
+reason = "outside pins, asynchronous to every clock, each taken through its own two-stage synchronizer on clk_host (the SPI slave's pin synchronizers and the host_stop synchronizer)"
+
+# pin reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released in each domain through its own reset synchronizer (host, core and ADC), which is the only load of the pin in func"
+
+# In test modes the reset synchronizers are bypassed by test_mode, so rst_n
+# reaches every flip-flop's reset pin directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "the reset synchronizers are bypassed in both test modes so that rst_n acts directly on every domain, and the tester changes rst_n only with the clock stopped"
+
+# FIFO pointers and flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_input_fifo.write_gray", "u_core.u_input_fifo.read_gray", "u_core.u_output_fifo.write_gray", "u_core.u_output_fifo.read_gray"]
+modes = ["func"]
+reason = "Gray-coded FIFO pointers, so one bit changes per write or read, each bit through its own two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_input_fifo.overflow"]
+modes = ["func"]
+reason = "sticky overflow flag of the input FIFO, a level that is held until the next clear, synchronized into clk_core for STATUS"
+
+# Words of the input FIFO are read through a clock gate whose enable is the
+# not-empty test on the synchronized write pointer.
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_input_fifo.g_row*.word"]
+to = ["u_core.u_input_fifo.smp_data"]
+modes = ["func"]
+reason = "input FIFO rows, written on clk_adc and read on clk_core only after the synchronized Gray write pointer shows them written, so each word is stable while it is read"
+
+# handshakes of the settings, frame settings and status blocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.u_settings.request", "u_core.u_regs.u_settings.acknowledge", "u_core.u_regs.u_frame.request", "u_core.u_regs.u_frame.acknowledge", "u_core.u_regs.u_status.request", "u_core.u_regs.u_status.acknowledge"]
+modes = ["func"]
+reason = "request and acknowledge levels of the acq_handshake crossings, each through a two-stage synchronizer in the receiving domain"
+
+# Synthesis merges the equal settle counters of the settings and frame
+# handshakes, so the alive level of the settings handshake leaves the frame
+# handshake's counter.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.u_*.destination_settle*"]
+modes = ["func"]
+reason = "alive level of the settings handshake, high once the core side has settled after its reset, synchronized into clk_host to start the resend"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.u_settings.hold", "u_core.u_regs.u_frame.hold", "u_core.u_regs.u_status.hold"]
+to = ["u_core.u_regs.u_settings.data_out", "u_core.u_regs.u_frame.data_out", "u_core.u_regs.u_status.data_out"]
+modes = ["func"]
+reason = "held handshake words, loaded at the start of a transfer and captured through a clock gate whose enable follows from the synchronized request, so the word is stable while it is captured"
+
+# register controls
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.control", "u_core.u_regs.span_toggle", "u_core.u_host_stop_pulse.toggle_s"]
+modes = ["func"]
+reason = "CONTROL levels (enable and both soft resets), the SPAN_MAX clear toggle and the host_stop toggle, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset_core.domain_rst_n", "u_core.u_reset_adc.domain_rst_n"]
+modes = ["func"]
+reason = "domain reset states of the core and ADC, levels synchronized into clk_host for STATUS"
 
 # ports that the limits leave to the specification
 [[timing.port]]
