@@ -52,7 +52,6 @@ module acq_equalizer (
 
   state_t             state;
   logic               ngv;
-  logic [5:0]         tone_first;
   logic [5:0]         tone_last;
   logic [5:0]         tone_count;
   logic               dropped;
@@ -63,9 +62,6 @@ module acq_equalizer (
   logic [1:0]         slot;
   logic [7:0]         count;
   logic [6:0]         half;
-  logic [5:0]         tone_read;
-  logic [5:0]         tone_operand;
-  logic [5:0]         tone_arrive;
   logic [5:0]         tone_square;
 
   state_t             state_next;
@@ -95,7 +91,8 @@ module acq_equalizer (
   logic [63:0]        est1_wdata;
   logic [63:0]        est1_rdata;
 
-  logic [5:0]         tone_sign;
+  logic [5:0]         square_next;
+  logic [5:0]         sign_tone_next;
   logic               sign_used;
   logic               sign_negative;
   logic signed [15:0] y0_i;
@@ -199,15 +196,11 @@ module acq_equalizer (
   endfunction
 
   // tone range of the symbol kind
-  assign tone_first = ngv ? 6'd0 : 6'd2;
   assign tone_last = ngv ? 6'd56 : 6'd54;
   assign tone_count = ngv ? 6'd57 : 6'd53;
 
-  // pass counters of the training symbol
+  // pass counter of the training symbol
   assign half = count[7:1];
-  assign tone_read = tone_first + half[5:0];
-  assign tone_operand = tone_read - 6'd1;
-  assign tone_arrive = tone_read - 6'd2;
 
   // next state
   always_comb begin
@@ -380,17 +373,25 @@ module acq_equalizer (
     .rdata     (est1_rdata)
   );
 
-  // training value of the tone in rd_data
+  // Look up the training value of the tone in rd_data one cycle early, from
+  // the next state, so that the table is off the path into the estimate pins.
   always_comb begin
-    tone_sign = tone_arrive;
-    if (state == TRAIN_FIRST)
-      tone_sign = tone_square;
-    else if (!count[0])
-      tone_sign = tone_operand;
+    sign_tone_next = first_next + half_next[5:0] - 6'd2;
+    if (state_next == TRAIN_FIRST)
+      sign_tone_next = square_next;
+    else if (!count_next[0])
+      sign_tone_next = first_next + half_next[5:0] - 6'd1;
   end
 
-  assign sign_used = TONE_USED[tone_sign];
-  assign sign_negative = TONE_NEGATIVE[tone_sign];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_used <= TONE_USED[1];
+      sign_negative <= TONE_NEGATIVE[1];
+    end else begin
+      sign_used <= TONE_USED[sign_tone_next];
+      sign_negative <= TONE_NEGATIVE[sign_tone_next];
+    end
+  end
 
   // Y of the tone, zero where the training has no value. The multiplier
   // takes Y as it is and applies the sign and the conjugate itself, which
@@ -603,6 +604,14 @@ module acq_equalizer (
   end
 
   // training, first pass: D = |H0|^2 + |H1|^2 and its reciprocal
+  always_comb begin
+    square_next = tone_square;
+    if (state == IDLE)
+      square_next = eq_kind[1] ? 6'd0 : 6'd2;
+    else if (state == TRAIN_FIRST && rd_valid)
+      square_next = tone_square + 6'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 4'd0;
@@ -612,15 +621,11 @@ module acq_equalizer (
     end else begin
       square_valid <= {square_valid[2:0], state == TRAIN_FIRST && rd_valid};
       recip_valid <= {recip_valid[2:0], square_valid[3]};
-      if (state == IDLE) begin
-        tone_square <= eq_kind[1] ? 6'd0 : 6'd2;
+      tone_square <= square_next;
+      if (state == IDLE)
         bin_train <= eq_kind[1] ? tone_bin(6'd0) : tone_bin(6'd2);
-      end else if (state == TRAIN_FIRST) begin
-        if (rd_valid)
-          tone_square <= tone_square + 6'd1;
-        if (recip_valid[3])
-          bin_train <= bin_train + 6'd1;
-      end
+      else if (state == TRAIN_FIRST && recip_valid[3])
+        bin_train <= bin_train + 6'd1;
     end
   end
 

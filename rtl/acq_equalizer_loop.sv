@@ -87,9 +87,28 @@ module acq_equalizer_loop (
   logic signed [15:0] slope_operand;
   logic signed [19:0] omega_next;
   logic signed [19:0] slope_rate_next;
+  logic [39:0]        theta_save;
+  logic [39:0]        slope_save;
+  logic signed [19:0] theta_next;
+  logic signed [19:0] slope_next;
   logic signed [19:0] slope_total;
   logic signed [19:0] start_angle;
   logic signed [19:0] step_angle;
+
+  // carry-save adders, sums modulo 2^20
+  function automatic logic [39:0] add_three(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+    logic [19:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [19:0] add_four(input logic [39:0] save, input logic [19:0] d);
+    logic [19:0] sum;
+    logic [19:0] carry;
+    sum = save[19:0] ^ save[39:20] ^ d;
+    carry = ((save[19:0] & save[39:20]) | (save[19:0] & d) | (save[39:20] & d)) << 1;
+    return sum + carry;
+  endfunction
 
   // polarity of this symbol
   assign symbol_sum = 8'(symbol[6:0]) + 8'(symbol[9:7]);
@@ -164,6 +183,13 @@ module acq_equalizer_loop (
   // clock drift is followed without lag.
   assign omega_next = omega + 20'(mul_im >>> 11);
   assign slope_rate_next = slope_rate + 20'(mul_im >>> 15);
+
+  // Add the four terms of theta and of the slope in carry-save form, so
+  // that each update takes one carry-propagate adder after the multiplier.
+  assign theta_save = add_three(theta, omega, 20'(mul_im >>> 11));
+  assign theta_next = add_four(theta_save, 20'(mul_re >>> 11));
+  assign slope_save = add_three(slope, slope_rate, 20'(mul_im >>> 15));
+  assign slope_next = add_four(slope_save, 20'(mul_re >>> 15));
   assign slope_total = slope_base + slope;
 
   // rotation angles for the next symbol, from tone -28
@@ -324,12 +350,12 @@ module acq_equalizer_loop (
 
       if (state == MULTIPLY && count == 3'd3) begin
         omega <= omega_next;
-        theta <= theta + omega_next + 20'(mul_re >>> 11);
+        theta <= theta_next;
       end
 
       if (state == MULTIPLY && count == 3'd7) begin
         slope_rate <= slope_rate_next;
-        slope <= slope + slope_rate_next + 20'(mul_re >>> 15);
+        slope <= slope_next;
       end
 
       // The window step asked for at the previous symbol moves the window
