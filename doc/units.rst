@@ -134,9 +134,10 @@ acq_derotator
    three cycles, live first. Outputs leave in order per path and
    ``rot_valid`` and ``rep_out_valid`` never coincide. ``rot_data`` and
    ``rep_out_data`` are one register, valid only in the cycle of their
-   pulse. ``rot_index`` is ``smp_index`` less the number of live samples
-   presented and not yet out, so it relies on ``smp_index`` counting as
-   this page states.
+   pulse. ``rot_index`` is a register that counts ``rot_valid`` pulses from
+   reset. It equals ``smp_index`` less the number of live samples presented
+   and not yet out, because both units leave reset together and
+   ``smp_index`` counts as this page states.
 
    =======  ================================================  =======
    path     condition                                         latency

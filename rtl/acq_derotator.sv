@@ -41,8 +41,11 @@ module acq_derotator (
   assign fine_next = nco_clear ? 20'd0 : (fine_set ? fine_freq : fine);
 
   // The advance after a sample is added in the next cycle from step, so
-  // that no input reaches the phase adder.
+  // that no input reaches the phase adder. The clear acts after the adder.
   logic [19:0] step;
+  logic [19:0] step_sum;
+
+  assign step_sum = (coarse_set ? coarse_freq : coarse) + (fine_set ? fine_freq : fine);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -53,7 +56,7 @@ module acq_derotator (
     end else begin
       coarse <= coarse_next;
       fine <= fine_next;
-      step <= coarse_next + fine_next;
+      step <= nco_clear ? 20'd0 : step_sum;
       if (fine_set)
         reference <= fine_ref;
     end
@@ -66,6 +69,10 @@ module acq_derotator (
   logic        replay_done;
   logic [19:0] replay_start_phase;
   logic [19:0] replay_step;
+  logic [15:0] replay_distance;
+
+  // both distances are formed before fine_set picks one
+  assign replay_distance = fine_set ? rep_index - fine_ref : rep_index - reference;
 
   assign fine_start = fine_set & ~nco_clear;
 
@@ -85,7 +92,7 @@ module acq_derotator (
     .rst_n     (rst_n),
     .start     (rep_start),
     .frequency (fine_next),
-    .distance  (rep_index - (fine_set ? fine_ref : reference)),
+    .distance  (replay_distance),
     .done      (replay_done),
     .product   (replay_start_phase),
     .step      (replay_step)
@@ -178,16 +185,14 @@ module acq_derotator (
     if (smp_valid && !live_bypass)
       live_data <= smp_data;
 
-  // live samples presented and not yet out, for the output index
-  logic [1:0] live_count;
-
+  // Count live outputs for the output index. Both this unit and the sample
+  // index leave reset together, so the count equals smp_index less the live
+  // samples presented and not yet out, without a path from smp_index.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      live_count <= 2'd0;
-    else
-      live_count <= live_count + 2'(smp_valid) - 2'(rot_valid);
-
-  assign rot_index = smp_index - 16'(live_count);
+      rot_index <= 16'd0;
+    else if (rot_valid)
+      rot_index <= rot_index + 16'd1;
 
   // Replay samples: phase of the next one to start and of the one after
   logic [19:0] replay_phase;

@@ -240,7 +240,9 @@ module acq_derotator_tb;
       ref_replay = 0;
       ref_replay_step = 0;
     end
-    if (s.live)
+    if (in_reset)
+      smp_index <= '0;
+    else if (s.live)
       smp_index <= smp_index + 16'd1;
     smp_valid <= 1'b0;
     rep_valid <= 1'b0;
