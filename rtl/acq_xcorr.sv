@@ -188,16 +188,31 @@ module acq_xcorr #(
   logic [39:0] cand_x;
   logic [39:0] pair_x;
 
+  logic              square_busy_next;
+  logic [1:0]        square_step_next;
+  logic              fine_busy_next;
+  logic [2:0]        fine_step_next;
+  logic              fine_issued_next;
+
+  always_comb begin
+    square_busy_next = square_busy;
+    square_step_next = square_step;
+    if (result_valid && !fine_busy) begin
+      square_busy_next = 1'b1;
+      square_step_next = '0;
+    end else if (square_busy) begin
+      square_busy_next = square_step != 2'd3;
+      square_step_next = square_step + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       square_busy <= 1'b0;
       square_step <= '0;
-    end else if (result_valid && !fine_busy) begin
-      square_busy <= 1'b1;
-      square_step <= '0;
-    end else if (square_busy) begin
-      square_busy <= square_step != 2'd3;
-      square_step <= square_step + 2'd1;
+    end else begin
+      square_busy <= square_busy_next;
+      square_step <= square_step_next;
     end
 
   // Offset products, pair times conj(best): re from steps 0 to 3 and im
@@ -207,10 +222,10 @@ module acq_xcorr #(
   logic [9:0] fine_a;
   logic [9:0] fine_b;
 
-  assign fine_antenna = {1'b0, fine_step[1]};
+  assign fine_antenna = {1'b0, fine_step_next[1]};
 
   always_comb begin
-    case ({fine_step[2], fine_step[0]})
+    case ({fine_step_next[2], fine_step_next[0]})
       2'b00: begin
         fine_a = pair_x[20*fine_antenna +: 10];
         fine_b = best_x[20*fine_antenna +: 10];
@@ -230,13 +245,16 @@ module acq_xcorr #(
     endcase
   end
 
-  always_comb begin
-    if (fine_busy) begin
-      operand_a = fine_a;
-      operand_b = fine_b;
+  // Register the operands from the next step. The data they are taken from
+  // is already stable in the cycle before its first use, so the registers
+  // hold what the next step selects and the selects stay off the multiplier.
+  always_ff @(posedge clk) begin
+    if (fine_busy_next) begin
+      operand_a <= fine_a;
+      operand_b <= fine_b;
     end else begin
-      operand_a = result[10*square_step +: 10];
-      operand_b = result[10*square_step +: 10];
+      operand_a <= result[10*square_step_next +: 10];
+      operand_b <= result[10*square_step_next +: 10];
     end
   end
 
@@ -437,20 +455,31 @@ module acq_xcorr #(
 
   assign fine_issue = fine_busy && !fine_issued;
 
+  always_comb begin
+    fine_busy_next = fine_busy;
+    fine_step_next = fine_step;
+    fine_issued_next = fine_issued;
+    if (accept && search_en) begin
+      fine_busy_next = 1'b1;
+      fine_step_next = '0;
+      fine_issued_next = 1'b0;
+    end else if (fine_issue) begin
+      fine_step_next = fine_step + 3'd1;
+      fine_issued_next = fine_step == 3'd7;
+    end else if (cordic_req && cordic_done) begin
+      fine_busy_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fine_busy <= 1'b0;
       fine_step <= '0;
       fine_issued <= 1'b0;
-    end else if (accept && search_en) begin
-      fine_busy <= 1'b1;
-      fine_step <= '0;
-      fine_issued <= 1'b0;
-    end else if (fine_issue) begin
-      fine_step <= fine_step + 3'd1;
-      fine_issued <= fine_step == 3'd7;
-    end else if (cordic_req && cordic_done) begin
-      fine_busy <= 1'b0;
+    end else begin
+      fine_busy <= fine_busy_next;
+      fine_step <= fine_step_next;
+      fine_issued <= fine_issued_next;
     end
 
   logic signed [21:0] fine_re;
