@@ -92,7 +92,8 @@
       "+test=stop",
       "+test=drift",
       "+test=overflow",
-      "+test=shift"
+      "+test=shift",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -247,8 +247,18 @@ def cases(size):
         Item(p(data_symbols=6, carrier_hz=-40e3)),
     ]
 
-    # sampling-clock drift over a long 802.11p frame
-    table["drift"] = [Item(p(data_symbols=60, carrier_hz=offset(), ppm=120.0, snr_db=33.0))]
+    # sampling-clock drift over a long 802.11p frame, then an 802.11bd frame
+    # drifting the other way with a midamble every 16 symbols
+    table["drift"] = [
+        Item(p(data_symbols=60, carrier_hz=offset(), ppm=120.0, snr_db=33.0)),
+        Item(bd(data_symbols=60, midamble_period=16, carrier_hz=offset(), ppm=-120.0, snr_db=33.0)),
+    ]
+
+    # register checks, a cross-correlation threshold that no frame reaches, then a good frame
+    table["registers"] = [
+        Item(p(data_symbols=4, carrier_hz=offset()), gap_before=300, received=False),
+        Item(p(data_symbols=6, carrier_hz=offset()), gap_before=400),
+    ]
     return table
 
 

@@ -303,6 +303,8 @@ module acq_tb;
     spi_busy = 1'b1;
     frame = {read, address, data};
     read_data = 16'd0;
+    if (spi_miso !== 1'b0)
+      fail("spi_miso not low between transfers");
     spi_csn = 1'b0;
     #(spi_half);
     for (int bit_index = 23; bit_index >= 0; bit_index--) begin
@@ -311,6 +313,32 @@ module acq_tb;
       spi_sck = 1'b1;
       if (bit_index < 16)
         read_data[bit_index] = spi_miso;
+      else if (read && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high in bit %0d of the address phase", 23 - bit_index));
+      #(spi_half);
+      spi_sck = 1'b0;
+    end
+    #(spi_half);
+    spi_csn = 1'b1;
+    last_csn_rise = $realtime;
+    #(2.0 * spi_half);
+    spi_busy = 1'b0;
+  endtask
+
+  // A transfer of any other length than 24 bits must be ignored. The bits
+  // after the 24th repeat the data from its top bit.
+  task automatic spi_bits(input int count, input logic [6:0] address, input logic [15:0] data);
+    logic [23:0] frame;
+    while (spi_busy)
+      @(posedge clk_host);
+    spi_busy = 1'b1;
+    frame = {1'b0, address, data};
+    spi_csn = 1'b0;
+    #(spi_half);
+    for (int index = 0; index < count; index++) begin
+      spi_mosi = frame[23 - (index % 24)];
+      #(spi_half);
+      spi_sck = 1'b1;
       #(spi_half);
       spi_sck = 1'b0;
     end
@@ -1253,8 +1281,139 @@ module acq_tb;
       fail("no record dropped with the host clock at 80 ns");
   endtask
 
+  // field masks and reset values of addresses 0x00 to 0x0D (Chip interface, Registers)
+  localparam logic [15:0] READ_MASK [14] = '{
+    16'hFFFF, 16'h0007, 16'h007F, 16'hFFFF, 16'h00FF, 16'hFFFF, 16'hFFFF,
+    16'hFFFF, 16'hFF07, 16'h03FF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+  localparam logic [15:0] RESET_VALUE [14] = '{
+    16'hAC01, 16'h0000, 16'h0000, 16'h4000, 16'h0020, 16'h0800, 16'h8000,
+    16'h1999, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+  localparam logic [6:0] SETTINGS_ADDRESS [7] = '{
+    REG_DET_THRESHOLD, REG_DET_PLATEAU, REG_XC_THRESHOLD, REG_LOOP_KP,
+    REG_LOOP_KI, REG_FRAME_CONFIG, REG_MAX_SYMBOLS};
+
+  // addresses without a register, and aliases of registers in the high address bits
+  localparam logic [6:0] EMPTY_ADDRESS [8] = '{
+    7'h0E, 7'h0F, 7'h11, 7'h13, 7'h25, 7'h48, 7'h79, 7'h7F};
+
+  // read every RW register and compare its fields with the written values
+  task automatic expect_settings(input logic [15:0] values [7], input string label);
+    for (int r = 0; r < 7; r++)
+      expect_register(SETTINGS_ADDRESS[r], 16'hFFFF, values[r] & READ_MASK[SETTINGS_ADDRESS[r]],
+                      $sformatf("%s register %02h", label, SETTINGS_ADDRESS[r]));
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] values [7];
+    logic [15:0] data;
+    load_case("registers");
+    start_chip(200.0);
+
+    // reset values, and zero from every address without a register
+    for (int a = 0; a < 14; a++)
+      expect_register(7'(a), 16'hFFFF, RESET_VALUE[a], $sformatf("register %02h reset value", a));
+    for (int a = 0; a < 8; a++)
+      expect_register(EMPTY_ADDRESS[a], 16'hFFFF, 16'h0000, $sformatf("address %02h", EMPTY_ADDRESS[a]));
+
+    // Run the SPI at its fastest allowed timing (160 ns period) for the sweep.
+    spi_half = 80.0;
+
+    // all ones, a distinct value in each register, then all zeros
+    for (int round = 0; round < 3; round++) begin
+      for (int r = 0; r < 7; r++) begin
+        values[r] = round == 0 ? 16'hFFFF : round == 1 ? 16'h5A0F ^ {SETTINGS_ADDRESS[r], 1'b0, SETTINGS_ADDRESS[r], 1'b1}
+                  : 16'h0000;
+        spi_write(SETTINGS_ADDRESS[r], values[r]);
+      end
+      expect_settings(values, $sformatf("round %0d", round));
+    end
+
+    // writes to empty addresses, aliases and read-only registers change nothing
+    for (int a = 0; a < 8; a++)
+      spi_write(EMPTY_ADDRESS[a], 16'hFFFF);
+    spi_write(REG_ID, 16'hFFFF);
+    spi_write(REG_STATUS, 16'hFFFF);
+    spi_write(REG_FRAME_COUNT, 16'hFFFF);
+    spi_write(REG_ABORT_COUNT, 16'hFFFF);
+    spi_write(REG_DROP_COUNT, 16'hFFFF);
+    wait_host(100);
+    expect_settings(values, "after writes elsewhere");
+    for (int a = 0; a < 3; a++)
+      expect_register(7'(a), 16'hFFFF, RESET_VALUE[a], $sformatf("register %02h after writes elsewhere", a));
+    for (int a = 10; a < 14; a++)
+      expect_register(7'(a), 16'hFFFF, 16'h0000, $sformatf("register %02h after writes elsewhere", a));
+    expect_register(7'h0E, 16'hFFFF, 16'h0000, "address 0E after a write");
+
+    // transfers of 0, 23, 25 and 56 bits are ignored
+    spi_bits(0, REG_DET_THRESHOLD, 16'h1234);
+    spi_bits(23, REG_DET_THRESHOLD, 16'h1234);
+    spi_bits(25, REG_DET_THRESHOLD, 16'h1234);
+    spi_bits(56, REG_DET_THRESHOLD, 16'h1234);
+    expect_register(REG_DET_THRESHOLD, 16'hFFFF, 16'h0000, "DET_THRESHOLD after transfers of other lengths");
+    spi_bits(24, REG_DET_THRESHOLD, 16'h1234);
+    expect_register(REG_DET_THRESHOLD, 16'hFFFF, 16'h1234, "DET_THRESHOLD after a 24-bit transfer");
+
+    // CONTROL bits above 2 read 0, and each soft reset shows in STATUS
+    spi_write(REG_CONTROL, 16'hFFF8);
+    expect_register(REG_CONTROL, 16'hFFFF, 16'h0000, "CONTROL after writing its empty bits");
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET);
+    wait_host(20);
+    expect_register(REG_STATUS, 16'h0060, 16'h0020, "STATUS in core soft reset");
+    spi_write(REG_CONTROL, CONTROL_ADC_RESET);
+    wait_host(20);
+    expect_register(REG_STATUS, 16'h0060, 16'h0040, "STATUS in ADC soft reset");
+
+    // settings written during the core soft reset reach the core when it leaves reset
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET | CONTROL_ADC_RESET);
+    expect_register(REG_CONTROL, 16'hFFFF, 16'h0006, "CONTROL with both soft resets");
+    spi_write(REG_DET_THRESHOLD, 16'h4000);
+    spi_write(REG_DET_PLATEAU, 16'h0020);
+    spi_write(REG_XC_THRESHOLD, 16'hFFFF);
+    spi_write(REG_LOOP_KP, 16'h8000);
+    spi_write(REG_LOOP_KI, 16'h1999);
+    spi_write(REG_CONTROL, 16'h0000);
+    wait_host(20);
+    expect_register(REG_STATUS, 16'h007F, 16'h0000, "STATUS after both soft resets");
+    spi_half = 120.0;
+
+    // The first frame is detected but cannot pass XC_THRESHOLD = FFFF, so it
+    // must end in the long-training timeout. The second frame needs the
+    // default threshold back, with both loop gains at their saturating top.
+    configure();
+    fork
+      play_and_wait();
+      begin
+        wait (playing);
+        wait_cycle(fr_start[0]);
+        wait (gain_freeze);
+        note("gain_freeze for the frame under the high cross-correlation threshold");
+        wait (!gain_freeze);
+        note("long-training timeout");
+        expect_register(REG_STATUS, 16'h0007, 16'h0001, "STATUS armed after the timeout");
+        spi_write(REG_XC_THRESHOLD, 16'h0800);
+        spi_write(REG_LOOP_KP, 16'hFFFF);
+        spi_write(REG_LOOP_KI, 16'hFFFE);
+        expect_register(REG_ABORT_COUNT, 16'hFFFF, 16'd1, "ABORT_COUNT after the timeout");
+        if (stream_cycle() >= fr_start[1] - 40)
+          fail("settings for the second frame written too late");
+      end
+    join
+    drain(2000);
+    final_checks(1'b1);
+    expect_register(REG_ABORT_COUNT, 16'hFFFF, 16'd1, "ABORT_COUNT");
+    expect_register(REG_FRAME_COUNT, 16'hFFFF, 16'd1, "FRAME_COUNT");
+    spi_read(REG_SPAN_MAX, data);
+    if (data == 16'd0)
+      fail("SPAN_MAX is 0 after a frame");
+  endtask
+
   task automatic run_drift();
     load_case("drift");
+
+    // period code 3 acts as 16 (Chip interface, Registers)
+    if (fr_config[1][2:1] != 2'd2)
+      fail("drift frame 1 is not set for a midamble every 16 symbols");
+    fr_config[1][2:1] = 2'd3;
     start_chip(200.0);
     configure();
     play_and_wait();
@@ -1336,6 +1495,7 @@ module acq_tb;
       "drift":       run_drift();
       "overflow":    run_overflow();
       "shift":       run_shift();
+      "registers":   run_registers();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
