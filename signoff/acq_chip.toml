@@ -1,6 +1,7 @@
 include = ["signoff/acq_chip.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
+name = "acq_chip-$workload"
 
 [vars]
 flow_dir = "build/flow"
