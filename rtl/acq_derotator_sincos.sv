@@ -18,7 +18,9 @@ module acq_derotator_sincos (
   logic [15:0] sin_1;
   logic [9:0]  cos_step_1;
   logic [9:0]  sin_step_1;
-  logic [10:0] fraction_1;
+  logic [5:0]  booth_one_1;
+  logic [5:0]  booth_two_1;
+  logic [5:0]  booth_minus_1;
 
   logic [1:0]  quadrant_2;
   logic        octant_2;
@@ -113,6 +115,24 @@ module acq_derotator_sincos (
     endcase
   end
 
+  // Radix-4 Booth digits of the interpolation fraction {offset, 1}, formed
+  // beside the table so that the slope products start from registered digits
+  logic [11:0] fraction;
+  logic [5:0]  booth_one;
+  logic [5:0]  booth_two;
+  logic [5:0]  booth_minus;
+
+  assign fraction = {1'b0, offset, 1'b1};
+
+  always_comb
+    for (int n = 0; n < 6; n++) begin
+      logic low;
+      low = (n == 0) ? 1'b0 : fraction[2 * n - 1];
+      booth_one[n] = fraction[2 * n] ^ low;
+      booth_two[n] = (fraction[2 * n + 1] & ~fraction[2 * n] & ~low) | (~fraction[2 * n + 1] & fraction[2 * n] & low);
+      booth_minus[n] = fraction[2 * n + 1] & ~(fraction[2 * n] & low);
+    end
+
   // stage 1, table
   always_ff @(posedge clk) begin
     quadrant_1 <= quadrant;
@@ -121,17 +141,62 @@ module acq_derotator_sincos (
     sin_1 <= entry[35:20];
     cos_step_1 <= entry[19:10];
     sin_step_1 <= entry[9:0];
-    fraction_1 <= {offset, 1'b1};
+    booth_one_1 <= booth_one;
+    booth_two_1 <= booth_two;
+    booth_minus_1 <= booth_minus;
   end
 
-  // stage 2, interpolation slopes
+  // Step times fraction from the Booth digits, modulo 2^21. Each row keeps
+  // its sign bit inverted instead of extended, and the last row carries the
+  // constant that restores the signs, 2^21 less 2^11 times the sum of 4^n,
+  // with the +1 of each negated row.
+  function automatic logic [20:0] slope_product(input logic [9:0] step, input logic [5:0] digit_one,
+                                                input logic [5:0] digit_two, input logic [5:0] digit_minus);
+    logic [20:0] row [7];
+    logic [20:0] sum;
+    logic [20:0] carry;
+    logic [20:0] next_sum;
+    logic [20:0] next_carry;
+    row[6] = 21'h155800;
+    for (int n = 0; n < 6; n++) begin
+      logic [11:0] magnitude;
+      logic [11:0] signed_row;
+      magnitude = digit_one[n] ? 12'(step) : digit_two[n] ? {1'b0, step, 1'b0} : 12'd0;
+      signed_row = digit_minus[n] ? ~magnitude : magnitude;
+      row[n] = 21'({~signed_row[11], signed_row[10:0]}) << (2 * n);
+      row[6][2 * n] = digit_minus[n];
+    end
+    sum = row[0] ^ row[1] ^ row[2];
+    carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    next_sum = row[3] ^ row[4] ^ row[5];
+    next_carry = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    row[0] = sum ^ carry ^ next_sum;
+    row[1] = ((sum & carry) | (sum & next_sum) | (carry & next_sum)) << 1;
+    row[2] = next_carry ^ row[6];
+    row[3] = (next_carry & row[6]) << 1;
+    sum = row[0] ^ row[1] ^ row[2];
+    carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    next_sum = sum ^ carry ^ row[3];
+    next_carry = ((sum & carry) | (sum & row[3]) | (carry & row[3])) << 1;
+    return next_sum + next_carry;
+  endfunction
+
+  // stage 2, interpolation slopes, the low product bits are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0] cos_product;
+  logic [20:0] sin_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cos_product = slope_product(cos_step_1, booth_one_1, booth_two_1, booth_minus_1);
+  assign sin_product = slope_product(sin_step_1, booth_one_1, booth_two_1, booth_minus_1);
+
   always_ff @(posedge clk) begin
     quadrant_2 <= quadrant_1;
     octant_2 <= octant_1;
     cos_2 <= cos_1;
     sin_2 <= sin_1;
-    cos_slope_2 <= 10'((21'(cos_step_1) * 21'(fraction_1)) >> 11);
-    sin_slope_2 <= 10'((21'(sin_step_1) * 21'(fraction_1)) >> 11);
+    cos_slope_2 <= cos_product[20:11];
+    sin_slope_2 <= sin_product[20:11];
   end
 
   // stage 3, cosine, sine, their sum and difference at 2^14
