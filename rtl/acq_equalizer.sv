@@ -93,6 +93,8 @@ module acq_equalizer (
 
   logic [5:0]         square_next;
   logic [5:0]         sign_tone_next;
+  logic [6:0]         sign_count;
+  logic [5:0]         sign_first;
   logic               sign_used;
   logic               sign_negative;
   logic signed [15:0] y0_i;
@@ -373,14 +375,30 @@ module acq_equalizer (
     .rdata     (est1_rdata)
   );
 
-  // Look up the training value of the tone in rd_data one cycle early, from
-  // the next state, so that the table is off the path into the estimate pins.
+  // Look up the training value of the tone in rd_data one cycle early, so
+  // that the table is off the path into the estimate pins. The tone of the
+  // next cycle is formed per state, which keeps the start inputs on the
+  // IDLE term alone: the first tone less one for an even count, less two
+  // for an odd one, and the squaring tone in the first pass.
+  assign sign_count = (state == TRAIN_SECOND) ? count[6:0] + 7'd1 : count[6:0];
+  assign sign_first = ngv ? 6'd0 : 6'd2;
+
   always_comb begin
-    sign_tone_next = first_next + half_next[5:0] - 6'd2;
-    if (state_next == TRAIN_FIRST)
-      sign_tone_next = square_next;
-    else if (!count_next[0])
-      sign_tone_next = first_next + half_next[5:0] - 6'd1;
+    if (state == IDLE) begin
+      if (eq_start && !eq_kind[0])
+        sign_tone_next = eq_kind[1] ? 6'd0 : 6'd2;
+      else
+        sign_tone_next = (eq_start ? eq_kind[1] : ngv) ? 6'd63 : 6'd1;
+    end else if (state == TRAIN_FIRST) begin
+      if (train_last)
+        sign_tone_next = sign_first - 6'd1;
+      else
+        sign_tone_next = square_next;
+    end else if (sign_count[0]) begin
+      sign_tone_next = sign_first + sign_count[6:1] - 6'd2;
+    end else begin
+      sign_tone_next = sign_first + sign_count[6:1] - 6'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

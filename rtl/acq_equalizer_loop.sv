@@ -62,6 +62,7 @@ module acq_equalizer_loop (
   logic signed [19:0] slope_rate;
   logic signed [19:0] slope_base;
   logic [1:0]         pending;
+  logic [9:0]         symbol_held;
   logic [7:0]         symbol_sum;
   logic [6:0]         polarity_index;
   logic               polarity;
@@ -75,7 +76,12 @@ module acq_equalizer_loop (
   logic [1:0]         pilot_held;
   logic signed [15:0] error_held;
   logic [11:0]        magnitude_held;
-  logic signed [19:0] error_weighted;
+  logic signed [19:0] error_wide;
+  logic [19:0]        weight_single;
+  logic [19:0]        weight_double;
+  logic [19:0]        weight_ones;
+  logic [39:0]        tilt_save;
+  logic [19:0]        tilt_next;
   logic signed [17:0] error_sum;
   logic signed [19:0] error_tilt;
   logic [13:0]        pilot_power;
@@ -110,14 +116,23 @@ module acq_equalizer_loop (
     return sum + carry;
   endfunction
 
-  // polarity of this symbol
-  assign symbol_sum = 8'(symbol[6:0]) + 8'(symbol[9:7]);
+  // Polarity of this symbol. Hold the symbol number at the start and look up
+  // its polarity in the next cycle, which keeps the table off the path from
+  // the start inputs. No pilot is measured that early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      symbol_held <= 10'd0;
+    else if (start)
+      symbol_held <= symbol;
+  end
+
+  assign symbol_sum = 8'(symbol_held[6:0]) + 8'(symbol_held[9:7]);
   assign polarity_index = (symbol_sum >= 8'd127) ? 7'(symbol_sum - 8'd127) : symbol_sum[6:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       polarity <= 1'b0;
-    else if (start)
+    else
       polarity <= POLARITY[polarity_index];
   end
 
@@ -150,14 +165,37 @@ module acq_equalizer_loop (
     end
   end
 
+  // Weight the error by -3, -1, 1 or 3 as e and 2e terms, each negated
+  // term entering as its complement plus one, so that the tilt sum takes a
+  // single carry-propagate adder.
   always_comb begin
+    error_wide = 20'(error_held);
     case (pilot_held)
-      2'd0: error_weighted = -(20'(error_held) + (20'(error_held) <<< 1));
-      2'd1: error_weighted = -20'(error_held);
-      2'd2: error_weighted = 20'(error_held);
-      default: error_weighted = 20'(error_held) + (20'(error_held) <<< 1);
+      2'd0: begin
+        weight_single = ~error_wide;
+        weight_double = ~(error_wide <<< 1);
+        weight_ones = 20'd2;
+      end
+      2'd1: begin
+        weight_single = ~error_wide;
+        weight_double = 20'd0;
+        weight_ones = 20'd1;
+      end
+      2'd2: begin
+        weight_single = error_wide;
+        weight_double = 20'd0;
+        weight_ones = 20'd0;
+      end
+      default: begin
+        weight_single = error_wide;
+        weight_double = error_wide <<< 1;
+        weight_ones = 20'd0;
+      end
     endcase
   end
+
+  assign tilt_save = add_three(error_tilt, weight_single, weight_double);
+  assign tilt_next = add_four(tilt_save, weight_ones);
 
   // multiplier operands
   assign tilt_short = 17'(error_tilt >>> 3);
@@ -246,7 +284,7 @@ module acq_equalizer_loop (
         captured <= 1'b1;
       if (measured) begin
         error_sum <= error_sum + 18'(error_held);
-        error_tilt <= error_tilt + error_weighted;
+        error_tilt <= tilt_next;
         pilot_power <= pilot_power + 14'(magnitude_held);
       end
       case (state)
