@@ -171,6 +171,103 @@ gives chains of 1,148 to 1,149 flops, 0.09% apart (commit c19d7b3), but no
 recorded run includes it yet. The cell order of every chain is written to
 the scan chain list that the Scan chain list page describes.
 
+Scan shift simulation
+---------------------
+
+The shift simulation flushes a pattern through every chain of a netlist
+written from a layout database, so it sees the chains as stitched and
+placed, with the clock tree, buffers, delay cells and scan-out multiplexers
+of that database. Run it from the top of the checkout::
+
+   make scan-shift
+   make scan-shift-fails
+
+Both targets read ``SCAN_ODB`` (default ``build/flow/final.odb``) and
+``SCAN_CHAINS`` (default ``build/flow/scan_chains.txt``) and write into
+``build/scan_shift``. To check an earlier stage, name its database, for
+example ``make scan-shift SCAN_ODB=build/flow/8_1_cts.odb``. A run passes
+only if it ends with ``SCAN SHIFT PASS`` and exits with status 0. A missing
+file, a build error or a chain list that does not match the netlist ends
+the run with ``SCAN SHIFT FAIL`` and a nonzero status.
+
+OpenROAD writes the netlist and leaves out fill, decap, antenna diodes, pad
+fillers, corners and bond pads. Yosys writes the models of the standard
+cells and pads from the slow Liberty files and empty SRAM modules, since no
+SRAM is on a chain. The clock gate ``sg13g2_slgcp_1`` has no function that
+Yosys can read, so it has its own model in ``tests/scan_shift``. Every cell
+has zero delay except the latches, whose outputs follow 0.1 ns after their
+inputs. Verilator builds the netlist with the testbench.
+
+The testbench ties ``test_mode`` and ``scan_en`` high for the whole run,
+holds ``rst_n`` low for 400 ns with ``clk_core`` stopped, and then shifts
+with ``rst_n`` high. In the test modes ``rst_n`` reaches every flip-flop
+directly, so it must stay high during the shift. ``clk_core`` runs at
+40 ns. Each ``adc_data[N]`` takes the next bit of its own pseudo-random
+pattern 4 ns after every rising edge, and ``host_data[N]`` is strobed 36 ns
+after it. The run lasts as many cycles as the longest chain plus 256.
+
+==================  ==========================================================
+check               passes when
+==================  ==========================================================
+chain list          chains 0 to 7 are listed, and each header's length and
+                    lockup count equal its cell lines
+netlist             every listed cell is in the netlist as a scan flop or a
+                    latch, and every scan flop is on exactly one chain
+link trace          each cell's ``SCD`` (a latch's ``D``) is driven, through
+                    buffers and delay cells only, by the ``Q`` of the cell
+                    before it in the list, the first by the chain's scan input
+                    gate, and the scan-out multiplexer's ``A1`` by the last
+measured length     the smallest delay at which ``host_data[N]`` repeats
+                    ``adc_data[N]`` up to the end of the run, over at least
+                    128 cycles, equals the listed length
+mismatches          none, counted from the listed length to the end
+held outputs        ``gain_freeze``, ``spi_miso``, ``host_valid`` and
+                    ``host_start`` stay low in every cycle
+==================  ==========================================================
+
+The flush shows the length of a chain but not its order, so the link
+trace is what holds the netlist to the cell order of the chain list that
+the patterns will use. The trace also names the link at which a failing
+chain breaks.
+
+``make scan-shift-fails`` simulates a copy of the netlist in which the
+``SCD`` pin of the middle flop of chain 3 is tied low. It passes only if
+both the simulation and the link trace of that copy fail on chain 3 and on
+no other chain.
+
+On the clock-tree database of the current build (``8_1_cts.odb``, 83,908
+cells without the physical-only ones), every chain passed with its listed
+length and no mismatch, and the copy with the broken chain 3 failed on
+chain 3 alone:
+
+=====  =====  =======  ========  ============  ===================
+chain  group  lockups  listed    measured      broken chain 3 copy
+=====  =====  =======  ========  ============  ===================
+0      0      7        1,214     1,214         1,214
+1      0      3        1,214     1,214         1,214
+2      1      2        1,214     1,214         1,214
+3      1      1        1,213     1,213         none, 120 of 257
+                                               cycles wrong
+4      2      1        1,214     1,214         1,214
+5      2      1        1,214     1,214         1,214
+6      3      12       1,214     1,214         1,214
+7      3      19       1,213     1,213         1,213
+=====  =====  =======  ========  ============  ===================
+
+The run took 129 s on one core, 124 s of it for the Verilator build, and
+the broken copy 132 s.
+
+The simulation does not check shift timing. Because every cell but the
+latches has zero delay, a hold failure on a chain link does not show, and
+the shift-mode timing must cover every link. Note that chain 7 starts on the
+ADC flops that capture on the falling edge of ``clk_adc``, and the lockup
+latch behind them opens on the rising edge at which the next flop
+captures. With zero-delay latches, chain 7 of the same database measured
+one flop short (1,212 against 1,213, 125 cycles wrong), so that link is a
+hold check of the latch delay against the skew between the two trees.
+Verilator models two states, so an unknown on a chain shows only as
+mismatches.
+
 Not yet verified
 ----------------
 

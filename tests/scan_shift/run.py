@@ -81,27 +81,113 @@ def read_chains(path):
     return chains
 
 
-def netlist_instances(text):
-    """Return {instance name: master} of a flat netlist written by OpenROAD."""
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
+def read_netlist(text):
+    """Return {instance: (master, {pin: net})} of a flat netlist written by OpenROAD."""
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+    connection = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w'\[\]]+)\s*\)")
     instances = {}
-    for master, name in pattern.findall(text):
-        if master in ("module", "input", "output", "inout", "wire"):
+    for master, name, body in statement.findall(text):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
             continue
-        instances[name.lstrip("\\")] = master
+        pins = {pin: net.lstrip("\\") for pin, net in connection.findall(body)}
+        instances[name.lstrip("\\")] = (master, pins)
     return instances
 
 
+def output_pins(models):
+    """Return {module: set of output ports} of the generated models."""
+    outputs = {}
+    for path in models:
+        module = None
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"\s*module\s+(\w+)", line)
+            if found:
+                module = found.group(1)
+                outputs[module] = set()
+            found = re.match(r"\s*output\s+(?:wire\s+|logic\s+)?(\w+)", line)
+            if found and module:
+                outputs[module].add(found.group(1))
+    return outputs
+
+
+def trace_links(chains, instances, outputs):
+    """Follow every chain pin to pin, through buffers and delay cells.
+
+    Returns {chain: list of faults}, so that a failing simulation can be
+    traced to the link that breaks it.
+    """
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in outputs.get(master, ()):
+                drivers[net] = (name, master, pin)
+
+    # the net that a cell output reaches through buffers and delay cells
+    def source(net):
+        inversions = 0
+        while net in drivers:
+            name, master, pin = drivers[net]
+            if re.match(r"sg13g2_(buf|dlygate4sd[123])_", master):
+                net = instances[name][1]["A"]
+            elif re.match(r"sg13g2_inv_", master):
+                net = instances[name][1]["A"]
+                inversions += 1
+            else:
+                return name, pin, inversions
+        return None, net, inversions
+
+    faults = {}
+    for chain, entry in sorted(chains.items()):
+        faults[chain] = []
+        previous = (f"u_core.g_scan[{chain}].u_scan_in_gate", "X")
+        for kind, name in entry["cells"]:
+            pin = "SCD" if kind == "flop" else "D"
+            net = instances[name][1].get(pin)
+            found = source(net) if net else (None, "unconnected", 0)
+            if found[:2] != previous or found[2] % 2:
+                faults[chain].append(f"{name} {pin} comes from {found[0] or 'no cell'} {found[1]}, "
+                                     f"not {previous[0]} {previous[1]}")
+            previous = (name, "Q")
+        mux = f"u_core.g_scan[{chain}].u_scan_out_mux"
+        net = instances.get(mux, ("", {}))[1].get("A1")
+        found = source(net) if net else (None, "unconnected", 0)
+        if found[:2] != previous or found[2] % 2:
+            faults[chain].append(f"{mux} A1 comes from {found[0] or 'no cell'} {found[1]}, "
+                                 f"not the chain tail {previous[0]}")
+    return faults
+
+
+def report_links(faults, chains):
+    """Print the trace of every chain and return the chains with faults."""
+    for chain, found in sorted(faults.items()):
+        links = len(chains[chain]["cells"]) + 1
+        if not found:
+            say(f"chain {chain}: {links} links traced in list order")
+            continue
+        say(f"chain {chain}: {len(found)} of {links} links differ from the chain list")
+        for fault in found[:5]:
+            say(f"  {fault}")
+    return [chain for chain, found in sorted(faults.items()) if found]
+
+
 def check_chain_cells(chains, instances):
-    """Every listed cell must be in the netlist as a scan flop or a latch."""
+    """Every listed cell is in the netlist, and every scan flop is on one chain."""
+    listed = {}
     for chain, entry in sorted(chains.items()):
         for kind, name in entry["cells"]:
-            master = instances.get(name)
+            master = instances.get(name, (None, None))[0]
             if master is None:
                 raise ScanError(f"chain {chain}: {name} is not in the netlist")
             wanted = r"^sg13g2_sdf" if kind == "flop" else r"^sg13g2_dll"
             if not re.match(wanted, master):
                 raise ScanError(f"chain {chain}: {name} is a {master}, not a {kind}")
+            if name in listed:
+                raise ScanError(f"{name} is listed on chain {listed[name]} and on chain {chain}")
+            listed[name] = chain
+    unlisted = sorted(name for name, (master, _) in instances.items()
+                      if master.startswith("sg13g2_sdf") and name not in listed)
+    if unlisted:
+        raise ScanError(f"{len(unlisted)} scan flops are on no chain, the first {unlisted[0]}")
 
 
 def break_chain(text, chains, chain):
@@ -123,7 +209,7 @@ def break_chain(text, chains, chain):
 
 def write_models(instances, out):
     """Cell, pad and SRAM models from the slow Liberty files."""
-    srams = sorted({master for master in instances.values() if master.startswith("RM_IHPSG13_")})
+    srams = sorted({master for master, _ in instances.values() if master.startswith("RM_IHPSG13_")})
     sram_files = []
     for master in srams:
         liberty = SRAM_LIBERTY_DIR / f"{master}_slow_1p08V_125C.lib"
@@ -243,26 +329,33 @@ def main():
         if line.startswith("scan_shift:"):
             print(line, flush=True)
     text = netlist.read_text()
-    instances = netlist_instances(text)
+    instances = read_netlist(text)
     say(f"netlist holds {len(instances)} cells")
     check_chain_cells(chains, instances)
-    say("every listed chain cell is in the netlist")
+    say("every listed chain cell is in the netlist, and every scan flop is on exactly one chain")
     models = write_models(instances, out)
+    outputs = output_pins(models)
 
     if options.self_test:
         broken = out / "netlist_broken.v"
-        broken.write_text(break_chain(text, chains, BROKEN_CHAIN))
+        broken_text = break_chain(text, chains, BROKEN_CHAIN)
+        broken.write_text(broken_text)
+        traced = report_links(trace_links(chains, read_netlist(broken_text), outputs), chains)
         verdict, failed = simulate("broken", broken, models, chains, out)
-        passed = verdict == "SCAN SHIFT FAIL" and failed == [BROKEN_CHAIN]
         say(f"self-test ran in {time.monotonic() - started:.0f} s")
-        if passed:
-            say(f"self-test passes, the simulation failed on chain {BROKEN_CHAIN} alone")
+        if verdict == "SCAN SHIFT FAIL" and failed == [BROKEN_CHAIN] and traced == [BROKEN_CHAIN]:
+            say(f"self-test passes, the simulation and the link trace failed on chain {BROKEN_CHAIN} alone")
             return 0
-        say(f"self-test FAILS, the broken copy gave {verdict} with failing chains {failed}")
+        say(f"self-test FAILS, the broken copy gave {verdict} with failing chains {failed}, "
+            f"link faults on chains {traced}")
         return 1
 
+    traced = report_links(trace_links(chains, instances, outputs), chains)
     verdict, failed = simulate("netlist", netlist, models, chains, out)
     say(f"ran in {time.monotonic() - started:.0f} s")
+    if verdict == "SCAN SHIFT PASS" and traced:
+        say(f"the shift passes, but the netlist order differs from the chain list on chains {traced}")
+        verdict = "SCAN SHIFT FAIL"
     print(verdict)
     return 0 if verdict == "SCAN SHIFT PASS" else 1
 
@@ -272,5 +365,9 @@ if __name__ == "__main__":
         sys.exit(main())
     except ScanError as error:
         say(f"error: {error}")
+        print("SCAN SHIFT FAIL")
+        sys.exit(2)
+    except (OSError, ValueError, KeyError) as error:
+        say(f"error: {type(error).__name__}: {error}")
         print("SCAN SHIFT FAIL")
         sys.exit(2)
