@@ -12,14 +12,17 @@ project's own cover what the command does not measure.
 Bench runs
 ----------
 
-The bench has the eleven runs below, as the design description lists them,
-and all runs together must take less than 40 seconds. At commit 9e74225 they
-took 12.7 seconds together under Verilator 5.046, the build not counted,
-and every run ended with ``BENCH PASS``. Each run is named after its
-plusargs and ends with ``BENCH PASS`` when every check holds. Every run checks each record's header exactly (frame
-number, symbol index, tones and kind), every data tone's decision against the
-transmitted point, and the EVM against the bound that the bench derives from
-its own channel and noise settings.
+The bench has the twelve runs below, as the design description lists them,
+and all runs together must take less than 40 seconds. With the bench of
+commit a14ee37 they took 20.4 and 23.6 seconds together in two sign-off runs
+under Verilator 5.046, the build not counted, and every run ended with
+``BENCH PASS``. Each run is named after its
+plusargs and ends with ``BENCH PASS`` when every check holds. Every run
+checks each record's header exactly (frame number, symbol index, tones and
+kind), every data tone's decision against the transmitted point, and the EVM
+against the bound that the bench derives from its own channel and noise
+settings. Every SPI transfer also checks that ``spi_miso`` is low between
+transfers and during the address phase of a read.
 
 ======================  =========================================================  ==================
 run                     content                                                    shows
@@ -41,7 +44,10 @@ run                     content                                                 
                         midamble within the bound of the others, then two
                         frames from transmitters with offsets of opposite sign
 ``test=drift``          a long 802.11p frame (60 data symbols at 120 ppm, 0.59     case 3, C6
-                        samples of drift), every tone correct to the end
+                        samples of drift), then a long 802.11bd frame at
+                        −120 ppm with a midamble every 16 symbols, set with
+                        FRAME_CONFIG period code 3, so the window steps both
+                        ways, every tone correct to the end
 ``test=abort``          noise only after enable, and a frame without its long      R6
                         training, each followed by a good frame that must be
                         received, ABORT_COUNT read back
@@ -67,6 +73,16 @@ run                     content                                                 
 ``test=overflow``       slower ``clk_host`` so records are dropped (DROP_COUNT,    FIFO full rules
                         STATUS[4]), slower ``clk_core`` so the input FIFO
                         overflows (STATUS[3])
+``test=registers``      reset value of every register, every RW field written      register map,
+                        with all ones, a distinct value and all zeros, writes to   SPI framing
+                        empty addresses, high-bit aliases and read-only
+                        registers that change nothing, transfers of 0, 23, 25
+                        and 56 bits ignored, SPI at its 160 ns minimum period,
+                        STATUS[6:5] in each soft reset, settings written during
+                        a core soft reset, then a frame that cannot pass
+                        XC_THRESHOLD = 0xFFFF and ends in the long-training
+                        timeout (ABORT_COUNT 1), and a good frame with
+                        LOOP_KP = 0xFFFF and LOOP_KI = 0xFFFE
 ======================  =========================================================  ==================
 
 ``test=frames`` is the sustained workload. Its ``symbol_cycles`` figure must
@@ -106,6 +122,91 @@ within the time limit, so that the accumulated drift passes half a sample.
 The bench does not count window steps. The reference model test
 (``test_sampling_clock_drift_moves_the_window``) shows that this frame needs
 one.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs
+together, counts a module's instances once, and needs 90% of each. One point
+is excluded in ``signoff/coverage.toml``: the default arm of the frame-state
+case in ``acq_control``, because the state register is reset to 0 and
+written only with the codes 0 to 5.
+
+==========================  ==================  ==================
+bench                       lines               branches
+==========================  ==================  ==================
+before ``test=registers``   98.675% (2532 of    97.828% (1171 of
+and the second drift frame  2566)               1197)
+commit e6fee5a              99.220% (2671 of    98.621% (1216 of
+                            2692)               1233)
+==========================  ==================  ==================
+
+The second row comes from the RTL of commit f4e7d9c, the first from the
+RTL of commit 167015f, so the totals differ. The points that no run reaches
+are reachable from the pins but need conditions that the bench does not
+create:
+
+=================================================  ==========================================
+point                                              what reaching it needs
+=================================================  ==========================================
+``acq_control`` span counter held at 4095          a symbol span above 4,095 cycles, nearly
+                                                   four times the 1,096 limit
+``acq_control_load`` skid register                 a live sample and a replayed long-training
+                                                   sample in the same cycle
+``acq_cordic`` pre-rotation below −π/2             an angle input in that quadrant on the
+                                                   rotation path
+``acq_derotator`` output saturation and the        a derotated sample beyond 16 bits, and a
+replay issue branch                                replay issue in the cycle without request
+``acq_equalizer`` negation of −32768 and the       channel estimate parts above 2047, an
+``csi`` magnitude limit                            input far above the cases' 300 LSB rms
+``acq_equalizer_loop`` pilot polarity wrap         a frame of more than 126 symbols, about
+                                                   1 ms of simulation
+``acq_equalizer_loop`` tilt limit and the          an extreme pilot tilt, and the multiplier
+multiplier-busy arm                                busy when the fourth pilot arrives
+``acq_fft_lane`` output saturation                 a transform output beyond 16 bits
+``acq_xcorr`` end of the search window             no accepted peak pair until the window
+                                                   passes its end
+=================================================  ==========================================
+
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic,
+and needs 26 and 14 of them caught. With the bench of commit a14ee37 it
+caught 27 of 30 and 14 of 20. A run of the same draw a little earlier, on
+the bench before ``test=registers`` and slightly older RTL, caught 27 and 15
+of 20. The difference is the derotator's jump flag below, which one run
+proved equivalent and the other left undecided, so the control figure has no
+margin and can fall below the bar without any change to the bench.
+
+No short test reaches the survivors:
+
+==============================================  ==========================================
+survivor                                        why the bench does not see it
+==============================================  ==========================================
+``acq_fft_booth`` digit 2 of the I twiddle,     a twiddle error of 16 LSB in some products,
+middle bit stuck at 1                           the precision frame of ``test=mixed`` goes
+                                                from EVM 0.013 to 0.014, inside its bound
+``acq_derotator_sincos`` cosine borrow stuck    a 1 LSB change of the cosine, the precision
+at 0                                            frame measures EVM 0.011
+``acq_stagger`` delay cell of the ADC group 3   acts only in test modes, where every
+clock stuck at 0                                output of the RTL is held low and the chains
+                                                are not yet stitched
+``acq_control`` ``window_hit`` without reset    the flag is recomputed in the first cycle
+                                                after reset and is used only in a frame
+``acq_control`` frame-end release of a loading  the loading pair is always the next pair
+pair compared against the wrong code            processed, which the next detection loads
+                                                again
+``acq_sram_1p_64x64`` read enable held high     write-through on fft3 changes the macro
+during writes                                   output only in cycles whose read data are
+                                                not used
+``acq_handshake`` status crossing, settle       changes only the cycle in which the first
+terms of source and destination                 status transfer after a reset starts or is
+                                                taken, never its content
+``acq_derotator`` jump flag stuck at 1 in       ``jump_to_phase`` is never high without
+``live_head_owed``                              ``jump_pending``, so the change is
+                                                equivalent
+==============================================  ==========================================
 
 Sign-off items
 --------------
