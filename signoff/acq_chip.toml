@@ -13,8 +13,9 @@ synth = "$flow_dir/1_synth.v"
 odb = "$flow_dir/final.odb"
 gds = "$flow_dir/final.gds"
 
-# Power and IR are judged for two workloads, the default frames in func and
-# the shift run with -D workload=shift -D power_mode=shift.
+# Power and IR are judged for two workloads, frames in func by default and
+# the shift run with -D workload=shift -D power_mode=shift. Both supply nets
+# are fed at the pads' supply pins, so no power.sources are given.
 [power]
 workload = "test=$workload"
 mode = "$power_mode"
