@@ -236,9 +236,9 @@ both the simulation and the link trace of that copy fail on chain 3 and on
 no other chain.
 
 On the clock-tree database of the current build (``8_1_cts.odb``, 83,908
-cells without the physical-only ones), every chain passed with its listed
-length and no mismatch, and the copy with the broken chain 3 failed on
-chain 3 alone:
+cells without the physical-only ones), the link trace followed every chain
+in list order, every chain passed with its listed length and no mismatch,
+and the copy with the broken chain 3 failed on chain 3 alone:
 
 =====  =====  =======  ========  ============  ===================
 chain  group  lockups  listed    measured      broken chain 3 copy
@@ -255,7 +255,9 @@ chain  group  lockups  listed    measured      broken chain 3 copy
 =====  =====  =======  ========  ============  ===================
 
 The run took 129 s on one core, 124 s of it for the Verilator build, and
-the broken copy 132 s.
+the broken copy 132 s. A copy of that database with fill, decap and nine
+antenna diodes added passed in the same way, and the link trace passed
+through a delay cell added on a chain link.
 
 The simulation does not check shift timing. Because every cell but the
 latches has zero delay, a hold failure on a chain link does not show, and
