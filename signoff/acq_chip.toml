@@ -80,7 +80,7 @@ reason = "outside pins, asynchronous to every clock, each taken through its own 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released in each domain through its own reset synchronizer (host, core and ADC), which is the only load of the pin in func"
+reason = "asserted asynchronously and released in each domain (host, core and ADC) through its own reset synchronizer, whose test-mode bypass is off in func"
 
 # In test modes the reset synchronizers are bypassed by test_mode, so rst_n
 # reaches every flip-flop's reset pin directly.
