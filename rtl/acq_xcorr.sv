@@ -484,16 +484,22 @@ module acq_xcorr #(
 
   logic signed [21:0] fine_re;
   logic signed [21:0] fine_im;
-  logic signed [21:0] fine_term;
+  logic [21:0]        fine_term;
+  logic [21:0]        fine_negate;
+  logic signed [21:0] fine_sum;
 
-  assign fine_term = fine_negate_track[1] ? -22'(product) : 22'(product);
+  // Subtract a product as its complement plus a carry input, so that the
+  // negation adds no carry chain of its own in front of the accumulator.
+  assign fine_negate = {22{fine_negate_track[1]}};
+  assign fine_term = 22'(product) ^ fine_negate;
+  assign fine_sum = (fine_first_track[1] ? 22'sd0 : (fine_im_track[1] ? fine_im : fine_re)) + fine_term + 22'(fine_negate_track[1]);
 
   always_ff @(posedge clk)
     if (fine_track[1]) begin
       if (fine_im_track[1])
-        fine_im <= (fine_first_track[1] ? 22'sd0 : fine_im) + fine_term;
+        fine_im <= fine_sum;
       else
-        fine_re <= (fine_first_track[1] ? 22'sd0 : fine_re) + fine_term;
+        fine_re <= fine_sum;
     end
 
   // vector the offset product on the CORDIC
