@@ -2,6 +2,9 @@
 
 include flow/flow.mk
 
+SCAN_CPUS ?= 0
+include tests/scan_shift/scan_shift.mk
+
 SIGNOFF_CONFIG := signoff/acq_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

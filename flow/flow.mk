@@ -9,6 +9,7 @@ YOSYS := TMPDIR=/tmp taskset -c $(FLOW_CPUS) yosys
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(FLOW_SDC) $(shell sed -n 's/^ *source  *\([^ ]*\).*/\1/p' $(FLOW_SDC))
+MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/test_modes.tcl
 
 export DESIGN_JSON FLOW_SDC FLOW_DIR
 
@@ -28,7 +29,7 @@ define run_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan macros pdn scan_replace global_place scan_stitch repair detail_place place check_floorplan check_floorplan_fails flow_clean FORCE
+.PHONY: synth floorplan macros pdn scan_replace global_place scan_stitch repair detail_place place cts cts_repair global_route detail_route final route check_floorplan check_floorplan_fails flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -40,6 +41,11 @@ global_place: $(FLOW_DIR)/6_1_global_place.odb
 scan_stitch: $(FLOW_DIR)/6_2_scan_stitch.odb
 repair: $(FLOW_DIR)/6_3_repair.odb
 detail_place place: $(FLOW_DIR)/7_detail_place.odb
+cts: $(FLOW_DIR)/8_1_cts.odb
+cts_repair: $(FLOW_DIR)/8_2_cts_repair.odb
+global_route: $(FLOW_DIR)/9_global_route.odb
+detail_route: $(FLOW_DIR)/10_detail_route.odb
+final route: $(FLOW_DIR)/final.odb
 
 # 1 synthesis
 $(FLOW_DIR)/1_synth.inputs: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/synth_report.tcl flow/settings.tcl FORCE
@@ -97,6 +103,40 @@ $(FLOW_DIR)/7_detail_place.odb: $(FLOW_DIR)/7_detail_place.inputs
 	$(call run_stage,7_detail_place,$(OPENROAD) flow/detail_place.tcl)
 	@cat $(FLOW_DIR)/7_detail_place_units.txt $(FLOW_DIR)/7_detail_place_summary.txt
 
+# 8 clock trees and their timing repair in every mode
+$(FLOW_DIR)/8_1_cts.inputs: $(FLOW_DIR)/7_detail_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/8_1_cts.odb: $(FLOW_DIR)/8_1_cts.inputs
+	$(call run_stage,8_1_cts,$(OPENROAD) flow/cts.tcl)
+	@grep -E '^clock buffers ' $(FLOW_DIR)/8_1_cts.log
+
+$(FLOW_DIR)/8_2_cts_repair.inputs: $(FLOW_DIR)/8_1_cts.odb flow/cts_repair.tcl flow/scenes.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/8_2_cts_repair.odb: $(FLOW_DIR)/8_2_cts_repair.inputs
+	$(call run_stage,8_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+	@grep -E '^slack |^  [a-z]+_(slow|fast) ' $(FLOW_DIR)/8_2_cts_repair.log | tail -7
+
+# 9 global routing and antenna repair
+$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_2_cts_repair.odb flow/global_route.tcl flow/macro_diodes.tcl flow/scenes.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/9_global_route.inputs
+	$(call run_stage,9_global_route,$(OPENROAD) flow/global_route.tcl)
+	@grep -E '^slack |^  [a-z]+_(slow|fast) |^antenna|Total|overflow' $(FLOW_DIR)/9_global_route.log | tail -16
+
+# 10 fill cells and detailed routing
+$(FLOW_DIR)/10_detail_route.inputs: $(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/10_detail_route.inputs
+	$(call run_stage,10_detail_route,$(OPENROAD) flow/detail_route.tcl)
+	@grep -E '^antenna|^unrouted|Total number of violations' $(FLOW_DIR)/10_detail_route.log | tail -6
+
+# 11 final database, netlist and extracted timing
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/10_detail_route.odb flow/final.tcl flow/scenes.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	@grep -E '^slack |^  [a-z]+_(slow|fast) ' $(FLOW_DIR)/final.log | tail -7
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -113,4 +153,4 @@ check_floorplan_fails: $(FLOW_DIR)/7_detail_place.odb
 	fi
 
 flow_clean:
-	rm -rf $(FLOW_DIR)/[1-7]_* $(FLOW_DIR)/*.inputs $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/placed.png
+	rm -rf $(FLOW_DIR)/[1-9]_* $(FLOW_DIR)/10_* $(FLOW_DIR)/final* $(FLOW_DIR)/*.inputs $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/placed.png

@@ -6,8 +6,21 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach lib $slow_libs {
+
+# A view of the fast corner reads the fast libraries alone.
+set liberty_files $slow_libs
+if {[info exists ::liberty_corner] && $::liberty_corner eq "fast"} {
+  set liberty_files $fast_libs
+}
+foreach lib $liberty_files {
   read_liberty $lib
+}
+
+# Stages after the clock tree time every mode at both corners.
+if {[info exists ::both_corners] && $::both_corners} {
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
 }
 
 # Fail the stage on any error that a command only reports.

@@ -231,6 +231,16 @@ proc scan_out_pin {block chain test_mode_net} {
   fail "host_data\[$chain\] has no output pad"
 }
 
+# a clock net that an inverter drives clocks its flops on the falling edge
+proc falling_tree {block net_name} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # a tie cell for each lockup latch's reset
 set tie_high [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster $lockup_latch]
@@ -265,7 +275,9 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
 
     # Pass between clock trees through a latch that is open while the
     # launching flop's clock is low, so the next tree cannot race the data.
-    if {$previous_tree ne "" && $tree ne $previous_tree} {
+    # A link into or out of a falling-edge flop already has half a cycle of
+    # hold margin, and a latch there would open on the capturing edge.
+    if {$previous_tree ne "" && $tree ne $previous_tree && ![falling_tree $block $previous_tree] && ![falling_tree $block $tree]} {
       set latch_name "scan_lockup_${chain}_$lockups"
       set latch [odb::dbInst_create $block $latch_master $latch_name]
       set tie [odb::dbInst_create $block $tie_high "${latch_name}_tie"]

@@ -1,0 +1,227 @@
+# Clock tree balancing
+# The tree builder hangs every clock gate and SRAM clock pin on a leaf of
+# its group's tree, like a register, so the registers behind a gate come up
+# to 1.3 ns late. Each gate, and each SRAM clock pin, is moved to the tree
+# net whose arrival puts its registers at the group's mean, and each SRAM a
+# set advance ahead of it. The groups of each clock are then delayed at
+# their roots to the latest group.
+
+# arrival of a rising clock edge at a pin, midway between early and late
+proc clock_arrival_at {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0]
+  set times [dict values [::clock_arrival::at_vertex $vertex rise 1]]
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {[lindex [dict values [lindex $times 0]] 0] * 1e9}]
+}
+
+# cell output that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+# Walk up the tree from a clock pin through buffers, and return the nets
+# passed, nearest first, with the arrival at each.
+proc tree_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    lappend path [list $net [clock_arrival_at [get_pins [iterm_name $driver]]]]
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
+# Label every sink below an origin cell (a gate, a mux or a pad) with it,
+# following the tree down through buffers.
+proc label_sinks {origin net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      label_sinks $origin [[$inst findITerm X] getNet]
+    } else {
+      dict set ::register_origin [string map {\\ ""} [$inst getName]] $origin
+    }
+  }
+}
+
+proc label_origins {} {
+  set ::register_origin [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne "sg13g2_slgcp_1" && ![regexp {u_stagger_[a-z0-9_]+\.u_select$} [$inst getName]]} continue
+    set output [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+    set net [[$inst findITerm $output] getNet]
+    if {$net ne "NULL"} {
+      label_sinks [string map {\\ ""} [$inst getName]] $net
+    }
+  }
+}
+
+# mean register latency behind each origin cell
+proc origin_latencies {} {
+  set sums [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst_name [get_full_name [$pin instance]]
+      if {![dict exists $::register_origin $inst_name]} continue
+      set master [get_property [get_cells $inst_name] ref_name]
+      if {[string match RM_* $master] || [string match sg13g2_dl* $master]} continue
+      dict lappend sums [dict get $::register_origin $inst_name] [expr {[lindex [dict values $corners] 0] * 1e9}]
+    }
+  }
+  set means [dict create]
+  dict for {origin times} $sums {
+    dict set means $origin [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
+  return $means
+}
+
+# Move a clock pin to the tree net above it whose arrival is nearest to the
+# one wanted.
+proc rehang {iterm wanted} {
+  set best ""
+  foreach step [tree_path $iterm] {
+    lassign $step net arrival
+    if {$arrival eq ""} continue
+    if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+      set best $step
+    }
+  }
+  if {$best eq "" || [lindex $best 0] eq [$iterm getNet]} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  return 1
+}
+
+# Put buffers in front of a clock pin until its arrival is within one step
+# of the one wanted. The first buffer gives the delay of each.
+proc add_clock_delay {pins} {
+  set name "clock_delay_[incr ::clock_delay_count]"
+  insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $pins -buffer_name $name -net_name ${name}_net
+}
+
+proc delay_pin {iterm wanted} {
+  set pin [get_pins [iterm_name $iterm]]
+  set before [clock_arrival_at $pin]
+  if {$before >= $wanted - $::clock_balance_step_ns} {
+    return 0
+  }
+  add_clock_delay $pin
+  set after [clock_arrival_at $pin]
+  if {$after eq ""} {
+    puts "clock balance: no arrival at [get_full_name $pin] after a delay buffer"
+    return 1
+  }
+  set each [expr {max(0.02, $after - $before)}]
+  set count [expr {min(16, int(round(($wanted - $before) / $each)))}]
+  for {set added 1} {$added < $count} {incr added} {
+    add_clock_delay $pin
+  }
+  return $count
+}
+set ::clock_delay_count 0
+
+sta::set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the root cell and register mean of every group tree
+label_origins
+set groups {}
+set means [origin_latencies]
+dict for {origin entry} $means {
+  if {[string match *u_stagger_*_core.u_select $origin]} {
+    lappend groups $origin
+    puts [format "group %s mean latency %.3f ns over %d registers" $origin {*}$entry]
+  }
+}
+
+# Gates and SRAM clock pins, each against the mean of its own group. The
+# moves come first and the delay buffers after one new estimate, because the
+# resizer stops on parasitics that predate a move.
+foreach round {1 2} {
+  set moved 0
+  set delayed 0
+  estimate_parasitics -placement
+  set means [origin_latencies]
+  set late_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set inst_name [string map {\\ ""} [$inst getName]]
+    if {![dict exists $::register_origin $inst_name]} continue
+    set origin [dict get $::register_origin $inst_name]
+    if {![dict exists $means $origin]} continue
+    set group_mean [lindex [dict get $means $origin] 0]
+    if {$master eq "sg13g2_slgcp_1" && [dict exists $means $inst_name]} {
+      set clock_pin [$inst findITerm CLK]
+      set behind [expr {[lindex [dict get $means $inst_name] 0] - [clock_arrival_at [get_pins [iterm_name $clock_pin]]]}]
+      incr moved [rehang $clock_pin [expr {$group_mean - $behind}]]
+    } elseif {[string match RM_* $master]} {
+      foreach pin_name {A_CLK B_CLK} {
+        set clock_pin [$inst findITerm $pin_name]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set pin_origin [string map {\\ ""} [[[net_driver [lindex [lindex [tree_path $clock_pin] end] 0]] getInst] getName]]
+        if {![dict exists $means $pin_origin]} continue
+        set wanted [expr {[lindex [dict get $means $pin_origin] 0] - $sram_clock_advance_ns}]
+        if {[clock_arrival_at [get_pins [iterm_name $clock_pin]]] < $wanted - $clock_balance_step_ns} {
+          lappend late_pins $clock_pin $wanted
+        } else {
+          incr moved [rehang $clock_pin $wanted]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  foreach {clock_pin wanted} $late_pins {
+    incr delayed [delay_pin $clock_pin $wanted]
+  }
+  puts "clock balance round $round: $moved pins moved, $delayed delay buffers"
+}
+
+# Delay the early groups at their roots until each is within one buffer's
+# delay of the latest group.
+estimate_parasitics -placement
+set means [origin_latencies]
+set latest 0.0
+foreach group $groups {
+  set latest [expr {max($latest, [lindex [dict get $means $group] 0])}]
+}
+foreach group $groups {
+  set late [expr {$latest - [lindex [dict get $means $group] 0]}]
+  set root_pins [get_pins -of_objects [get_nets -of_objects [get_pins $group/X]] -filter "direction==input"]
+  set added 0
+  set probe [lindex $root_pins 0]
+  set start [clock_arrival_at $probe]
+  while {$late - ([clock_arrival_at $probe] - $start) > $clock_balance_step_ns / 2 && $added < 24} {
+    add_clock_delay [get_pins -of_objects [get_nets -of_objects [get_pins $group/X]] -filter "direction==input"]
+    incr added
+  }
+  estimate_parasitics -placement
+  set late [expr {$latest - [lindex [dict get [origin_latencies] $group] 0]}]
+  puts [format "group %s: %d delay buffers, %.3f ns before the latest group" $group $added $late]
+}

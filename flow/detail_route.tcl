@@ -1,0 +1,56 @@
+# Detailed routing
+set both_corners 1
+source flow/load.tcl
+read_db $build_dir/9_global_route.odb
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  fail "the database holds no global routes"
+}
+
+# Fill the rows before routing, so the router sees the fill cells. Decap
+# cells are left out because they break the kit's M1.b rule.
+filler_placement $fill_cells
+global_connect
+sta::redirect_string_begin
+set placement_failed [catch {check_placement -verbose} placement_error]
+puts [sta::redirect_string_end]
+if {$placement_failed} {
+  fail "check_placement: $placement_error"
+}
+
+# route
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
+set route_arguments [list -output_drc $build_dir/10_detail_route_drc.rpt -bottom_routing_layer Metal2 \
+  -top_routing_layer $max_routing_layer -verbose 1 -drc_report_iter_step 10]
+detailed_route {*}$route_arguments
+
+# Repair antennas that the routed wires still break. The diodes need room,
+# so the fill comes out around each repair and goes back after it.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  sta::redirect_string_begin
+  set violations [check_antennas]
+  puts [sta::redirect_string_end]
+  puts "antenna round $round: $violations violating nets"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_arguments
+}
+
+# results
+sta::redirect_string_begin
+set violations [check_antennas]
+puts [sta::redirect_string_end]
+puts "antenna violations after routing $violations"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "unrouted nets $unrouted"
+write_db $build_dir/10_detail_route.odb

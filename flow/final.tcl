@@ -1,0 +1,43 @@
+# Final database, views and routed timing
+set both_corners 1
+source flow/load.tcl
+read_db $build_dir/10_detail_route.odb
+set block [ord::get_db_block]
+
+# Write the database ahead of extraction, which drops the router's
+# patches.
+write_db $build_dir/final.odb
+
+# netlist without cells that carry no logic
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [regexp {^(bondpad_|sg13g2_Filler|sg13g2_Corner|sg13g2_fill_|sg13g2_decap_)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/final.v
+
+# parasitics from the routed wires
+source flow/scenes.tcl
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_scenes "routed, extracted"
+
+# timing reports by mode and corner
+foreach mode $timing_modes {
+  foreach corner {slow fast} {
+    set scene ${mode}_$corner
+    sta::redirect_file_begin $build_dir/final_timing_$scene.txt
+    puts "$scene, extracted parasitics"
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+    sta::redirect_file_end
+  }
+}
+
+# picture of the routed design
+save_image -resolution 2.0 $build_dir/routed.png

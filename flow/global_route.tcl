@@ -1,0 +1,40 @@
+# Global routing
+set both_corners 1
+source flow/load.tcl
+read_db $build_dir/8_2_cts_repair.odb
+set block [ord::get_db_block]
+source flow/scenes.tcl
+
+# diodes beside the SRAM pins, then legalize them
+source flow/macro_diodes.tcl
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+sta::redirect_string_begin
+set placement_failed [catch {check_placement -verbose} placement_error]
+puts [sta::redirect_string_end]
+if {$placement_failed} {
+  fail "check_placement: $placement_error"
+}
+
+# Metal1 holds the rails and the cell pins, so signal wires start on Metal2.
+# Crowding Metal2 slows detailed routing most, so it keeps the largest
+# reserve.
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+pin_access
+global_route -congestion_report_file $build_dir/9_global_route_congestion.rpt -congestion_iterations 100 -verbose
+
+# timing with routed wires
+estimate_parasitics -global_routing
+report_scenes "after global routing"
+
+# antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+sta::redirect_string_begin
+check_antennas
+puts [sta::redirect_string_end]
+estimate_parasitics -global_routing
+report_scenes "after antenna repair"
+write_db $build_dir/9_global_route.odb
