@@ -1,0 +1,237 @@
+# Density fill
+
+import re
+import sys
+import time
+
+import klayout.db as db
+
+TOP = "acq_chip"
+FILL_DATATYPE = 22
+start = time.time()
+
+
+def step(message):
+    print(f"fill: {message} ({time.time() - start:.0f} s)", flush=True)
+
+
+def fail(message):
+    print(f"fill: FAILED, {message}", flush=True)
+    sys.exit(1)
+
+
+if len(sys.argv) != 4:
+    fail("usage: fill.py IN_GDS DEF OUT_GDS")
+in_file, def_file, out_file = sys.argv[1:]
+
+layout = db.Layout()
+layout.read(in_file)
+top = layout.cell(TOP)
+if top is None:
+    fail(f"no top cell {TOP}")
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def drawn(layer, datatypes=(0, 2), skip=None):
+    """Merged shapes of a layer below the top cell, leaving out the cells named in skip."""
+    region = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        if skip:
+            shapes.unselect_cells(skip)
+        region.insert(shapes)
+    region.merge()
+    return region
+
+
+def top_shapes(layer):
+    region = db.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region.insert(top.shapes(index))
+    region.merge()
+    return region
+
+
+# die and seal ring
+die = top.bbox()
+seal = top_shapes(39)
+if seal.is_empty():
+    fail("no seal ring (EdgeSeal) in the top cell")
+inner = seal.holes()
+if inner.is_empty():
+    fail("the seal ring has no inner edge")
+fill_area = inner.sized(-um(5.0))
+step(f"die {die.width() * dbu:.2f} um, fill area inside the seal ring {fill_area.bbox().to_dtype(dbu)}")
+
+# Sort the placed cells into standard cells, filler cells and blocks (pads, bond pads, macros).
+logic_cells = db.Region()
+filler_cells = db.Region()
+blocks = db.Region()
+block_names = set()
+logic_names = set()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        continue
+    if name.startswith("sg13g2_") and instance.cell.bbox().height() < um(10.0):
+        if name.startswith("sg13g2_fill_"):
+            filler_cells.insert(instance.bbox())
+        else:
+            logic_cells.insert(instance.bbox())
+            logic_names.add(name)
+    else:
+        blocks.insert(instance.bbox())
+        block_names.add(name)
+logic_cells.merge()
+filler_cells.merge()
+blocks.merge()
+standard_cells = logic_cells + filler_cells
+step(f"{len(block_names)} pad and macro masters, logic cells over {logic_cells.area() * dbu * dbu / 1e6:.3f} mm2, "
+     f"filler cells over {filler_cells.area() * dbu * dbu / 1e6:.3f} mm2")
+
+
+def cell_indexes(names):
+    return [layout.cell(name).cell_index() for name in names]
+
+
+# rows and the keep-out from the DEF
+with open(def_file) as stream:
+    def_text = stream.read()
+def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+scale = 1.0 / (def_units * dbu)
+rows = db.Region()
+row_pattern = re.compile(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", re.M)
+row_height = um(3.78)
+for match in row_pattern.finditer(def_text):
+    x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[1:])
+    rows.insert(db.Box(int(x * scale), int(y * scale), int((x + count_x * step_x) * scale), int(y * scale) + row_height))
+rows.merge()
+keepout = db.Region()
+blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.S | re.M)
+if blockages:
+    for match in re.finditer(r"- LAYER (Metal[1-5]) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
+        x1, y1, x2, y2 = (int(int(value) * scale) for value in match.groups()[1:])
+        keepout.insert(db.Box(x1, y1, x2, y2))
+keepout.merge()
+if keepout.is_empty():
+    fail("the DEF has no routing blockage for the keep-out")
+step(f"{len(row_pattern.findall(def_text))} rows, keep-out {keepout.bbox().to_dtype(dbu)}")
+
+# A holder cell takes the fill instances, and is flattened into the top cell's shapes.
+holder = layout.create_cell("fill_holder")
+
+
+def place_fill(name, area, pitch, shapes):
+    """Fill area with square tiles, each holding one box per layer inset by its margin, and return what is left."""
+    cell = layout.create_cell(name)
+    for layer, datatype, margin in shapes:
+        cell.shapes(layout.layer(layer, datatype)).insert(db.Box(um(margin), um(margin), um(pitch - margin), um(pitch - margin)))
+    tile = db.Box(0, 0, um(pitch), um(pitch))
+    remaining = db.Region()
+    holder.fill_region(area, cell.cell_index(), tile, db.Vector(um(pitch), 0), db.Vector(0, um(pitch)),
+                       db.Point(0, 0), remaining, db.Vector(), None)
+    fill_cells.append(cell)
+    return remaining
+
+
+fill_cells = []
+
+
+# front-end fill
+feol_exclude = blocks.sized(um(1.6)) + standard_cells.sized(um(1.2)) + rows.sized(um(1.2)) + keepout.sized(um(1.2))
+for layer in (1, 5, 6, 7, 14, 31):
+    feol_exclude += top_shapes(layer).sized(um(1.2))
+feol_area = fill_area - feol_exclude
+step(f"Activ and GatPoly fill area {feol_area.area() * dbu * dbu / 1e6:.3f} mm2")
+place_fill("fill_activ", feol_area, 4.6, [(1, FILL_DATATYPE, 0.6), (5, FILL_DATATYPE, 0.4)])
+step("Activ and GatPoly fill placed")
+
+# Fill Metal1 only beside filler cells and off the logic cells, whose own Metal1 leaves no room.
+# The shapes inside pads and macros are not read, since no fill comes near them.
+for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    exclude = blocks.sized(um(1.0)) + keepout.sized(um(0.5))
+    if layer == 8:
+        exclude += logic_cells.sized(um(0.5)) + drawn(layer, skip=cell_indexes(block_names | logic_names)).sized(um(0.5))
+    else:
+        exclude += drawn(layer, skip=cell_indexes(block_names)).sized(um(0.5))
+    area = fill_area - exclude
+    remaining = place_fill(f"fill_{name}_coarse", area, 3.5, [(layer, FILL_DATATYPE, 0.5)])
+    place_fill(f"fill_{name}_fine", remaining, 1.5, [(layer, FILL_DATATYPE, 0.25)])
+    step(f"{name} fill placed in {area.area() * dbu * dbu / 1e6:.3f} mm2")
+
+# top metal fill, allowed over the keep-out
+for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):
+    exclude = blocks.sized(um(3.0)) + drawn(layer, skip=cell_indexes(block_names)).sized(um(3.0))
+    area = fill_area - exclude
+    place_fill(f"fill_{name}", area, 9.0, [(layer, FILL_DATATYPE, 1.5)])
+    step(f"{name} fill placed in {area.area() * dbu * dbu / 1e6:.3f} mm2")
+
+# flatten the fill into the top cell
+holder.flatten(True)
+for layer_index in layout.layer_indexes():
+    shapes = holder.shapes(layer_index)
+    if not shapes.is_empty():
+        top.shapes(layer_index).insert(shapes)
+holder.delete()
+if len(layout.top_cells()) != 1:
+    fail(f"{len(layout.top_cells())} top cells after fill")
+layout.write(out_file)
+step(f"wrote {out_file}")
+
+# Report the density of each layer over the die and over windows of 800 um at a
+# step of 400 um. A second grid of windows ends on the die edge, as the kit's
+# last row and column do, so some windows are counted that the kit leaves out.
+pixel = um(400.0)
+last = die.width() - 2 * pixel
+origins = sorted({0, last % pixel})
+die_area = die.area()
+
+
+def window_densities(region):
+    densities = []
+    for origin_x in origins:
+        for origin_y in origins:
+            count_x = (die.width() - origin_x) // pixel
+            count_y = (die.height() - origin_y) // pixel
+            areas = region.rasterize(db.Point(origin_x, origin_y), db.Vector(pixel, pixel), count_x, count_y)
+            for column in range(count_x - 1):
+                for row in range(count_y - 1):
+                    total = areas[row][column] + areas[row][column + 1] + areas[row + 1][column] + areas[row + 1][column + 1]
+                    densities.append(total / (4.0 * pixel * pixel))
+    return densities
+
+
+density_layers = (("Activ", (1, 1, 1), (0, 20, 22), 0.35, 0.55, 0.25, 0.65),
+                  ("GatPoly", (5, 5), (0, 22), 0.15, 1.0, 0.0, 1.0),
+                  ("Metal1", (8, 8), (0, 22), 0.35, 0.60, 0.25, 0.75),
+                  ("Metal2", (10, 10), (0, 22), 0.35, 0.60, 0.25, 0.75),
+                  ("Metal3", (30, 30), (0, 22), 0.35, 0.60, 0.25, 0.75),
+                  ("Metal4", (50, 50), (0, 22), 0.35, 0.60, 0.25, 0.75),
+                  ("Metal5", (67, 67), (0, 22), 0.35, 0.60, 0.25, 0.75),
+                  ("TopMetal1", (126, 126), (0, 22), 0.25, 0.70, 0.0, 1.0),
+                  ("TopMetal2", (134, 134), (0, 22), 0.25, 0.70, 0.0, 1.0))
+misses = 0
+for name, layers, datatypes, low, high, window_low, window_high in density_layers:
+    region = db.Region()
+    for layer, datatype in zip(layers, datatypes):
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region.insert(top.begin_shapes_rec(index))
+    region.merge()
+    ratio = region.area() / die_area
+    windows = window_densities(region)
+    verdict = "ok" if low <= ratio <= high and window_low <= min(windows) and max(windows) <= window_high else "MISS"
+    misses += verdict != "ok"
+    print(f"fill: density {name:9s} {100 * ratio:5.1f} % (limits {100 * low:.0f} to {100 * high:.0f} %), "
+          f"windows {100 * min(windows):5.1f} to {100 * max(windows):5.1f} % (limits {100 * window_low:.0f} to {100 * window_high:.0f} %) {verdict}",
+          flush=True)
+step(f"{misses} layers outside their density limits")
