@@ -208,6 +208,22 @@ terms of source and destination                 status transfer after a reset st
                                                 equivalent
 ==============================================  ==========================================
 
+Another draw (``--seed 2``) shows how much of this rests on the default
+one. It caught 16 of 20 in control logic but only 23 of 30 over all
+modules, below the bar. Most of its survivors are small arithmetic changes
+(a Booth row, a reciprocal interpolation bit, a correlator lag bit) that the
+EVM bounds hide, and mutants in test-mode gating. One changes the tone index
+of the ``D[k]`` pass in ``acq_equalizer`` and may show only in ``csi``. The
+bench does not check ``csi`` at all, and it compares ``z`` with the
+transmitted points and not with a bit-exact model, so both are open.
+
+Gate-level runs
+---------------
+
+All twelve runs, ``test=registers`` included, pass on the synthesized
+netlist from three random starts and from all ones. The final netlist was
+not available, so the gate-level runs on it have not been made.
+
 Sign-off items
 --------------
 
