@@ -20,23 +20,20 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/final.v
 
 # parasitics from the routed wires
-source flow/scenes.tcl
+source flow/mode.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-report_scenes "routed, extracted"
+report_corners "routed, extracted"
 
-# timing reports by mode and corner
-foreach mode $timing_modes {
-  foreach corner {slow fast} {
-    set scene ${mode}_$corner
-    sta::redirect_file_begin $build_dir/final_timing_$scene.txt
-    puts "$scene, extracted parasitics"
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
-    sta::redirect_file_end
-  }
+# functional timing reports by corner; signoff times every mode
+foreach corner {slow fast} {
+  sta::redirect_file_begin $build_dir/final_timing_$corner.txt
+  puts "func, $corner corner, extracted parasitics"
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  sta::redirect_file_end
 }
 
 # picture of the routed design

@@ -42,7 +42,7 @@ scan_stitch: $(FLOW_DIR)/6_2_scan_stitch.odb
 repair: $(FLOW_DIR)/6_3_repair.odb
 detail_place place: $(FLOW_DIR)/7_detail_place.odb
 cts: $(FLOW_DIR)/8_1_cts.odb
-cts_repair: $(FLOW_DIR)/8_2_cts_repair.odb
+cts_repair: $(FLOW_DIR)/8_4_capture_hold.odb
 global_route: $(FLOW_DIR)/9_global_route.odb
 detail_route: $(FLOW_DIR)/10_detail_route.odb
 final route: $(FLOW_DIR)/final.odb
@@ -110,18 +110,30 @@ $(FLOW_DIR)/8_1_cts.odb: $(FLOW_DIR)/8_1_cts.inputs
 	$(call run_stage,8_1_cts,$(OPENROAD) flow/cts.tcl)
 	@grep -E '^clock buffers ' $(FLOW_DIR)/8_1_cts.log
 
-$(FLOW_DIR)/8_2_cts_repair.inputs: $(FLOW_DIR)/8_1_cts.odb flow/cts_repair.tcl flow/scenes.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/8_2_cts_repair.inputs: $(FLOW_DIR)/8_1_cts.odb flow/cts_repair.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/8_2_cts_repair.odb: $(FLOW_DIR)/8_2_cts_repair.inputs
 	$(call run_stage,8_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
-	@grep -E '^slack |^  [a-z]+_(slow|fast) ' $(FLOW_DIR)/8_2_cts_repair.log | tail -7
+	@grep -E '^slack |^  func ' $(FLOW_DIR)/8_2_cts_repair.log | tail -3
 
 # 9 global routing and antenna repair
-$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_2_cts_repair.odb flow/global_route.tcl flow/macro_diodes.tcl flow/scenes.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/8_3_shift_hold.inputs: $(FLOW_DIR)/8_2_cts_repair.odb flow/test_hold.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/8_3_shift_hold.odb: $(FLOW_DIR)/8_3_shift_hold.inputs
+	$(call run_stage,8_3_shift_hold,TIMING_MODE=shift INPUT_STAGE=8_2_cts_repair OUTPUT_STAGE=8_3_shift_hold $(OPENROAD) flow/test_hold.tcl)
+	@grep -E '^slack |^  shift ' $(FLOW_DIR)/8_3_shift_hold.log | tail -3
+
+$(FLOW_DIR)/8_4_capture_hold.inputs: $(FLOW_DIR)/8_3_shift_hold.odb flow/test_hold.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/8_4_capture_hold.odb: $(FLOW_DIR)/8_4_capture_hold.inputs
+	$(call run_stage,8_4_capture_hold,TIMING_MODE=capture INPUT_STAGE=8_3_shift_hold OUTPUT_STAGE=8_4_capture_hold $(OPENROAD) flow/test_hold.tcl)
+	@grep -E '^slack |^  capture ' $(FLOW_DIR)/8_4_capture_hold.log | tail -3
+
+$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_4_capture_hold.odb flow/global_route.tcl flow/macro_diodes.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/9_global_route.inputs
 	$(call run_stage,9_global_route,$(OPENROAD) flow/global_route.tcl)
-	@grep -E '^slack |^  [a-z]+_(slow|fast) |^antenna|Total|overflow' $(FLOW_DIR)/9_global_route.log | tail -16
+	@grep -E '^slack |^  func |^antenna|Total|overflow' $(FLOW_DIR)/9_global_route.log | tail -12
 
 # 10 fill cells and detailed routing
 $(FLOW_DIR)/10_detail_route.inputs: $(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
@@ -131,11 +143,11 @@ $(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/10_detail_route.inputs
 	@grep -E '^antenna|^unrouted|Total number of violations' $(FLOW_DIR)/10_detail_route.log | tail -6
 
 # 11 final database, netlist and extracted timing
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/10_detail_route.odb flow/final.tcl flow/scenes.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/10_detail_route.odb flow/final.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
-	@grep -E '^slack |^  [a-z]+_(slow|fast) ' $(FLOW_DIR)/final.log | tail -7
+	@grep -E '^slack |^  func ' $(FLOW_DIR)/final.log | tail -3
 
 # floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_DIR)/7_detail_place.odb

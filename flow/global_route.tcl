@@ -1,9 +1,9 @@
 # Global routing
 set both_corners 1
 source flow/load.tcl
-read_db $build_dir/8_2_cts_repair.odb
+read_db $build_dir/8_4_capture_hold.odb
 set block [ord::get_db_block]
-source flow/scenes.tcl
+source flow/mode.tcl
 
 # diodes beside the SRAM pins, then legalize them
 source flow/macro_diodes.tcl
@@ -28,7 +28,7 @@ global_route -congestion_report_file $build_dir/9_global_route_congestion.rpt -c
 
 # timing with routed wires
 estimate_parasitics -global_routing
-report_scenes "after global routing"
+report_corners "after global routing"
 
 # antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
@@ -36,5 +36,5 @@ sta::redirect_string_begin
 check_antennas
 puts [sta::redirect_string_end]
 estimate_parasitics -global_routing
-report_scenes "after antenna repair"
+report_corners "after antenna repair"
 write_db $build_dir/9_global_route.odb

@@ -7,18 +7,22 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 
-# A view of the fast corner reads the fast libraries alone.
-set liberty_files $slow_libs
-if {[info exists ::liberty_corner] && $::liberty_corner eq "fast"} {
-  set liberty_files $fast_libs
-}
-foreach lib $liberty_files {
-  read_liberty $lib
-}
-
-# Stages after the clock tree time every mode at both corners.
+# Stages after the clock tree time both corners, and a view of the fast
+# corner reads the fast libraries alone.
 if {[info exists ::both_corners] && $::both_corners} {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
   foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} elseif {[info exists ::liberty_corner] && $::liberty_corner eq "fast"} {
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
+} else {
+  foreach lib $slow_libs {
     read_liberty $lib
   }
 }

@@ -93,7 +93,6 @@ set setup_margin_ns 0.10
 set hold_margin_ns 0.08
 
 # analysis
-set timing_modes {func shift capture}
 set thread_count 8
 if {[info exists ::env(FLOW_THREADS)]} {
   set thread_count $::env(FLOW_THREADS)

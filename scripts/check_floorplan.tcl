@@ -72,8 +72,15 @@ foreach inst [$block getInsts] {
 # The placed area already holds the repair buffers, so only the clock tree is
 # still to come: one clock buffer for every seven sinks, which a tree of fanout
 # 8 needs over all its levels. Hold repair is not counted.
+# A database with a built tree (clkbuf_ cells) carries its real buffers.
 set clock_master [[ord::get_db] findMaster $clock_tree_buffer]
 set clock_buffers [expr {int(ceil($clock_sinks / double($clock_tree_fanout - 1)))}]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set clock_buffers 0
+    break
+  }
+}
 set clock_area [expr {double($clock_buffers) * [$clock_master getWidth] * [$clock_master getHeight]}]
 set usable_area [expr {double($core_width) * $core_height - double([lindex $keepout 2] - [lindex $keepout 0]) * ([lindex $keepout 3] - [lindex $keepout 1])}]
 set placed [expr {100.0 * ($cell_area + $macro_area) / $usable_area}]
