@@ -4,12 +4,13 @@ include flow/flow.mk
 
 SCAN_CPUS ?= 0
 include tests/scan_shift/scan_shift.mk
+include flow/gds.mk
 
 SIGNOFF_CONFIG := signoff/acq_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: test model-test function early reset-x reset-x-self-test signoff
+.PHONY: test model-test function early reset-x reset-x-self-test views signoff signoff-run signoff-shift signoff-scripts
 
 # what CI runs on every landing
 test: model-test function place early check_floorplan check_floorplan_fails reset-x reset-x-self-test
@@ -31,6 +32,38 @@ reset-x:
 reset-x-self-test:
 	tests/reset_x/run.sh --self-test
 
-# the full sign-off on the final layout
-signoff:
+# hand-off views: each corner's timing view in a session of its own
+VIEW_DIR := $(FLOW_DIR)/views
+$(VIEW_DIR)/acq_chip_slow.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1 || { tail -20 $(FLOW_DIR)/views_slow.log; exit 1; }
+$(VIEW_DIR)/acq_chip_fast.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/views_fast.log; exit 1; }
+views: $(VIEW_DIR)/acq_chip_slow.lib $(VIEW_DIR)/acq_chip_fast.lib $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/acq_chip.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/test_modes.tcl $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
+# The full sign-off: the command in the main configuration, power and IR
+# of the shift workload, and the project's own scripts on the final layout.
+# Every part runs, and the target fails if any of them failed.
+signoff: views
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-shift || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-run:
 	$(SIGNOFF) --out build/signoff/full
+
+signoff-shift:
+	$(SIGNOFF) -D workload=shift -D power_mode=shift --only power,ir --out build/signoff/shift
+
+signoff-scripts: $(FLOW_DIR)/final.odb
+	status=0; \
+	CHECK_ODB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift-fails || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) reset-x-self-test || status=1; \
+	exit $$status
