@@ -22,13 +22,21 @@ if {[regexp -all -line {(not found|no valid objects|matches no)} $sdc_messages] 
 }
 
 # worst setup and hold slack at each corner
+# A path found earlier is freed by the next search, so each slack is read at
+# once.
+proc worst_path_slack {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    return none
+  }
+  return [format %.3f [get_property $path slack]]
+}
+
 proc report_corners {title} {
   puts "slack $title"
   foreach corner {slow fast} {
-    set setup [lindex [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-    set hold [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-    set setup_slack [expr {$setup eq "" ? "none" : [format %.3f [get_property $setup slack]]}]
-    set hold_slack [expr {$hold eq "" ? "none" : [format %.3f [get_property $hold slack]]}]
+    set setup_slack [worst_path_slack max $corner]
+    set hold_slack [worst_path_slack min $corner]
     puts [format "  %-7s %-5s setup %8s  hold %8s" $::timing_mode $corner $setup_slack $hold_slack]
   }
 }
