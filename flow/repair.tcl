@@ -48,7 +48,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup
-repair_timing -setup -repair_tns 100 -max_passes 1000 -verbose
+# Repair to a margin, so the clock tree and routed wires start from positive
+# slack. Without it the repair stops at zero (+0.007 ns on 0e70aac).
+set placement_setup_margin_ns 0.30
+repair_timing -setup -setup_margin $placement_setup_margin_ns -repair_tns 100 -max_passes 1000 -verbose
 estimate_parasitics -placement
 puts "after repair_timing"
 report_worst_slack -max
@@ -66,4 +69,6 @@ dict for {master count} [lsort -stride 2 -dictionary $buffer_counts] {
   puts "buffers $master $count"
 }
 
+# supply pins of the new buffers
+global_connect
 write_db $build_dir/6_3_repair.odb
