@@ -54,4 +54,6 @@ puts [sta::redirect_string_end]
 if {$placement_failed} {
   fail "check_placement: $placement_error"
 }
+# supply pins of the new cells
+global_connect
 write_db $build_dir/8_1_cts.odb

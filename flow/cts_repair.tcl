@@ -35,4 +35,6 @@ if {$placement_failed} {
 }
 estimate_parasitics -placement
 report_corners "after legalization"
+# supply pins of the new cells
+global_connect
 write_db $build_dir/8_2_cts_repair.odb
