@@ -18,9 +18,9 @@ test: model-test function place early check_floorplan check_floorplan_fails rese
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, mutants and coverage on the RTL
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # constraints of every mode on the placed design
 early: $(FLOW_DIR)/7_detail_place.odb
