@@ -234,6 +234,7 @@ foreach inst [$block getInsts] {
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
@@ -258,6 +259,7 @@ proc link_loads {net} {
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
