@@ -17,14 +17,18 @@ if {$placement_failed} {
 }
 
 # Metal1 holds the rails and the cell pins, so signal wires start on Metal2.
-# Crowding Metal2 slows detailed routing most, so it keeps the largest
-# reserve.
+# The reserve on Metal2 and Metal3 is smaller than in placement, because the
+# overflow left near the SRAM pin edges (run 14, 550 gcells of one or two
+# tracks) did not clear in 25 extra passes at 0.65 and 0.5. What is left after
+# a bounded number of passes goes to the detailed router, and the overflow is
+# reported.
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 pin_access
-global_route -congestion_report_file $build_dir/9_global_route_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $build_dir/9_global_route_congestion.rpt -congestion_iterations 20 \
+  -allow_congestion -verbose
 
 # timing with routed wires
 estimate_parasitics -global_routing
