@@ -111,9 +111,12 @@ scale = 1.0 / (def_units * dbu)
 rows = db.Region()
 row_pattern = re.compile(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", re.M)
 row_height = um(3.78)
+row_origin = None
 for match in row_pattern.finditer(def_text):
     x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[1:])
     rows.insert(db.Box(int(x * scale), int(y * scale), int((x + count_x * step_x) * scale), int(y * scale) + row_height))
+    if row_origin is None or int(y * scale) < row_origin:
+        row_origin = int(y * scale)
 rows.merge()
 keepout = db.Region()
 blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.S | re.M)
@@ -130,16 +133,17 @@ step(f"{len(row_pattern.findall(def_text))} rows, keep-out {keepout.bbox().to_dt
 holder = layout.create_cell("fill_holder")
 
 
-def place_fill(name, area, pitch, shapes):
-    """Fill area with square tiles, each holding one box per layer inset by its margin, and return what is left."""
+def place_fill(name, area, pitch_x, pitch_y, shapes, origin=db.Point(0, 0), box=None):
+    """Fill area with tiles, each holding one box per layer inset by its margin, and return what is left."""
     cell = layout.create_cell(name)
-    for layer, datatype, margin in shapes:
-        cell.shapes(layout.layer(layer, datatype)).insert(db.Box(um(margin), um(margin), um(pitch - margin), um(pitch - margin)))
-    tile = db.Box(0, 0, um(pitch), um(pitch))
+    for layer, datatype, margin_x, margin_y in shapes:
+        cell.shapes(layout.layer(layer, datatype)).insert(
+            db.Box(um(margin_x), um(margin_y), um(pitch_x - margin_x), um(pitch_y - margin_y)))
+    tile = box if box is not None else db.Box(0, 0, um(pitch_x), um(pitch_y))
     remaining = db.Region()
-    holder.fill_region(area, cell.cell_index(), tile, db.Vector(um(pitch), 0), db.Vector(0, um(pitch)),
-                       db.Point(0, 0), remaining, db.Vector(), None)
-    fill_cells.append(cell)
+    holder.fill_region(area, cell.cell_index(), tile, db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)),
+                       origin, remaining, db.Vector(), None)
+    fill_cells.append(name)
     return remaining
 
 
@@ -152,7 +156,7 @@ for layer in (1, 5, 6, 7, 14, 31):
     feol_exclude += top_shapes(layer).sized(um(1.2))
 feol_area = fill_area - feol_exclude
 step(f"Activ and GatPoly fill area {feol_area.area() * dbu * dbu / 1e6:.3f} mm2")
-place_fill("fill_activ", feol_area, 4.6, [(1, FILL_DATATYPE, 0.6), (5, FILL_DATATYPE, 0.4)])
+place_fill("fill_activ", feol_area, 4.6, 4.6, [(1, FILL_DATATYPE, 0.6, 0.6), (5, FILL_DATATYPE, 0.4, 0.4)])
 step("Activ and GatPoly fill placed")
 
 # Fill Metal1 only beside filler cells and off the logic cells, whose own Metal1 leaves no room.
@@ -164,15 +168,20 @@ for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"
     else:
         exclude += drawn(layer, skip=cell_indexes(block_names)).sized(um(0.5))
     area = fill_area - exclude
-    remaining = place_fill(f"fill_{name}_coarse", area, 3.5, [(layer, FILL_DATATYPE, 0.5)])
-    place_fill(f"fill_{name}_fine", remaining, 1.5, [(layer, FILL_DATATYPE, 0.25)])
+    if layer == 8:
+        row_remaining = place_fill("fill_Metal1_rows", area, 1.5, 3.78, [(layer, FILL_DATATYPE, 0.25, 0.79)],
+                          db.Point(0, row_origin + um(0.79)), db.Box(0, um(0.79), um(1.5), um(2.99)))
+    else:
+        row_remaining = area
+    remaining = place_fill(f"fill_{name}_coarse", row_remaining, 3.5, 3.5, [(layer, FILL_DATATYPE, 0.5, 0.5)])
+    place_fill(f"fill_{name}_fine", remaining, 1.5, 1.5, [(layer, FILL_DATATYPE, 0.25, 0.25)])
     step(f"{name} fill placed in {area.area() * dbu * dbu / 1e6:.3f} mm2")
 
 # top metal fill, allowed over the keep-out
 for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):
     exclude = blocks.sized(um(3.0)) + drawn(layer, skip=cell_indexes(block_names)).sized(um(3.0))
     area = fill_area - exclude
-    place_fill(f"fill_{name}", area, 9.0, [(layer, FILL_DATATYPE, 1.5)])
+    place_fill(f"fill_{name}", area, 9.0, 9.0, [(layer, FILL_DATATYPE, 1.5, 1.5)])
     step(f"{name} fill placed in {area.area() * dbu * dbu / 1e6:.3f} mm2")
 
 # flatten the fill into the top cell
@@ -182,31 +191,44 @@ for layer_index in layout.layer_indexes():
     if not shapes.is_empty():
         top.shapes(layer_index).insert(shapes)
 holder.delete()
+for name in fill_cells:
+    if layout.has_cell(name):
+        layout.cell(name).delete()
+
+# check the fill against the pads, macros, keep-out and seal ring
+for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134):
+    index = layout.find_layer(layer, FILL_DATATYPE)
+    fill = db.Region(top.shapes(index))
+    intruding = fill.interacting(blocks).count() + fill.outside(fill_area).count()
+    if layer not in (126, 134):
+        intruding += fill.interacting(keepout).count()
+    if intruding:
+        fail(f"{intruding} fill shapes on layer {layer} touch a pad, macro, the keep-out or the seal ring")
+    step(f"layer {layer}: {fill.count()} fill shapes")
 if len(layout.top_cells()) != 1:
     fail(f"{len(layout.top_cells())} top cells after fill")
 layout.write(out_file)
 step(f"wrote {out_file}")
 
-# Report the density of each layer over the die and over windows of 800 um at a
-# step of 400 um. A second grid of windows ends on the die edge, as the kit's
-# last row and column do, so some windows are counted that the kit leaves out.
-pixel = um(400.0)
-last = die.width() - 2 * pixel
-origins = sorted({0, last % pixel})
+# Report the density of each layer over the die and over the kit's windows of
+# 800 um at a step of 400 um, the last row and column ending on the die edge.
+window = um(800.0)
+last = die.width() - window
+starts = list(range(0, last + 1, um(400.0)))
+if starts[-1] != last:
+    starts.append(last)
 die_area = die.area()
 
 
-def window_densities(region):
+def window_densities(indexes):
     densities = []
-    for origin_x in origins:
-        for origin_y in origins:
-            count_x = (die.width() - origin_x) // pixel
-            count_y = (die.height() - origin_y) // pixel
-            areas = region.rasterize(db.Point(origin_x, origin_y), db.Vector(pixel, pixel), count_x, count_y)
-            for column in range(count_x - 1):
-                for row in range(count_y - 1):
-                    total = areas[row][column] + areas[row][column + 1] + areas[row + 1][column] + areas[row + 1][column + 1]
-                    densities.append(total / (4.0 * pixel * pixel))
+    for x in starts:
+        for y in starts:
+            box = db.Box(x, y, x + window, y + window)
+            region = db.Region()
+            for index in indexes:
+                region.insert(top.begin_shapes_rec_overlapping(index, box))
+            densities.append((region & db.Region(box)).area() / box.area())
     return densities
 
 
@@ -221,14 +243,13 @@ density_layers = (("Activ", (1, 1, 1), (0, 20, 22), 0.35, 0.55, 0.25, 0.65),
                   ("TopMetal2", (134, 134), (0, 22), 0.25, 0.70, 0.0, 1.0))
 misses = 0
 for name, layers, datatypes, low, high, window_low, window_high in density_layers:
+    indexes = [layout.find_layer(layer, datatype) for layer, datatype in zip(layers, datatypes)]
+    indexes = [index for index in indexes if index is not None]
     region = db.Region()
-    for layer, datatype in zip(layers, datatypes):
-        index = layout.find_layer(layer, datatype)
-        if index is not None:
-            region.insert(top.begin_shapes_rec(index))
-    region.merge()
+    for index in indexes:
+        region.insert(top.begin_shapes_rec(index))
     ratio = region.area() / die_area
-    windows = window_densities(region)
+    windows = window_densities(indexes)
     verdict = "ok" if low <= ratio <= high and window_low <= min(windows) and max(windows) <= window_high else "MISS"
     misses += verdict != "ok"
     print(f"fill: density {name:9s} {100 * ratio:5.1f} % (limits {100 * low:.0f} to {100 * high:.0f} %), "
