@@ -1,6 +1,7 @@
 # Density fill
 
 import re
+import os
 import sys
 import time
 
@@ -210,8 +211,11 @@ if len(layout.top_cells()) != 1:
 layout.write(out_file)
 step(f"wrote {out_file}")
 
-# Report the density of each layer over the die and over the kit's windows of
-# 800 um at a step of 400 um, the last row and column ending on the die edge.
+# The kit's density deck in the sign-off judges the fill. This report of each
+# layer's density over the die and the kit's windows of 800 um at a 400 um step
+# takes longer than the fill, so it runs only when asked for.
+if os.environ.get("FILL_DENSITY_REPORT") != "1":
+    sys.exit(0)
 window = um(800.0)
 last = die.width() - window
 starts = list(range(0, last + 1, um(400.0)))
