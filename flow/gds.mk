@@ -35,7 +35,7 @@ $(FLOW_DIR)/final_gds.inputs: $(FLOW_DIR)/final_merged.gds $(FLOW_DIR)/final.def
 	$(input_stamp)
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.inputs
 	$(call run_stage,final_gds,$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/final_merged.gds $(FLOW_DIR)/final.def $@)
-	@grep -E '^fill: (density|window)' $(FLOW_DIR)/final_gds.log
+	@grep -E '^fill: (layer|density)' $(FLOW_DIR)/final_gds.log
 
 gds_clean:
 	rm -f $(FLOW_DIR)/final.def $(FLOW_DIR)/seal_ring.gds $(FLOW_DIR)/final_merged.gds $(FLOW_DIR)/final.gds \
