@@ -42,7 +42,7 @@ scan_stitch: $(FLOW_DIR)/6_2_scan_stitch.odb
 repair: $(FLOW_DIR)/6_3_repair.odb
 detail_place place: $(FLOW_DIR)/7_detail_place.odb
 cts: $(FLOW_DIR)/8_1_cts.odb
-cts_repair: $(FLOW_DIR)/8_4_capture_hold.odb
+cts_repair: $(FLOW_DIR)/8_5_func_recheck.odb
 global_route: $(FLOW_DIR)/9_global_route.odb
 detail_route: $(FLOW_DIR)/10_detail_route.odb
 final route: $(FLOW_DIR)/final.odb
@@ -129,7 +129,13 @@ $(FLOW_DIR)/8_4_capture_hold.odb: $(FLOW_DIR)/8_4_capture_hold.inputs
 	$(call run_stage,8_4_capture_hold,TIMING_MODE=capture INPUT_STAGE=8_3_shift_hold OUTPUT_STAGE=8_4_capture_hold $(OPENROAD) flow/test_hold.tcl)
 	@grep -E '^slack |^  capture ' $(FLOW_DIR)/8_4_capture_hold.log | tail -3
 
-$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_4_capture_hold.odb flow/global_route.tcl flow/macro_diodes.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/8_5_func_recheck.inputs: $(FLOW_DIR)/8_4_capture_hold.odb flow/func_recheck.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/8_5_func_recheck.odb: $(FLOW_DIR)/8_5_func_recheck.inputs
+	$(call run_stage,8_5_func_recheck,$(OPENROAD) flow/func_recheck.tcl)
+	@grep -E '^slack |^  func |^round |removed' $(FLOW_DIR)/8_5_func_recheck.log | tail -8
+
+$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_5_func_recheck.odb flow/global_route.tcl flow/macro_diodes.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/9_global_route.inputs
 	$(call run_stage,9_global_route,$(OPENROAD) flow/global_route.tcl)

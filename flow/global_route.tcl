@@ -1,7 +1,7 @@
 # Global routing
 set both_corners 1
 source flow/load.tcl
-read_db $build_dir/8_4_capture_hold.odb
+read_db $build_dir/8_5_func_recheck.odb
 set block [ord::get_db_block]
 source flow/mode.tcl
 

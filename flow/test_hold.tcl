@@ -14,8 +14,20 @@ set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 report_corners "before hold repair"
 
-# hold at both corners
+# hold at both corners, with the new delay cells listed for the functional
+# check that follows
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 20
+set added [open $build_dir/${output_stage}_hold_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $added [$inst getName]
+  }
+}
+close $added
 estimate_parasitics -placement
 report_corners "after hold repair"
 
