@@ -5,8 +5,7 @@ acq_chip is tested through eight full-scan chains. Every flip-flop except the
 first stage of a synchronizer is a scan flop (``sg13g2_sdfrbp_1``). In the
 test modes the core clock pin clocks every domain, ``rst_n`` resets every
 flip-flop directly and the four scan groups clock one after the other on
-each edge, so that no edge switches more than 30% of the scan flops at
-once.
+each edge, so that the scan flops do not all switch on one edge.
 
 Pins and modes
 --------------
@@ -78,8 +77,7 @@ The groups clock in the order 0, 1, 2, 3 on every rising edge of
 ``clk_core``, in shift and in capture. Each step is one
 ``sg13g2_dlygate4sd3_1``, 0.24 to 0.29 ns at the fast corner and 0.54 to
 0.66 ns at the slow corner, so group 3 clocks about 0.8 to 1.8 ns after
-group 0. The step must stay larger than a group's own clock spread. No clock
-tree has been built yet, so this has not been checked.
+group 0.
 
 =====  =====================  ======  =====================================================
 group  delay                  chains  contents
@@ -92,17 +90,93 @@ group  delay                  chains  contents
 3      three steps, last      6, 7    ADC domain, input FIFO read side, ``acq_derotator``
 =====  =====================  ======  =====================================================
 
-The group balance step of the flow (commit c19d7b3) moves core flip-flops
-between neighbouring groups until the groups are equal, so a unit at a group
-boundary can have flip-flops in two groups. Paths that run from an earlier
-group to a later one are hold checks of one to three steps in both test
-modes. The specification lists them under Scan and test.
+The group balance step of the flow moves core flip-flops between
+neighbouring groups until the groups are equal, so a unit at a group
+boundary can have flip-flops in two groups.
+
+The clock tree stage (``flow/cts.tcl``) builds the trees on the functional
+clocks, with ``test_mode`` at 0, from the three clock pads through the
+domain muxes and the stagger wrappers. The balancing step that follows
+(``flow/clock_balance.tcl``) moves every clock gate and SRAM clock pin along
+its group's tree, because the tree builder hangs them on a leaf like a
+register and the registers behind a gate then clock late. It then adds
+delay buffers at the roots of the early core groups to bring them up to the
+latest group. These figures are from run 14's tree at the slow corner with
+placement parasitics in ``func``:
+
+=====  =========  ===================  ===========  ========================
+group  registers  mean latency before  root delay   after, before the latest
+                  balancing            buffers      group
+=====  =========  ===================  ===========  ========================
+0      1,876      4.07 ns              0            latest
+1      1,259      3.86 ns              2            0.19 ns
+2      860        3.61 ns              4            0.29 ns
+3      1,302      3.48 ns              7            0.14 ns
+=====  =========  ===================  ===========  ========================
+
+The registers counted are those clocked from the group root without a clock
+gate. The root buffers are placed behind the stagger select, so they stay in
+the clock path in the test modes, where the stagger steps add to them. The
+test-mode latencies themselves have not been measured.
+
+Note that the stagger does not keep the edges of neighbouring groups apart.
+Inside one group tree the register latencies spread over about 0.8 to
+1.0 ns (earliest to latest) at the slow corner, which is more than one
+stagger step at that corner. The spread at the fast corner was not read. The stagger separates the mean edges of the
+groups, but the late registers of one group clock together with the early
+registers of the next, so the peak shift current is higher than the group
+shares alone would give. This is a known weakness, and the peak current has
+not been analysed.
 
 A chain never crosses a group. Where a chain passes from one clock tree to
 another inside its group, for example from the ADC tree to the core tree in
-group 3, the stitching inserts a lockup latch (``sg13g2_dllrq_1`` with
+group 3 or onto the output of a clock gate, the stitching
+(``flow/scan_stitch.tcl``) inserts a lockup latch (``sg13g2_dllrq_1`` with
 ``RESET_B`` tied high). The latch is open while the launching clock is low,
-so it adds no shift cycle and does not change the chain length.
+so it adds no shift cycle and does not change the chain length. A link into
+or out of a falling-edge flip-flop gets no latch. The ADC capture registers
+take I and the frame marker on the falling edge, so such a link already has
+half a cycle of hold margin, and a latch there would open on the capturing
+edge. In run 14, chain 7 starts on the 13 falling-edge capture registers and
+passes to the ADC tree without a latch.
+
+Backward paths and their hold repair
+------------------------------------
+
+A path from an earlier group to a later one runs against the stagger. Its
+capture edge comes one to three steps after its launch edge, so in shift and
+in capture mode it is a hold check with that much extra clock skew. The
+specification lists these paths under Scan and test. Paths from a later
+group to an earlier one gain hold margin from the stagger.
+
+The flow repairs hold with the test-mode constraints at both corners, first
+in shift mode (stage 8_3, ``flow/test_hold.tcl``) and then in capture mode
+(stage 8_4, the same script). Each stage writes the delay cells it added to
+a list for the functional recheck. In the first pass of run 14 the shift
+repair found 669 hold endpoints and inserted 1,186 delay cells, and capture
+mode then had no hold miss::
+
+   slack before hold repair
+     shift   slow  setup    3.081  hold   -1.736
+     shift   fast  setup    5.352  hold   -1.254
+   [INFO RSZ-0046] Found 669 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1186 hold buffers.
+   slack after hold repair
+     shift   slow  setup    3.081  hold    0.090
+     shift   fast  setup    5.352  hold    0.080
+
+Those cells took the functional setup slack at the slow corner from
+-0.17 ns to -2.60 ns in run 14, because some of them sat on long control
+paths from group 0 to group 3. One path, from ``u_control.fine_ref`` to
+``u_derotator.u_replay_jump.remaining``, received seven of them.
+
+The functional recheck (stage 8_5, ``flow/func_recheck.tcl``) therefore
+removes every test-mode hold cell that lies on a failing functional path at
+the slow corner, a round at a time because each removal moves the worst
+path, and then repairs functional setup and hold again. A shift or capture
+hold miss that such a removal reopens is not repaired again. It is left for
+the sign-off to report and is listed under Not yet verified. The figures of
+the rerun with this stage are in the run record under run 14.
 
 Shift timing
 ------------
@@ -127,49 +201,54 @@ The tester drives ``clk_core`` at 25 MHz (40 ns). The test-mode constraints
    * - ``rst_n``
      - changes only with the clock stopped
 
-Strobe the scan outputs in the last 8 ns before the next rising edge. One
-load or unload takes as many shift cycles as the longest chain, so
-1,281 cycles (51.2 µs) on run 6 and about 1,149 cycles (46.0 µs) once the
-group balance step is in a run.
+A scan output must be valid 8 ns before the next rising edge, so the path
+from a chain tail through the scan-out multiplexer and pad into 5 pF has
+32 ns. Strobe the scan outputs in the last 8 ns before the next rising edge.
+One load or unload takes as many shift cycles as the longest chain, so
+1,223 cycles (48.9 µs) on run 14.
 
 Chains of the latest run
 ------------------------
 
-The latest run in the run record is run 6, the clean build of commit
-a5b04fa. Its scan stitching wrote these chains, and the flow's floorplan
-and scan target check read them back:
+Run 14 is the latest run in the run record. Its scan stitching (stage 6_2)
+wrote these chains:
 
 =====  =====  ======  ===============
 chain  group  length  lockup latches
 =====  =====  ======  ===============
-0      0      1,281   7
-1      0      1,281   3
-2      1      1,162   2
-3      1      1,162   1
-4      2      1,067   1
-5      2      1,067   1
-6      3      1,085   13
-7      3      1,085   19
+0      0      1,222   7
+1      0      1,222   3
+2      1      1,223   2
+3      1      1,222   2
+4      2      1,222   1
+5      2      1,222   1
+6      3      1,222   13
+7      3      1,222   18
 =====  =====  ======  ===============
 
-The chains hold 9,190 scan flops and 47 lockup latches. Their lengths are
-16.71% apart, against the 2% that the requirement allows, so run 6 fails
-this target. The groups hold these shares of the scan flops, every one
-within the 30% limit:
+The chains hold 9,777 scan flops and 47 lockup latches, and their lengths
+are 0.08% apart. The stitching log gives::
 
-=====  =====
-group  share
-=====  =====
-0      27.9%
-1      25.3%
-2      23.2%
-3      23.6%
-=====  =====
+   scan flip-flops 9777, chains 1222 to 1223 long (spread 0.08%), lockup latches 47
 
-Run 6 predates the group balance step. On the a5b04fa netlist that step
-gives chains of 1,148 to 1,149 flops, 0.09% apart (commit c19d7b3), but no
-recorded run includes it yet. The cell order of every chain is written to
-the scan chain list that the Scan chain list page describes.
+The group balance step moved core flip-flops between neighbouring groups to
+give these shares of the scan flops:
+
+=====  ==============  =============  =====
+group  before balance  after balance  share
+=====  ==============  =============  =====
+0      2,615           2,444          25.0%
+1      2,711           2,445          25.0%
+2      2,260           2,444          25.0%
+3      2,191           2,444          25.0%
+=====  ==============  =============  =====
+
+The floorplan and scan check passed every item on run 14's clock-tree
+database (``8_1_cts.odb``). It found 8 chains, each inside one group, with
+lengths of 1,222 to 1,223 (0.08%, within 2%), every one of the 9,777 scan
+flops on exactly one chain, each group at 25.0% against the 30% limit, and
+no synchronizer first stage on a chain. The cell order of every chain is
+written to the scan chain list that the Scan chain list page describes.
 
 Scan shift simulation
 ---------------------
@@ -273,18 +352,22 @@ mismatches.
 Not yet verified
 ----------------
 
-* No scan shift simulation exists, neither of the placed netlist nor of a
-  routed one, which the flow has not reached. Nothing shows yet that a
-  pattern passes through every chain with its listed length.
+* The scan shift simulation above ran on an earlier clock-tree database
+  (chains of 1,213 and 1,214 flops), not on run 14's databases, and no
+  routed database has been simulated.
 * The RTL has no chains, since they are stitched in the flow. The chip
   bench run ``test=shift`` therefore checks only that no output is unknown
   and that the held outputs stay low. On the RTL of commit 9e74225 it saw no
   change on ``host_data`` in 3,000 shift cycles, as expected.
-* Shift and capture timing has not been run at either corner, and the hold
-  repair of the paths between groups and of the scan inputs is not done.
-* The chains are not within 2% in any recorded run.
+* Shift and capture timing has been analysed only with placement
+  parasitics (run 14, stages 8_3 and 8_4). A shift or capture hold miss
+  that the functional recheck reopens is not repaired again, and only the
+  sign-off on routed parasitics will report it.
+* The test-mode clock latencies of the groups have not been measured, and
+  the peak shift current with overlapping group edges has not been
+  analysed. The static IR drop of the shift workload has not been analysed
+  either.
 * Leaving a test mode has not been simulated.
 * No test patterns have been generated, so there is no fault coverage
   figure. The SRAM macros are not tested, because their BIST inputs are
   tied off.
-* The static IR drop of the shift workload has not been analysed.
