@@ -135,7 +135,7 @@ $(FLOW_DIR)/8_5_func_recheck.odb: $(FLOW_DIR)/8_5_func_recheck.inputs
 	$(call run_stage,8_5_func_recheck,$(OPENROAD) flow/func_recheck.tcl)
 	@grep -E '^slack |^  func |^round |removed' $(FLOW_DIR)/8_5_func_recheck.log | tail -8
 
-$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_5_func_recheck.odb flow/global_route.tcl flow/macro_diodes.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/9_global_route.inputs: $(FLOW_DIR)/8_5_func_recheck.odb flow/global_route.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/9_global_route.inputs
 	$(call run_stage,9_global_route,$(OPENROAD) flow/global_route.tcl)

@@ -5,17 +5,6 @@ read_db $build_dir/8_5_func_recheck.odb
 set block [ord::get_db_block]
 source flow/mode.tcl
 
-# diodes beside the SRAM pins, then legalize them
-source flow/macro_diodes.tcl
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-sta::redirect_string_begin
-set placement_failed [catch {check_placement -verbose} placement_error]
-puts [sta::redirect_string_end]
-if {$placement_failed} {
-  fail "check_placement: $placement_error"
-}
-
 # Metal1 holds the rails and the cell pins, so signal wires start on Metal2.
 # The reserve on Metal2 and Metal3 is smaller than in placement, because the
 # overflow left near the SRAM pin edges (run 14, 550 gcells of one or two
@@ -35,7 +24,7 @@ estimate_parasitics -global_routing
 report_corners "after global routing"
 
 # antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+repair_antennas $antenna_diode -iterations 2 -ratio_margin 20
 sta::redirect_string_begin
 check_antennas
 puts [sta::redirect_string_end]
