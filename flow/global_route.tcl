@@ -23,6 +23,27 @@ global_route -congestion_report_file $build_dir/9_global_route_congestion.rpt -c
 estimate_parasitics -global_routing
 report_corners "after global routing"
 
+# Repair with the routed wires. Nets that cross between the FFT and the
+# equalizer SRAMs route up to 1.5 mm (0.24 pF on an sg13g2_a221oi_1, 4.1 ns,
+# run 14 probe), which the placement estimate did not show.
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1}]
+set_placement_padding -global -left 1 -right 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/9_global_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "after repair_design"
+
+repair_timing -setup -repair_tns 100 -max_passes 500
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/9_global_route_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_corners "after timing repair"
+global_connect
+
 # antennas
 repair_antennas $antenna_diode -iterations 2 -ratio_margin 20
 sta::redirect_string_begin
