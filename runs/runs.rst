@@ -1,7 +1,9 @@
-Placement runs
-==============
+Runs
+====
 
-These runs take the full ``acq_chip`` RTL through ``make place``. Timing is
+Runs 1 to 13 take the full ``acq_chip`` RTL through ``make place``. Run 14
+is the first pass past placement, and run 15 the landing checks on the same
+flow. Timing is
 read at the slow corner (1.08 V, 125 C) in ``func`` with the functional
 constraints, 5% derates, 0.22 ns setup uncertainty, ideal clocks and
 placement parasitics. Hold is read at the same corner with ideal clocks, so
@@ -49,6 +51,14 @@ run  design                stage reached  WNS ns        TNS ns    hold ns   over
      repair slew
 13   CORR_TAPS 12, the     detail place   -0.274        -0.82     -0.67     not read     --   1.31      80,245  50.3%  3b990ab
      landing checks
+14   pipelined RTL,        detail place   -0.106        -0.23     -0.68     not read     --   1.32      80,781  50.4%  5822527
+     placement margin
+14   clock trees and       test-mode      -0.137        --        +0.103    --           --   --        86,305  --     d2ea605
+     hold repair           hold, func
+                           recheck
+14   routing               global route   -3.84         --        -0.64     46 gcells    --   --        --      --     d2ea605
+                           (first)        (GR est.)               (fast)
+15   landing checks        detail place   -0.106        -0.23     -0.68     not read     --   1.32      80,781  50.4%  d2ea605
 ===  ====================  =============  ============  ========  ========  ===========  ===  ========  ======  =====  ============
 
 Runs 9 to 11 share synthesis, floorplan and global placement (stages 1 to
@@ -415,3 +425,85 @@ but still needs a pipeline stage in the equalizer before the clock tree. The
 picture ``placed.png`` is from this run. Run 11 met setup on the same flow
 at 16 taps, so the difference lies in the placement of the 12-tap netlist,
 not in the flow.
+
+
+Run 14: clock trees, hold repair and global routing
+---------------------------------------------------
+
+Run 14 builds the RTL frozen at 0e70aac in a clean worktree. Synthesis to
+detailed placement ran at 5822527, whose placement stages differ from the
+landing checks' only in the 0.30 ns setup margin of the repair stage. The
+stages after placement were rerun as the fixes below landed, up to d2ea605
+and the commits after it that touch only global routing. Threads were 6 up
+to global routing and 12 or 13 after it. Placed, the worst path is one
+cross-correlator fan-out (``best_m`` to ``operand_a``, -0.106 ns, 4
+endpoints), every other unit has 0.28 to 0.44 ns.
+
+*Clock trees.* The tree builder hung every clock gate and SRAM clock pin on
+a leaf of its group tree. On run 13's placement the registers behind the
+autocorrelator gate came 1.3 ns late and the SRAMs 1.3 ns early, and the
+four core groups differed by 0.6 ns. ``flow/clock_balance.tcl`` now moves
+each gate and SRAM clock pin along its tree, delays each SRAM pin to 0.5 ns
+ahead of its group, and delays the early groups at their roots::
+
+   group u_core.u_stagger_g2_core.u_select mean latency 3.605 ns over 860 registers
+   group u_core.u_stagger_g3_core.u_select mean latency 3.475 ns over 1302 registers
+   group u_core.u_stagger_g1_core.u_select mean latency 3.863 ns over 1259 registers
+   group u_core.u_stagger_g0_core.u_select mean latency 4.073 ns over 1876 registers
+   clock balance round 1: 18 pins moved, 53 delay buffers
+   group u_core.u_stagger_g2_core.u_select: 4 delay buffers, 0.293 ns before the latest group
+
+The registers inside one group tree still spread over 0.8 to 1.0 ns at the
+slow corner, more than one stagger step.
+
+*Hold in three modes.* Repairing hold in shift mode after the functional
+repair took functional setup from -0.171 to -2.598 ns (297 failing
+endpoints, TNS -391 ns, analysis of ``8_4_capture_hold.odb`` with placement
+parasitics). The shift repair had put seven delay cells on the control
+path from ``u_control.fine_ref`` (group 0) to
+``u_derotator.u_replay_jump.remaining`` (group 3). The functional recheck
+(stage 8.5) removed the 77 test-mode cells on failing functional paths and
+repaired again:
+
+=============================  =============  ============  ==========  ==========
+stage                          func setup     func hold     shift hold  cells added
+                               slow, ns       fast, ns      slow, ns
+=============================  =============  ============  ==========  ==========
+clock trees                    -0.275         -0.357        not read    65 delay
+functional repair              -0.171         +0.079        -1.736      hold 900
+shift hold repair              -2.598         +0.079        +0.090      1,186 delay
+functional recheck             -0.137         +0.080        not read    77 removed
+=============================  =============  ============  ==========  ==========
+
+Shift-mode hold after the recheck is not known until sign-off; the
+endpoints whose cells were removed will miss.
+
+*Global routing.* With reserves of 0.65 on Metal2 and 0.5 on Metal3, 550
+gcells beside the SRAM pin edges stayed one or two tracks over after 25
+extra passes, at 40 s a pass. At 0.50 and 0.35 and 20 passes, 46 remained.
+The 2,744 antenna diodes that the first version placed at the SRAM pins
+were dropped. Functional setup read -3.84 ns with global-route parasitics.
+A probe of the same database without extra passes read -0.50 ns, and one
+with 20 passes -5.09 ns::
+
+   u_core.u_fft.u_fft2.rdata[26]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   cap 0.23  delay 1.12
+   _143856_/Y (sg13g2_a221oi_1)                                  cap 0.24  delay 4.13
+   _193242_/Y (sg13g2_nand3_1)                                   cap 0.22  delay 2.22
+
+These are nets of about 1.5 mm between the FFT and equalizer SRAMs on
+single-strength gates. The global-route stage now repairs slew,
+capacitance, setup and functional hold with routed parasitics and reroutes
+the changed nets. Its figures, detailed routing and the sign-off follow
+below where they were reached.
+
+Run 15: the landing checks
+--------------------------
+
+Run 15 is ``bash .ci/run`` on a clean clone of d2ea605 with an empty
+``HOME``, on three cores. Every check passed in 2,331 s: the function group
+(lock, design, bench 17 of 17, coverage 4 of 4, mutants 2 of 2 in 909 s),
+the flow through detailed placement with the same figures as run 14
+(-0.106 ns, 80,781 cells), the early sign-off (sdc 34 of 34, constrained 26
+of 26, exceptions 3 of 3), the floorplan check and its rotated-macro copy,
+and the four-state reset check with its self-test.
+
