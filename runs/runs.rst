@@ -470,7 +470,7 @@ stage                          func setup     func hold     shift hold  cells ad
                                slow, ns       fast, ns      slow, ns
 =============================  =============  ============  ==========  ==========
 clock trees                    -0.275         -0.357        not read    65 delay
-functional repair              -0.171         +0.079        -1.736      hold 900
+functional repair              -0.171         +0.079        -1.736      50 hold
 shift hold repair              -2.598         +0.079        +0.090      1,186 delay
 functional recheck             -0.137         +0.080        not read    77 removed
 =============================  =============  ============  ==========  ==========
