@@ -64,7 +64,11 @@ Findings of the review of the plan
      - Groups are numbered against the data flow, and the specification lists
        the remaining backward paths with their repair budget.
      - signoff timing slack ``shift`` and ``capture`` at both corners,
-       ``func`` setup before and after in the run record
+       ``func`` setup before and after in the run record. Run 14: the shift
+       repair alone took ``func`` setup from -0.17 to -2.60 ns, so the flow
+       now removes test-mode hold cells on failing functional paths (77 in
+       run 14) and leaves those hold misses to the sign-off, which is not
+       reached yet
    * - R6
      - A false detection before the thresholds are written, or a missed long
        training, leaves ``gain_freeze`` high with no record, so the host never
@@ -110,7 +114,8 @@ Findings of the review of the plan
      - The board load is 5 pF, inside the pads' delay tables, and each output
        pad's ``PAD`` pin is listed with that reason.
      - signoff timing electrical and sdc (port budgets) in ``func`` at both
-       corners
+       corners. The sdc check passes in every mode on the placed design
+       (run 15); electrical needs the routed layout, not reached yet
    * - R11
      - The SRAM input hold time is largest at the slow corner, so with a
        0.5 ns early SRAM clock a hold repair made at the fast corner alone
@@ -118,7 +123,11 @@ Findings of the review of the plan
      - serious
      - Hold is repaired at both corners with delay cells on SRAM data and
        address bits, which cost no setup.
-     - signoff timing slack (hold) at both corners in every mode
+     - signoff timing slack (hold) at both corners in every mode. Run 14
+       repairs ``func`` hold at both corners after the SRAM clocks are set
+       0.5 ns early (+0.103 ns slow, +0.080 ns fast with placement
+       parasitics); the sign-off figures need the routed layout, not reached
+       yet
    * - M1
      - Clock gates held idle in test modes would stop the shift clock to
        their flops.
