@@ -23,8 +23,8 @@ if {$placement_failed} {
 # converge still reaches the checks, which then list what is left.
 set detail_route_passes 40
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
-set route_arguments [list -output_drc $build_dir/10_detail_route_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer $max_routing_layer -verbose 1 -drc_report_iter_step 10 -droute_end_iter $detail_route_passes]
+set route_arguments [list -output_drc $build_dir/10_detail_route_drc.rpt \
+  -verbose 1 -drc_report_iter_step 10 -droute_end_iter $detail_route_passes]
 detailed_route {*}$route_arguments
 
 # Repair antennas that the routed wires still break. The diodes need room,
