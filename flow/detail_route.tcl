@@ -20,8 +20,10 @@ if {$placement_failed} {
 
 # route
 # The search-and-repair passes are bounded, so that a layout that does not
-# converge still reaches the checks, which then list what is left.
-set detail_route_passes 40
+# converge still reaches the checks, which then list what is left. In run 16
+# passes 0 to 9 took 33 minutes at 12 threads and left 473 violations beside
+# the SRAM column, and pass 10 alone ran over 30 minutes.
+set detail_route_passes 10
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
 set route_arguments [list -output_drc $build_dir/10_detail_route_drc.rpt \
   -verbose 1 -drc_report_iter_step 10 -droute_end_iter $detail_route_passes]
