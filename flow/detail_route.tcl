@@ -22,16 +22,22 @@ if {$placement_failed} {
 # The search-and-repair passes are bounded, so that a layout that does not
 # converge still reaches the checks, which then list what is left. In run 16
 # passes 0 to 9 took 33 minutes at 12 threads and left 473 violations beside
-# the SRAM column, and pass 10 alone ran over 30 minutes.
-set detail_route_passes 10
+# the SRAM column, and pass 10 alone ran over 30 minutes. The router counts
+# its passes from 0, so the bound of 9 ends after pass 9.
+set detail_route_passes 9
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
 set route_arguments [list -output_drc $build_dir/10_detail_route_drc.rpt \
   -verbose 1 -drc_report_iter_step 10 -droute_end_iter $detail_route_passes]
 detailed_route {*}$route_arguments
 
 # Repair antennas that the routed wires still break. The diodes need room,
-# so the fill comes out around each repair and goes back after it.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+# so the fill comes out around each repair and goes back after it. Each
+# round routes again over every region that still has violations, and with
+# the violations left beside the SRAM column a round would take as long as
+# the passes above, so no round runs until the routing converges; the
+# violations are counted below and judged by the sign-off.
+set detail_antenna_rounds 0
+for {set round 1} {$round <= $detail_antenna_rounds} {incr round} {
   sta::redirect_string_begin
   set violations [check_antennas]
   puts [sta::redirect_string_end]
