@@ -519,3 +519,40 @@ not checked, because the plan gives no power figure for either workload.
        delay, so sign-off will see these hold paths.
      - signoff timing slack ``shift`` (input hold) at both corners, not run
      - open
+
+Findings from the layout runs
+-----------------------------
+
+These faults of the floorplan were shown by layout runs, not by a reader of
+the plan. The plan is unchanged so far; a change to it goes through the same
+review as the plan had before it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - The centre column stacks six 784 um wide macros, which block Metal1 to
+       Metal3 over their whole area and most of Metal4. A net between a
+       channel and the logic on the far side of one macro can cross it only
+       on TopMetal1 or the gaps of Metal4, and the global router's congestion
+       passes send such nets round the column's east or west end. In run 16
+       the net from ``_160691_`` (north of fft1) to fft1's ``A_ADDR[3]``,
+       93 um apart, has 2,059 um of route guides; setup with routed
+       parasitics goes from -0.52 ns without congestion passes to -2.70 ns
+       with 10 and -3.84 ns with 20, and repair with routed parasitics does
+       not hold, since the repaired nets take the same detours.
+     - serious
+     - Not made. Candidates for the changed plan: keep every driver of a
+       macro's address, control and write data inside its channel (registers
+       at the pins), open a routing channel through the column between the
+       pairs, or shorten the macros' rows (two columns of three).
+     - run 16 global-route probes (runs record); the sign-off's slack and
+       routing items on the routed layout
+     - open

@@ -359,10 +359,14 @@ Not yet verified
   bench run ``test=shift`` therefore checks only that no output is unknown
   and that the held outputs stay low. On the RTL of commit 9e74225 it saw no
   change on ``host_data`` in 3,000 shift cycles, as expected.
-* Shift and capture timing has been analysed only with placement
-  parasitics (run 14, stages 8_3 and 8_4). A shift or capture hold miss
-  that the functional recheck reopens is not repaired again, and only the
-  sign-off on routed parasitics will report it.
+* Shift and capture timing was repaired with placement parasitics (run 14,
+  stages 8_3 and 8_4), and a hold miss that the functional recheck reopens
+  is not repaired again. With global-route parasitics on run 16's routed
+  database, shift and capture hold miss by -0.927 ns at the slow corner
+  (207 endpoints, total -91.7 ns) and -0.415 ns at the fast corner (258
+  endpoints, total -42.1 ns); both modes give the same figures, since the
+  scan flop's hold arcs do not depend on ``scan_en``. The figures at sign-off
+  are in the runs record.
 * The test-mode clock latencies of the groups have not been measured, and
   the peak shift current with overlapping group edges has not been
   analysed. The static IR drop of the shift workload has not been analysed

@@ -3,7 +3,8 @@ Runs
 
 Runs 1 to 13 take the full ``acq_chip`` RTL through ``make place``. Run 14
 is the first pass past placement, and run 15 the landing checks on the same
-flow. Timing is
+flow. Run 16 takes run 14's clock-tree database through global and detailed
+routing to the first GDS. Timing is
 read at the slow corner (1.08 V, 125 C) in ``func`` with the functional
 constraints, 5% derates, 0.22 ns setup uncertainty, ideal clocks and
 placement parasitics. Hold is read at the same corner with ideal clocks, so
@@ -59,6 +60,9 @@ run  design                stage reached  WNS ns        TNS ns    hold ns   over
 14   routing               global route   -3.84         --        -0.64     46 gcells    --   --        --      --     d2ea605
                            (first)        (GR est.)               (fast)
 15   landing checks        detail place   -0.106        -0.23     -0.68     not read     --   1.32      80,781  50.4%  d2ea605
+16   bounded passes,       global route   -2.895        -192      -0.305    74 gcells    --   --        86,375  --     82ac119
+     slew repair,          (second)       (GR est.)     (GR)      (slow)
+     second full route
 ===  ====================  =============  ============  ========  ========  ===========  ===  ========  ======  =====  ============
 
 Runs 9 to 11 share synthesis, floorplan and global placement (stages 1 to
@@ -507,3 +511,69 @@ the flow through detailed placement with the same figures as run 14
 of 26, exceptions 3 of 3), the floorplan check and its rotated-macro copy,
 and the four-state reset check with its self-test.
 
+
+Run 16: global routing bounded, detailed routing, first GDS
+------------------------------------------------------------
+
+Run 16 takes run 14's database after the functional recheck (stage 8.5,
+built from the frozen RTL with the flow of d2ea605, whose stages up to 8.5
+equal b9720f3's) through global routing at 82ac119 (12 threads) and
+detailed routing at ebcb854 (10 threads). Timing is ``func`` at both
+corners with global-route parasitics, read in the stage log or by a scratch
+script on the stage's database.
+
+*Congestion passes against detours.* Every probe started from the same
+database and reserves (0.50 on Metal2, 0.35 on Metal3, 0.15 above) unless
+the row says otherwise. Overflow is the router's total at its end:
+
+===================================  ==========  ============  ==============  ========
+global route                         overflow    setup slow    hold slow/fast  run time
+===================================  ==========  ============  ==============  ========
+no extra passes                      8,069       -0.518        -0.048/-0.004   8 s
+5 passes                             433         -1.702        -0.030/-0.129   66 s
+10 passes (kept)                     56          -2.704        -0.293/-0.262   212 s
+20 passes (run 14)                   46          -3.838        -0.283/-0.637   443 s
+20 passes, 30% critical nets         43          -4.250        -0.262/-0.403   540 s
+20 passes, reserves 0.30/0.20/0.10   26          -5.015        -0.251/-0.467   543 s
+CUGR router                          2,320 wire  -3.238        -0.461/-0.392   14 s
+===================================  ==========  ============  ==============  ========
+
+Each extra pass moves more nets onto detours round the column of six
+64x64 SRAMs. On the kept database the worst nets on failing paths are
+short nets that enter the channel between fft0 and fft1 from logic north
+of fft1, for example::
+
+   _074089_  u_fft1 A_ADDR[3] (1326,1081) from _160691_/Y (1321,1170)   HPWL 93 um    guides 2,059 um, via x = 842
+   _039524_  wire34103/A (1495,1060) from _125228_/Y (1488,1196)         HPWL 143 um   guides 2,009 um, via x = 1,980
+   _106088_  _193439_/A (1303,633) from _193434_/Y (1293,838)            HPWL 215 um   guides 1,462 um
+
+The SRAMs block Metal1 to Metal3 over their whole area and most of Metal4,
+so such a net can cross fft1 only on TopMetal1 or the Metal4 gaps, and the
+router takes it round the column's end instead (guide lengths summed over
+the guide boxes of every layer; HPWL from the pins).
+
+*Stage figures.* The stage routes with 10 passes (56 gcells over, -2.704
+ns), repairs slew and capacitance with routed parasitics (70 buffers),
+legalizes and routes again in full (74 gcells over)::
+
+   slack after repair, routed again
+     func    slow  setup   -2.895  hold   -0.305
+     func    fast  setup    2.303  hold   -0.243
+
+On that database 450 endpoints miss setup at the slow corner (TNS -192 ns),
+32 miss hold at the slow and 97 at the fast corner. Shift and capture give
+the same figures, since the scan flop's hold arcs do not depend on
+``scan_en``: hold -0.927 ns slow (207 endpoints, TNS -91.7 ns) and -0.415 ns
+fast (258 endpoints, TNS -42.1 ns). These are the backward paths between
+groups whose 77 test-mode cells the functional recheck removed, and paths
+that the detours lengthened on the clock side.
+
+*Repair with routed parasitics, not kept.* Setup repair with the routed
+estimate rerouted each changed net and made no progress past its first pass
+in 8 minutes, and the incremental router did not finish 85 slew buffers in
+20 minutes. Writing the routed parasitics out as SPEF and reading them back
+as annotations let the repair run at placement speed: setup -2.811 to
+-1.120 ns (189 buffers, 165 cells resized) and hold to +0.121/+0.080 ns (78
+buffers), 20 minutes for the stage. Routed again in full, the repaired
+design read -2.782 ns setup and -0.083/-0.094 ns hold, because the new nets
+took the same detours. The stage was not kept; the script is not committed.
