@@ -577,3 +577,91 @@ as annotations let the repair run at placement speed: setup -2.811 to
 buffers), 20 minutes for the stage. Routed again in full, the repaired
 design read -2.782 ns setup and -0.083/-0.094 ns hold, because the new nets
 took the same detours. The stage was not kept; the script is not committed.
+
+*Detailed routing.* The router ran on 14 threads with passes bounded at 9
+(counted from 0), with fill cells placed first and no antenna round. It
+took 41 minutes and ended with 473 violations, all between fft0 and fft1
+and over fft1 (y 1,000 to 1,200 um), where the detoured nets enter the
+channel, and no unrouted net::
+
+   [INFO DRT-0199]   Number of violations = 473.
+   violation types: 276 Short, 192 Metal Spacing, 5 Cut Spacing
+   [INFO ANT-0002] Found 323 net violations.
+   unrouted nets 0
+
+A first router run bounded at 40 passes (12 threads) stood at 473
+violations after pass 9 (33 minutes) and spent over 30 minutes on pass 10
+alone; it was stopped.
+
+*Final database and GDS.* Extraction with the kit's rules (one nominal
+corner) gave, in the final stage's log::
+
+   slack routed, extracted
+     func    slow  setup   -3.531  hold   -0.224
+     func    fast  setup    2.465  hold   -0.160
+
+The GDS stage streamed 654,144 vias of 36 types and 39 port labels, drew
+the kit's seal ring to the 2,646 um die and filled every layer in 13.5
+minutes. The picture ``routed.png`` is from this run.
+
+*Sign-off in parts.* The sign-off command ran on that layout at 7c53f49 in
+five parts with ``--only``, each in a folder of its own, beside the
+function group run on the same commit (``build/signoff/run16_*``). None is
+a sign-off run, and nothing was written to ``runs/signoff.csv``.
+
+==========================  ======  =====================================================
+check                       result  figure
+==========================  ======  =====================================================
+lock, design, bench         pass    bench 17 of 17; symbol_cycles 727, freeze_cycles 18
+coverage, mutants           pass    4 of 4 and 2 of 2 items (mutants 848 s)
+size, equiv, crossings      pass    equivalence with ``scan_en`` and ``test_mode`` low
+structure                   fail    ``clone_1_u_core.u_host_clock_mux.u_mux`` A1 undriven
+placement, macros, grid     pass    86,855 cells, 1.498 mm², 53.3% by the check's count
+routing                     fail    504 rule violations and 96 shorts, supply straps
+                                    against signal wires on Metal4 to TopMetal1 between
+                                    fft0 and fft1 and over fft1
+antenna                     fail    323 nets, worst ratio 533 of 200 (Metal2)
+power                       pass    ``frames`` 120.9 mW (clock 63.6 mW), ``shift``
+                                    48.9 mW at 25 MHz
+ir                          fail    ``frames`` 1.747% (21 mV) on VDD at (914, 1122) um;
+                                    ``shift`` 0.661% (7.9 mV), passes
+corners, parasitics         pass    nominal extraction rules scaled by 1.12 and 0.88
+slack                       fail    func setup -4.339 ns slow (279 endpoints, TNS
+                                    -246.9 ns); func hold -0.160 slow, -0.101 typical,
+                                    -0.101 fast (3, 3, 12 endpoints); shift and capture
+                                    hold -0.735 slow, -0.467 typical, -0.354 fast (187,
+                                    194, 234 endpoints)
+electrical                  fail    103 pins over slew at slow (fft1 ``A_ADDR[0]``
+                                    6.3 ns), 30 over capacitance, 2 over fanout
+clocks                      fail    clk_adc port skew 1.107 ns (0.75); clk_core in shift
+                                    and capture 1.619 ns (1.2); 15 clock pins over 150 ps
+                                    at typical (``host_valid`` 536 ps)
+sdc                         fail    port budgets on the built tree: ADC inputs 3.43 to
+                                    8.03 ns against the pin edge (at most 1.0, at least
+                                    5.6), outputs likewise
+constrained, exceptions     pass    26 of 26, 3 of 3
+rtl                         fail    968 of 9,729 registers and 1 macro input not shown
+                                    equal to the RTL; 215 RTL and 144 netlist registers
+                                    have no partner after synthesis
+==========================  ======  =====================================================
+
+The worst setup path is the one of run 14's probe: ``u_fft2.rdata[26]`` to
+``u_equalizer.est0_wdata[19]``. The func hold misses are at the est0 SRAM's
+data inputs (slow) and the SPI shift register into ``frame_config_reg``
+(fast); the test-mode hold misses start at control outputs (``nco_clear``,
+``fine_set``) in group 0 and end in the derotator in group 3, the backward
+paths whose cells the functional recheck removed.
+
+*Own checks on the routed database.* The scan shift simulation flushed
+chains 0 to 6 with their listed lengths; chain 7 measured 1,221 of 1,222
+flops (125 of 257 cycles wrong), as the test note foresaw for the link
+behind its falling-edge ADC capture registers, so the broken-chain copy
+failed on chains 3 and 7 and the self-test failed. The floorplan check
+first stopped with a script error at its signal-wire item, which called a
+wire method that this OpenROAD does not have; with the routed shapes read
+through the wire's path iterator it passed every item on the routed
+database: utilization 55.5% against 53%, no cell, signal wire or supply
+shape below TopMetal1 in the keep-out, pad sides, macro orientations,
+8 chains of 1,222 to 1,223 flops holding all 9,777 scan flops, 25.0% per
+group. Its failure case (the rotated macro) was not rerun on the routed
+database, and no bad input has exercised the signal-wire item.

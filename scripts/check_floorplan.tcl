@@ -131,13 +131,23 @@ foreach net [$block getNets] {
   }
 }
 result [expr {$supply_shapes == 0}] "keep-out holds no supply shape below TopMetal1 ($supply_shapes found)"
+# Each routed shape is read through the wire's path iterator, which gives
+# its layer (for a via, the layer that the path reaches it on).
 set signal_wires 0
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach box [$wire getGeometries] {
-    if {[lsearch $keepout_layers [[$box getTechLayer] getName]] >= 0 && [overlaps [box_of $box] $keepout]} {
-      incr signal_wires
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $wire_path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$path_shape cget -layer]
+      if {[lsearch $keepout_layers [$layer getName]] >= 0 && [overlaps [box_of $shape] $keepout]} {
+        incr signal_wires
+      }
     }
   }
 }

@@ -12,37 +12,54 @@ runs at 137 MHz (7.30 ns). The chip has nine SRAM macros and 53 pads, and is
 taken from SystemVerilog to layout by the project's own Yosys and OpenROAD
 Tcl flow under make.
 
-![placed acq_chip](runs/placed.png)
+![routed acq_chip](runs/routed.png)
 
-The picture is the placed design of run 13. The design is **not signed
-off**. The RTL is frozen, the function group of the sign-off passes, and the
-flow now reaches global routing with clock trees and hold repair in every
-mode (run 14). Detailed routing, fill, seal ring, GDS and the full sign-off
-run are not yet reached on a committed run.
+The picture is the routed design of run 16. The design is **not signed
+off**. The RTL is frozen and the function group of the sign-off passes. Run
+16 is the first pass through global and detailed routing, extraction, seal
+ring, fill and GDS, and the sign-off was run on it in parts (see the runs
+record): setup misses by 4.34 ns on nets that detour round the SRAM column,
+hold misses in every mode, and 473 routing violations and 323 antenna nets
+are left beside that column.
 
 ## Targets and measured figures
 
+Run 16 is built from the frozen RTL: stages up to the functional recheck
+as in run 14 (d2ea605), global routing at 82ac119, detailed routing at
+312dfe7, the final database, GDS and sign-off at 7c53f49. Sign-off figures
+are from `signoff run` with `--only` in parts on that layout
+(`build/signoff/run16_*`).
+
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | placed -0.106 ns (4 endpoints); after clock trees and hold repair -0.137 ns (placement parasitics); global-route estimate -3.84 ns before routed repair | runs 14, 15 |
-| hold, both corners, `func` | not negative | +0.080 ns fast, +0.103 ns slow after the functional recheck (placement parasitics); -0.64 ns fast at global route | run 14 |
-| hold in `shift` and `capture` | not negative | repaired to +0.09 ns, then 77 cells removed where they cost functional setup; not measured after | run 14 |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 55,390 logic cells and 9,827 flip-flops at synthesis, 80,781 placed, 86,305 with trees and hold cells | run 14 |
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | -4.339 ns, 279 of 20,241 endpoints, TNS -246.9 ns (sign-off); placed -0.106 ns | run 16 sign-off; runs 14, 15 |
+| hold in `func` | not negative at every corner | -0.160 ns slow (3 endpoints), -0.101 ns typical (3), -0.101 ns fast (12) | run 16 sign-off |
+| hold in `shift` and `capture` | not negative at every corner | -0.735 ns slow (187 endpoints), -0.467 ns typical (194), -0.354 ns fast (234), the same in both modes | run 16 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | 103 pins over slew at slow (worst fft1 `A_ADDR[0]` 6.3 ns), 30 over capacitance, 2 over fanout | run 16 sign-off |
+| routing | no violation, every net routed | 504 rule violations and 96 shorts (sign-off), 473 by the router after 10 passes, between fft0 and fft1 and over fft1; 0 unrouted nets | run 16 |
+| global routing | no overflow | 74 gcells of overflow after 10 congestion passes | run 16 |
+| antennas | no violation | 323 nets (worst ratio 533 of 200, Metal2) | run 16 sign-off |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 55,390 logic cells and 9,827 flip-flops at synthesis, 80,781 placed, 86,855 routed (1.498 mm2, fill excluded) | runs 14, 16 (sign-off placement) |
 | standard-cell and macro area at RTL freeze | outline for 53% utilization | 0.985 mm2 at synthesis, 1.316 mm2 placed, macros 0.498 mm2 | run 14 |
 | SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | floorplan check, run 15 |
-| die | square, 53% core utilization | 2,646.00 um square, core 1,935.36 um; 50.4% placed, 54.5% with the clock trees | runs 14, 15 |
-| keep-out, pad sides, macro orientation, routing layers | as the specification | all pass | floorplan check, runs 14 (clock-tree database) and 15 |
-| scan chains | 8, within 2% | 1,222 to 1,223 flip-flops (0.08%), 47 lockup latches | run 14 |
-| scan groups | at most 30% of scan flops per edge | 25.0% each | run 14 |
-| scan shift simulation | every chain flushed, a broken chain caught | pass on a clock-tree database (1,213 to 1,214), self-test fails chain 3 alone | `tests/scan_shift`, see the test note |
-| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | function run at freeze |
-| gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | function run at freeze |
-| chip bench | every run passes | 12 of 12 on the RTL; 12 of 12 on the synthesized netlist from four starts | function run at freeze, gatesim of 0e70aac |
-| coverage | 90% lines and branches | 99.22% lines, 98.62% branches | function run at freeze |
-| mutants | 26 of 30, 14 of 20 in control | pass (27 of 30, 14 of 20); a second draw (seed 2) gives 23 of 30 | function run at freeze, test plan |
-| constraints (early sign-off) | sdc, constrained, exceptions pass | pass in every mode | run 15 |
-| static IR drop per rail | 1.6% at each workload's power | not reached | |
-| DRC, LVS, antennas, sign-off in every mode | SIGNOFF PASS | not reached | |
+| die | square, 53% core utilization | 2,646.00 um square, core 1,935.36 um; 50.4% placed; routed 53.3% by the sign-off's count, 55.5% by the plan's (core less the keep-out) | runs 15, 16 |
+| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every item passes on the routed database, including no signal wire or supply shape below TopMetal1 in the keep-out | floorplan check, run 16 |
+| scan chains | 8, within 2% | 1,222 to 1,223 flip-flops (0.08%), 9,777 scan flip-flops each on one chain, 47 lockup latches | runs 14, 16 (floorplan check on the routed database) |
+| scan groups | at most 30% of scan flops per edge | 25.0% each | runs 14, 16 |
+| scan shift simulation | every chain flushed, a broken chain caught | routed database: chains 0 to 6 pass, chain 7 measures 1,221 of 1,222 flops, so the self-test also fails (chains 3 and 7) | `tests/scan_shift`, run 16 |
+| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | function run of run 16 |
+| gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | function run of run 16 |
+| chip bench | every run passes | 17 of 17 on the RTL | function run of run 16 |
+| coverage | 90% lines and branches | 99.22% lines, 98.62% branches | function run at freeze; coverage passes in run 16 |
+| mutants | 26 of 30, 14 of 20 in control | pass | function run of run 16 |
+| equivalence, crossings, parasitics, corners, placement, macros, grid | pass | pass on the routed layout | run 16 sign-off |
+| final netlist against the RTL (`rtl`) | proved or simulated equal | 968 of 9,729 registers not shown equal, with 215 RTL and 144 netlist registers unpartnered after synthesis | run 16 sign-off |
+| shift-workload power | as the specification | passes | run 16 sign-off (`-D workload=shift`) |
+| power | reported | 120.9 mW in `frames`, 48.9 mW in `shift` at 25 MHz | run 16 sign-off |
+| static IR drop per rail | 1.6% at each workload's power | `frames`: 1.747% (21 mV) on VDD, over; `shift`: 0.661% (7.9 mV) | run 16 sign-off |
+| clocks | port skew and clock slew within the specification's limits | clk_adc port skew 1.107 ns (0.75), clk_core in test modes 1.619 ns (1.2); 15 clock pins over 150 ps at typical (worst 536 ps) | run 16 sign-off |
+| constraints | sdc, constrained, exceptions pass | constrained 26 of 26 and exceptions 3 of 3 pass; sdc fails the port budgets on the built tree (ADC inputs 3.43 to 8.03 ns against the pin edge) | run 16 sign-off; run 15 passed them on the placed design |
+| DRC, LVS | clean | see the runs record | run 16 sign-off |
 
 ## RTL freeze
 
@@ -54,26 +71,41 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-What is open, in the order it blocks the sign-off:
+What is open, in the order it blocks the sign-off (figures from run 16;
+`signoff/pending` lists each item with its figure):
 
-* Detailed routing, fill, seal ring, GDS and the full sign-off run are not
-  reached on a committed run, so `signoff/pending` lists every layout and
-  timing check as not yet judged.
-* Functional setup with global-route parasitics was -3.84 ns, on nets of
-  about 1.5 mm between the FFT and equalizer SRAMs driven by single-strength
-  gates. The global-route stage now repairs with routed parasitics.
-* Shift and capture hold after the functional recheck are not measured.
-  The recheck removes test-mode hold cells that cost functional setup, so
-  some backward paths between groups will miss hold in the test modes.
-* Global routing leaves 46 gcells of overflow beside the SRAM pin edges.
-* Each group tree spreads its registers over 0.8 to 1.0 ns, more than one
-  stagger step, so neighbouring groups' shift edges overlap.
-* The core ring reaches the supply pads through the pad ring's own rails
-  (the ring's stubs end on the rails of the pads of the other supply), so
-  the IR feed points are not the supply pads' own pins.
-* The constraints set no slew limit on clock paths, so the project has no
-  clock-pin slew script; the sign-off's clocks check holds clock-pin slew to
-  150 ps at the typical corner.
+* The floorplan's centre column of six 784 um wide SRAMs lets nets cross it
+  only on TopMetal1 or the gaps of Metal4. The global router's congestion
+  passes send short nets into the fft0 and fft1 channel round the column's
+  ends (93 um apart, 2,059 um of route guides), which gives the -4.34 ns
+  setup miss, the slew misses on fft1's address pins and the routing
+  violations, which all lie between fft0 and fft1 and over fft1. Repair with
+  routed parasitics does not hold, since the repaired nets take the same
+  detours. The fault and the candidate fixes stand as L1 in the design
+  review; a changed floorplan needs that review before it is built.
+* Hold misses in every mode: `func` by -0.160 ns (3 endpoints at slow,
+  12 at fast), `shift` and `capture` by -0.735 ns at slow (187 endpoints),
+  mostly the backward paths between scan groups whose hold cells the
+  functional recheck removed. No ECO stage on the routed database exists
+  yet.
+* 323 nets break the antenna rule; no antenna round ran while routing
+  violations remain, and the SRAM inputs have no diodes.
+* Static drop in `frames` is 1.747% on VDD, over the 1.6% limit, at the
+  column's west end.
+* The sign-off's sdc check fails the port budgets once the tree is built,
+  and the clocks check fails the falling-edge ADC capture registers' port
+  skew and 15 clock pins' slew at the typical corner.
+* Repair left one input of a cloned host clock mux undriven
+  (`structure`).
+* The scan shift simulation of the routed database measures chain 7 one
+  flop short (1,221 of 1,222), the chain that starts on the falling-edge
+  ADC capture registers, so its broken-chain self-test also fails on
+  chain 7.
+* The `rtl` check does not show 968 registers of the final netlist equal
+  to the RTL; 215 RTL registers and 144 netlist registers have no partner
+  after synthesis. The final netlist equals the synthesized one.
+* The full sign-off was run in parts with `--only`, so nothing is recorded
+  in `runs/signoff.csv` yet.
 * The design is about twice the planned 32,000 cells (see the
   specification). The half-band's stopband, the 802.11bd clause numbers and
   the NGV pilot positions are open points in the specification.
