@@ -353,8 +353,14 @@ Not yet verified
 ----------------
 
 * The scan shift simulation above ran on an earlier clock-tree database
-  (chains of 1,213 and 1,214 flops), not on run 14's databases, and no
-  routed database has been simulated.
+  (chains of 1,213 and 1,214 flops). On run 16's routed database (chains of
+  1,222 and 1,223) chains 0 to 6 passed with their listed lengths, and
+  chain 7 measured 1,221 of 1,222 flops (125 of 257 cycles wrong): the link
+  behind the falling-edge ADC capture registers described above. The
+  broken-chain copy therefore failed on chains 3 and 7, and the self-test
+  failed. Whether the tester sees chain 7 one flop short depends on that
+  link's timing, which the zero-delay simulation does not model; it is
+  listed as a miss until the link is resolved.
 * The RTL has no chains, since they are stitched in the flow. The chip
   bench run ``test=shift`` therefore checks only that no output is unknown
   and that the held outputs stay low. On the RTL of commit 9e74225 it saw no

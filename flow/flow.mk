@@ -159,15 +159,17 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a copy of the placed design with one macro turned.
+# The check must reject a copy of the placed design with one macro turned
+# and a signal wire in the keep-out.
 check_floorplan_fails: $(FLOW_DIR)/7_detail_place.odb
 	$(OPENROAD) scripts/rotate_macro.tcl
 	@CHECK_ODB=$(FLOW_DIR)/bad_rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/bad_rotated_macro.log 2>&1; \
-	status=$$?; grep -E '^FAIL .*orientation' $(FLOW_DIR)/bad_rotated_macro.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL .*orientation R180' $(FLOW_DIR)/bad_rotated_macro.log; then \
-	  echo "check_floorplan rejected the rotated macro, as it must"; \
+	status=$$?; grep -E '^FAIL .*(orientation|signal wire)' $(FLOW_DIR)/bad_rotated_macro.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*orientation R180' $(FLOW_DIR)/bad_rotated_macro.log \
+	  && grep -q '^FAIL keep-out holds no signal wire below TopMetal1 (1 found)' $(FLOW_DIR)/bad_rotated_macro.log; then \
+	  echo "check_floorplan rejected the rotated macro and the wire in the keep-out, as it must"; \
 	else \
-	  echo "check_floorplan did not reject the rotated macro"; exit 1; \
+	  echo "check_floorplan did not reject the rotated macro and the wire in the keep-out"; exit 1; \
 	fi
 
 flow_clean:
