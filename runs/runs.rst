@@ -615,6 +615,8 @@ check                       result  figure
 lock, design, bench         pass    bench 17 of 17; symbol_cycles 727, freeze_cycles 18
 coverage, mutants           pass    4 of 4 and 2 of 2 items (mutants 848 s)
 size, equiv, crossings      pass    equivalence with ``scan_en`` and ``test_mode`` low
+gatesim, goals              pass    every bench run on the synthesized and the final
+                                    netlist from three random starts and all ones
 structure                   fail    ``clone_1_u_core.u_host_clock_mux.u_mux`` A1 undriven
 placement, macros, grid     pass    86,855 cells, 1.498 mm², 53.3% by the check's count
 routing                     fail    504 rule violations and 96 shorts, supply straps

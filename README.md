@@ -49,7 +49,7 @@ are from `signoff run` with `--only` in parts on that layout
 | scan shift simulation | every chain flushed, a broken chain caught | routed database: chains 0 to 6 pass, chain 7 measures 1,221 of 1,222 flops, so the self-test also fails (chains 3 and 7) | `tests/scan_shift`, run 16 |
 | cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | function run of run 16 |
 | gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | function run of run 16 |
-| chip bench | every run passes | 17 of 17 on the RTL | function run of run 16 |
+| chip bench | every run passes | 17 of 17 on the RTL; every run on the synthesized and the final routed netlist from three random starts and from all ones (`gatesim`) | function run and sign-off of run 16 |
 | coverage | 90% lines and branches | 99.22% lines, 98.62% branches | function run at freeze; coverage passes in run 16 |
 | mutants | 26 of 30, 14 of 20 in control | pass | function run of run 16 |
 | equivalence, crossings, parasitics, corners, placement, macros, grid | pass | pass on the routed layout | run 16 sign-off |
