@@ -19,7 +19,7 @@ off**. The RTL is frozen and the function group of the sign-off passes. Run
 16 is the first pass through global and detailed routing, extraction, seal
 ring, fill and GDS, and the sign-off was run on it in parts (see the runs
 record): setup misses by 4.34 ns on nets that detour round the SRAM column,
-hold misses in every mode, and 473 routing violations and 323 antenna nets
+hold misses in every mode, and 504 routing rule violations and 323 antenna nets
 are left beside that column.
 
 ## Targets and measured figures
