@@ -667,3 +667,18 @@ shape below TopMetal1 in the keep-out, pad sides, macro orientations,
 8 chains of 1,222 to 1,223 flops holding all 9,777 scan flops, 25.0% per
 group. Its failure case (the rotated macro) was not rerun on the routed
 database, and no bad input has exercised the signal-wire item.
+
+DRC and LVS ran in a part of their own (``--only drc,lvs``, and a second
+``--only lvs``) and had not ended after 50 minutes, when this record was
+written; the density deck alone took 1,557 s. Neither is judged.
+
+Run 17: the landing checks
+--------------------------
+
+Run 17 is ``bash .ci/run`` on a clean clone of 5149db5, with an empty
+``HOME`` and ``FLOW_CPUS=0-5``. Every check passed, ``make test`` in
+2,062 s: the function group (bench 17 of 17, coverage 4 of 4, mutants 2 of
+2 in 512 s), the flow through detailed placement, the early sign-off (sdc
+34 of 34, constrained 26 of 26, exceptions 3 of 3), the floorplan check and
+its failure copy (the turned macro and the Metal2 wire in the keep-out both
+rejected), and the four-state reset check with its self-test.

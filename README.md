@@ -59,7 +59,7 @@ are from `signoff run` with `--only` in parts on that layout
 | static IR drop per rail | 1.6% at each workload's power | `frames`: 1.747% (21 mV) on VDD, over; `shift`: 0.661% (7.9 mV) | run 16 sign-off |
 | clocks | port skew and clock slew within the specification's limits | clk_adc port skew 1.107 ns (0.75), clk_core in test modes 1.619 ns (1.2); 15 clock pins over 150 ps at typical (worst 536 ps) | run 16 sign-off |
 | constraints | sdc, constrained, exceptions pass | constrained 26 of 26 and exceptions 3 of 3 pass; sdc fails the port budgets on the built tree (ADC inputs 3.43 to 8.03 ns against the pin edge) | run 16 sign-off; run 15 passed them on the placed design |
-| DRC, LVS | clean | see the runs record | run 16 sign-off |
+| DRC, LVS | clean | not judged: both decks were still running on the first GDS after 50 minutes when run 16 was recorded | run 16 sign-off |
 
 ## RTL freeze
 
@@ -104,8 +104,12 @@ What is open, in the order it blocks the sign-off (figures from run 16;
 * The `rtl` check does not show 968 registers of the final netlist equal
   to the RTL; 215 RTL registers and 144 netlist registers have no partner
   after synthesis. The final netlist equals the synthesized one.
+* DRC and LVS of the first GDS had not ended after 50 minutes, so neither
+  is judged.
 * The full sign-off was run in parts with `--only`, so nothing is recorded
   in `runs/signoff.csv` yet.
+* The landing checks passed on a clean clone of 5149db5 with an empty
+  `HOME` in 2,062 s (run 17).
 * The design is about twice the planned 32,000 cells (see the
   specification). The half-band's stopband, the 802.11bd clause numbers and
   the NGV pilot positions are open points in the specification.
