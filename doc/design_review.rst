@@ -524,8 +524,8 @@ Findings from the layout runs
 -----------------------------
 
 These faults of the floorplan were shown by layout runs, not by a reader of
-the plan. The plan is unchanged so far; a change to it goes through the same
-review as the plan had before it is made.
+the plan. A change to the plan goes through the same review as the plan had,
+and its result is listed under Review of the changed floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +549,89 @@ review as the plan had before it is made.
        with 10 and -3.84 ns with 20, and repair with routed parasitics does
        not hold, since the repaired nets take the same detours.
      - serious
-     - Not made. Candidates for the changed plan: keep every driver of a
-       macro's address, control and write data inside its channel (registers
-       at the pins), open a routing channel through the column between the
-       pairs, or shorten the macros' rows (two columns of three).
-     - run 16 global-route probes (runs record); the sign-off's slack and
-       routing items on the routed layout
+     - The six macros are stacked with every one turned MX, its pins facing
+       north into a 100 um band of its own that is open at both ends, so no
+       macro's pins face the back of another across a shared channel. The
+       changed plan was reviewed as below.
+     - run 18 global and detailed routing (runs record); the sign-off's
+       slack and routing items on the routed layout
+     - fix made, judged by run 18
+
+Review of the changed floorplan
+-------------------------------
+
+The stacked column of finding L1 was reviewed in the same way as the plan,
+by a reviewer given only the requirements and the changed plan. The review
+worked through the geometry at both core sizes, the SRAM read and write
+paths with buffered and unbuffered wire delay at the slow corner, the track
+counts at the band ends and over the macros, and the area beside the
+column. It found no fault in the SRAM read path budget (1.55 ns left, 0.99 ns
+without the early clock), the band-register paths (about 1,270 um at worst,
+0.89 ns buffered against 1.91 ns available), the FFT write-back (about
+1,030 um, 0.7 ns buffered), the band ends (238 tracks each on Metal3 and
+Metal5 against about 140 nets) or the keep-out clearance (266 to 314 um). No
+Metal4 track crosses a macro, since the largest gap between its supply pins
+and obstructions is 0.26 um against the 0.62 um a track needs. IR drop, the
+clock tree and the I/O budgets were not checked in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The equalizer and the FFT need about 0.52 to 0.61 mm² (from their
+       synthesized cell counts), against 0.67 mm² east of the column beside
+       it, which is 78 to 92% density there against 53%. Logic that
+       overflows north of the column reaches the lower bands only through
+       their ends: a cell at (937, 1,240) um reaches est0's address pins
+       939 um away over a route of about 1,680 um, about 1.8 ns unbuffered.
+     - moderate
+     - The bands are partial blockages at 50% density, not empty, so the
+       placer can pull the lanes' and the equalizer's memory stages into
+       them. Run 18 shows whether long band-end detours remain. Narrower
+       bands (60 um) or fences are the next step if they do.
+     - run 18 global route (guides against pin distance, slack)
      - open
+   * - F2
+     - A soft blockage keeps initial placement out of the bands, so the
+       registers of DOUT[31] and DOUT[32] could land 359 um from their pins,
+       0.074 pF against DOUT's 0.064 pF limit.
+     - minor
+     - The flow moves every SRAM data register to its pin after global
+       placement (run 18: 0 of 480 over 100 um, worst 21.2 um).
+     - run 18 stage 6_2 log
+     - closed
+   * - F3
+     - The plan's area table gives the core of run 6 (1,874.88 um) while the
+       floorplan step now derives 1,935.36 um, the column's position and top
+       were not stated, and the west band was given as about 400 um, less
+       than the capture macros' 416.64 um width.
+     - minor
+     - The plan now gives the current core, die and keep-out, the column's
+       position and extent, and a west band of about 575 um.
+     - the plan's Floorplan and area sections
+     - closed
+   * - F4
+     - The plan said that the early SRAM clock makes SRAM input hold worse.
+       It eases input hold by 0.5 ns and takes 0.5 ns of input setup, and
+       setup is positive on A_MEN, A_WEN and A_REN (up to 0.97 ns), so a
+       delay cell on an enable costs setup.
+     - minor
+     - The SRAM read path section is corrected. The enables still have
+       7.30 − 0.50 − 0.22 − 0.97 = 5.61 ns.
+     - the sign-off's slack item
+     - closed
+   * - F5
+     - The plan named ``sg13g2_sdfrbp_1`` (68.95 um²) as the scan flop while
+       its sizing used 63.5 um², the area of ``sg13g2_sdfrbpq_1``, which is
+       the cell the flow uses.
+     - minor
+     - The plan and the test note now name ``sg13g2_sdfrbpq_1``.
+     - run 18 netlist
+     - closed

@@ -464,7 +464,10 @@ pad limit                 17 east pads × 80 µm + 18 gaps × 10 µm +         2
 ========================  ===============================================  ==============
 
 The die is core-limited, since the core needs 1,874.88 µm and the east pads
-only 1,470 µm.
+only 1,470 µm. With the netlist of commit bb1d7cc and later (runs 14 to
+18) the same derivation gives 1,907.3 µm, so the core is 1,935.36 µm, the
+die 2,646.00 µm and the keep-out starts 1,548.3 µm from the core's south
+and west edges (run 18 floorplan log).
 
 The margins at this core follow from the placed area of run 6:
 
@@ -503,16 +506,19 @@ term                                      ns
 period                                    7.30
 SRAM clock early against the register     + 0.50
 setup uncertainty                         − 0.22
-register setup at slow (sg13g2_sdfrbp_1)  − 0.30
+register setup at slow (sg13g2_sdfrbpq_1)  − 0.30
 access time, worst macro                  − 5.46
 5% late derate on the access              − 0.27
 left for wire and slew at ``DOUT``        1.55
 ========================================  ======
 
-The SRAM input hold times are largest at the slow corner (up to 1.03 ns on
-``A_DIN`` and 0.89 ns on ``A_ADDR``), and the early SRAM clock makes them
-worse, so SRAM input hold is repaired at both corners. The SRAM setup times
-are negative, so one delay cell on a data or address bit costs no setup.
+The early SRAM clock gives the SRAM inputs 0.5 ns more hold margin and
+takes 0.5 ns of their setup margin. Their hold times are largest at the slow
+corner, about 1.1 ns on ``A_DIN`` and 1.0 ns on ``A_ADDR`` at a 0.19 ns clock
+slew, so SRAM input hold is still repaired at both corners. Setup is
+negative on the address, data and bit-mask pins, so a delay cell there costs
+no setup, but positive on ``A_MEN``, ``A_WEN`` and ``A_REN`` (up to
+0.97 ns), where a delay cell does.
 
 I/O budgets
 ~~~~~~~~~~~
@@ -560,17 +566,20 @@ northeast, a fifth of the core     keep-out for a process monitor: placement
 each way                           blockage and routing blockage on Metal1 to
                                    Metal5, crossed only by TopMetal1 and
                                    TopMetal2 straps
-west band, about 400 µm            ADC capture beside the pads, decimator, input
+west band, about 575 µm            ADC capture beside the pads, decimator, input
                                    FIFO, autocorrelator, derotator,
                                    cross-correlator, cap0 and cap1 stacked in the
                                    southwest and facing each other across the
                                    capture logic
-centre column, 784 µm wide, south  fft0 and fft1, fft2 and fft3, est0 and est1
-of the keep-out                    as three facing pairs, each pair's data
-                                   registers in the channel between its macros,
-                                   the butterfly lanes beside the FFT channels,
-                                   the equalizer beside the estimate channel
-south edge                         out below the column, pins facing north
+centre column, 784 µm wide,        est0, est1, fft2, fft3, fft0 and fft1 from
+centred on the core, from 238 to   south to north, every macro turned MX with its
+1,134 µm above its south edge      pins facing north into a 100 µm band of its
+                                   own, which holds its data registers at up to
+                                   50% density and is open at both ends, the
+                                   butterfly lanes and the equalizer beside and
+                                   north of the column
+south edge                         out below the column, pins facing north into
+                                   a 100 µm band below est0
 east band                          output FIFO control and host port near the
                                    east pads, SPI and registers below the north
                                    pads and west of the keep-out
@@ -625,7 +634,7 @@ Scan and test
 -------------
 
 Every flip-flop except the first stage of a synchronizer (``sync_stage1``)
-is a scan flop (``sg13g2_sdfrbp_1``). There are eight chains, within 2% of
+is a scan flop (``sg13g2_sdfrbpq_1``). There are eight chains, within 2% of
 each other in length, in four groups of two chains. Scan data enters on
 ``adc_data[7:0]`` and leaves on ``host_data[7:0]``. Each scan input is gated
 by ``test_mode`` before its chain head, so in ``func`` no path runs from an

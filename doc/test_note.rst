@@ -2,7 +2,7 @@ Test note
 =========
 
 acq_chip is tested through eight full-scan chains. Every flip-flop except the
-first stage of a synchronizer is a scan flop (``sg13g2_sdfrbp_1``). In the
+first stage of a synchronizer is a scan flop (``sg13g2_sdfrbpq_1``). In the
 test modes the core clock pin clocks every domain, ``rst_n`` resets every
 flip-flop directly and the four scan groups clock one after the other on
 each edge, so that the scan flops do not all switch on one edge.

@@ -56,14 +56,12 @@ place_at $cap1 0 [expr {$cap_height + $pair_channel_um}] R0
 # capture memories by one channel.
 set fft0 [find_macro $block RM_IHPSG13_1P_64x64* u_fft0]
 set column_width [macro_width $fft0]
-set bank_height [macro_height $fft0]
 set column_x [expr {max(($core_side - $column_width) / 2.0, $cap_width + $macro_channel_um)}]
 
 # output FIFO on the south edge, pins facing north
 set out [find_macro $block RM_IHPSG13_2P_256x32* u_out]
 set out_x [expr {$column_x + ($column_width - [macro_width $out]) / 2.0}]
 place_at $out $out_x 0 MX
-set level [expr {[macro_height $out] + $macro_channel_um}]
 
 # top and bottom edges in core offsets
 proc top_of {inst} {
@@ -75,24 +73,26 @@ proc bottom_of {inst} {
   return [expr {[[$inst getBBox] yMin] / double([[$inst getBlock] getDbUnitsPerMicron]) - $core_y}]
 }
 
-# Three facing pairs above it: the lower macro's pins face north and the
-# upper macro's pins face south, across the pair's register channel.
-set back_gap_um [expr {2 * $macro_halo_um}]
-set pairs {{u_est0 u_est1} {u_fft2 u_fft3} {u_fft0 u_fft1}}
-set channels {}
-foreach pair $pairs {
-  set lower [find_macro $block RM_IHPSG13_1P_64x64* [lindex $pair 0]]
-  set upper [find_macro $block RM_IHPSG13_1P_64x64* [lindex $pair 1]]
-  place_at $lower $column_x $level MX
-  place_at $upper $column_x [expr {[top_of $lower] + $pair_channel_um}] R0
-  lappend channels [list $column_x [top_of $lower] [expr {$column_x + $column_width}] [bottom_of $upper]]
-  set level [expr {[top_of $upper] + $back_gap_um}]
+# Stack the six 64x64 macros above it, every one turned MX so that its pins
+# face north into a band of its own. A band is open at both ends and is
+# crossed by no other macro's pins, which keeps the FFT lanes and the
+# equalizer from routing round the column to reach a channel.
+set banks {u_est0 u_est1 u_fft2 u_fft3 u_fft0 u_fft1}
+set bank_band_um 100.0
+set channels [list [list $column_x [top_of $out] [expr {$column_x + $column_width}] [expr {[top_of $out] + $bank_band_um}]]]
+set level [expr {[top_of $out] + $bank_band_um}]
+foreach bank $banks {
+  set inst [find_macro $block RM_IHPSG13_1P_64x64* $bank]
+  place_at $inst $column_x $level MX
+  set band_top [expr {[top_of $inst] + $bank_band_um}]
+  if {$bank ne [lindex $banks end]} {
+    lappend channels [list $column_x [top_of $inst] [expr {$column_x + $column_width}] $band_top]
+  }
+  set level $band_top
 }
-set column_top [expr {$level - $back_gap_um}]
+set column_top [top_of $inst]
 
-# channels between pin edges: the output FIFO's and the capture pair's
-set est0 [find_macro $block RM_IHPSG13_1P_64x64* u_est0]
-lappend channels [list $column_x [top_of $out] [expr {$column_x + $column_width}] [bottom_of $est0]]
+# channel between the capture memories' pin edges
 lappend channels [list 0 [top_of $cap0] $cap_width [bottom_of $cap1]]
 
 # pin edges must be a channel apart
