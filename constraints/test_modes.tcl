@@ -1,11 +1,15 @@
 # Scan shift and capture constraints, shared by both test modes
 
-source /opt/signoff/sdc.tcl
-
 # one clock from the core clock pad reaches every domain
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Propagate the clock once the trees are built. The tester times every pin
+# against the clock pad's edge.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Hold test_mode high so the domain muxes take the core clock pad, the stagger
 # wrappers delay each group and the reset synchronizers are bypassed.
@@ -21,19 +25,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 # scan data in and out
-set tester [at_mean_arrival clk_core]
 set scan_inputs [get_ports {adc_data[*] adc_frame}]
-set_input_delay {*}$tester -max 8.0 $scan_inputs
-set_input_delay {*}$tester -min 1.0 $scan_inputs
+set_input_delay -clock clk_core -max 8.0 $scan_inputs
+set_input_delay -clock clk_core -min 1.0 $scan_inputs
 set scan_outputs [get_ports {host_data[*] host_valid host_start gain_freeze spi_miso}]
-set_output_delay {*}$tester -max 8.0 $scan_outputs
-set_output_delay {*}$tester -min 0.0 $scan_outputs
+set_output_delay -clock clk_core -max 8.0 $scan_outputs
+set_output_delay -clock clk_core -min 0.0 $scan_outputs
 
 # The tester drives the remaining pins between edges, so they are timed
 # against the test clock like the scan inputs.
 set tester_inputs [get_ports {spi_sck spi_csn spi_mosi host_stop}]
-set_input_delay {*}$tester -max 8.0 $tester_inputs
-set_input_delay {*}$tester -min 1.0 $tester_inputs
+set_input_delay -clock clk_core -max 8.0 $tester_inputs
+set_input_delay -clock clk_core -min 1.0 $tester_inputs
 
 # In test modes rst_n reaches every flip-flop directly; the tester changes it
 # only with the clock stopped, so it gets a bound of one core period.

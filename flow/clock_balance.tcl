@@ -6,6 +6,9 @@
 # set advance ahead of it. The groups of each clock are then delayed at
 # their roots to the latest group.
 
+# clock arrival measurement from the sign-off tool's SDC helpers
+source /opt/signoff/sdc.tcl
+
 # arrival of a rising clock edge at a pin, midway between early and late
 proc clock_arrival_at {pin} {
   sta::worst_slack_cmd max

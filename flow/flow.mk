@@ -104,7 +104,7 @@ $(FLOW_DIR)/7_detail_place.odb: $(FLOW_DIR)/7_detail_place.inputs
 	@cat $(FLOW_DIR)/7_detail_place_units.txt $(FLOW_DIR)/7_detail_place_summary.txt
 
 # 8 clock trees and their timing repair in every mode
-$(FLOW_DIR)/8_1_cts.inputs: $(FLOW_DIR)/7_detail_place.odb flow/cts.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/8_1_cts.inputs: $(FLOW_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_balance.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/8_1_cts.odb: $(FLOW_DIR)/8_1_cts.inputs
 	$(call run_stage,8_1_cts,$(OPENROAD) flow/cts.tcl)
