@@ -15,6 +15,57 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split the clock inverters. Synthesis puts one small inverter ahead of the
+# falling-edge flip-flops, and the tree builder takes it for a sink, so it
+# would drive them all at the end of the tree. Each group of at most seven
+# of them gets a strong inverter of its own, placed among its flip-flops.
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set inverter_loads 7
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [$output getNet]
+  if {$output_net eq "NULL" || $input_net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {$iterm eq $output} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set loads {}
+      break
+    }
+    lappend loads [list [lindex [centre [$iterm getInst]] 1] $iterm]
+  }
+  if {[llength $loads] == 0} continue
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {([llength $loads] + $inverter_loads - 1) / $inverter_loads}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set name [$inst getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set inverter [odb::dbInst_create $block $inverter_master clock_inverter_${group}_$name]
+    set net [odb::dbNet_create $block clock_inverter_${group}_$name]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $input_net
+    [$inverter findITerm Y] connect $net
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [centre [$iterm getInst]] member_x member_y
+      set x [expr {$x + $member_x / [llength $members]}]
+      set y [expr {$y + $member_y / [llength $members]}]
+    }
+    $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inverter setPlacementStatus PLACED
+  }
+  puts "clock inverter $name split into $groups for [llength $loads] flip-flops"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 # The functional constraints hold test_mode at 0, so the trees are built
 # from the three clock pads through the domain muxes and stagger wrappers.
 # The liberty fanout limit of 8 binds clock nets too, so no cluster may hold
