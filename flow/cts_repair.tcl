@@ -15,7 +15,9 @@ estimate_parasitics -placement
 report_corners "after repair_design"
 
 # setup
+keep_clock_path 1
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 1000
+keep_clock_path 0
 estimate_parasitics -placement
 report_corners "after setup repair"
 

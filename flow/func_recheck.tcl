@@ -52,7 +52,9 @@ puts "test-mode hold cells removed $removed_total"
 report_corners "after removing test-mode hold cells"
 
 # setup, then hold, in the functional mode
+keep_clock_path 1
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 1000
+keep_clock_path 0
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 20
 estimate_parasitics -placement
 report_corners "after functional repair"

@@ -39,3 +39,23 @@ proc centre {inst} {
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
 }
+
+# Keep the resizer off the clock muxes and stagger selects while it repairs
+# setup. Gate cloning copied the host clock mux in run 16 and left the copy's
+# A1 undriven. The tree builder must find them free again.
+proc keep_clock_path {keep} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_stagger_[a-z0-9_]+\.u_select$|u_(adc|host)_clock_mux\.u_mux$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    fail "no clock mux or stagger select found"
+  }
+  if {$keep} {
+    set_dont_touch [get_cells $names]
+  } else {
+    unset_dont_touch [get_cells $names]
+  }
+}

@@ -51,7 +51,9 @@ estimate_parasitics -placement
 # Repair to a margin, so the clock tree and routed wires start from positive
 # slack. Without it the repair stops at zero (+0.007 ns on 0e70aac).
 set placement_setup_margin_ns 0.30
+keep_clock_path 1
 repair_timing -setup -setup_margin $placement_setup_margin_ns -repair_tns 100 -max_passes 1000 -verbose
+keep_clock_path 0
 estimate_parasitics -placement
 puts "after repair_timing"
 report_worst_slack -max
