@@ -303,7 +303,8 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
       set q_net [new_net $block "[$inst getName]_scan_q"]
       [$inst findITerm Q] connect $q_net
     }
-    lappend lines "flop [string map {\\ {}} [$inst getName]] [string map {\\ {}} $tree]"
+    set edge [expr {[falling_tree $block $tree] ? " falling" : ""}]
+    lappend lines "flop [string map {\\ {}} [$inst getName]] [string map {\\ {}} $tree]$edge"
     set previous_net $q_net
     set previous_tree $tree
     set previous_inst $inst

@@ -63,6 +63,8 @@ def read_chains(path):
             }
         elif fields[0] in ("flop", "lockup") and current is not None and len(fields) == 3:
             chains[current]["cells"].append((fields[0], fields[1]))
+        elif fields[0] == "flop" and current is not None and len(fields) == 4 and fields[3] == "falling":
+            chains[current]["cells"].append(("falling", fields[1]))
         else:
             raise ScanError(f"{path}:{number}: cannot read '{line.strip()}'")
 
@@ -70,7 +72,7 @@ def read_chains(path):
     if sorted(chains) != list(range(CHAIN_COUNT)):
         raise ScanError(f"chain list holds chains {sorted(chains)}, not 0 to {CHAIN_COUNT - 1}")
     for chain, entry in sorted(chains.items()):
-        flops = sum(1 for kind, _ in entry["cells"] if kind == "flop")
+        flops = sum(1 for kind, _ in entry["cells"] if kind in ("flop", "falling"))
         lockups = len(entry["cells"]) - flops
         if flops != entry["length"] or lockups != entry["lockups"]:
             raise ScanError(
@@ -78,6 +80,17 @@ def read_chains(path):
                 f"its cell lines {flops} and {lockups}")
         if flops < 2:
             raise ScanError(f"chain {chain} holds {flops} flops")
+
+        # A falling-edge flop that follows a rising-edge one, or the scan
+        # input, captures in the same cycle, so it adds no shift cycle.
+        entry["cycles"] = flops
+        previous = "flop"
+        for kind, _ in entry["cells"]:
+            if kind == "lockup":
+                continue
+            if kind == "falling" and previous == "flop":
+                entry["cycles"] -= 1
+            previous = kind
     return chains
 
 
@@ -141,7 +154,7 @@ def trace_links(chains, instances, outputs):
         faults[chain] = []
         previous = (f"u_core.g_scan[{chain}].u_scan_in_gate", "X")
         for kind, name in entry["cells"]:
-            pin = "SCD" if kind == "flop" else "D"
+            pin = "D" if kind == "lockup" else "SCD"
             net = instances[name][1].get(pin)
             found = source(net) if net else (None, "unconnected", 0)
             if found[:2] != previous or found[2] % 2:
@@ -178,7 +191,7 @@ def check_chain_cells(chains, instances):
             master = instances.get(name, (None, None))[0]
             if master is None:
                 raise ScanError(f"chain {chain}: {name} is not in the netlist")
-            wanted = r"^sg13g2_sdf" if kind == "flop" else r"^sg13g2_dll"
+            wanted = r"^sg13g2_dll" if kind == "lockup" else r"^sg13g2_sdf"
             if not re.match(wanted, master):
                 raise ScanError(f"chain {chain}: {name} is a {master}, not a {kind}")
             if name in listed:
@@ -192,7 +205,7 @@ def check_chain_cells(chains, instances):
 
 def break_chain(text, chains, chain):
     """Tie the scan data pin of the middle flop of one chain low."""
-    flops = [name for kind, name in chains[chain]["cells"] if kind == "flop"]
+    flops = [name for kind, name in chains[chain]["cells"] if kind != "lockup"]
     victim = flops[len(flops) // 2]
     escaped = "\\" + victim + " " if not re.fullmatch(r"\w+", victim) else victim
     start = text.find(" " + escaped + " (")
@@ -269,7 +282,7 @@ def simulate(label, netlist, models, chains, out):
     say(f"{label}: built in {time.monotonic() - started:.0f} s")
 
     started = time.monotonic()
-    lengths = [f"+length{chain}={chains[chain]['length']}" for chain in range(CHAIN_COUNT)]
+    lengths = [f"+length{chain}={chains[chain]['cycles']}" for chain in range(CHAIN_COUNT)]
     log = out / f"{label}_sim.log"
     with open(log, "w") as handle:
         process = subprocess.Popen(
