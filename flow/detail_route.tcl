@@ -7,6 +7,57 @@ if {![grt::have_routes]} {
   fail "the database holds no global routes"
 }
 
+# Remove gate clones whose outputs reach no pin, and then any driver that
+# fed only them. Timing-driven global placement cloned the host clock mux,
+# moved none of its loads and left the copy's A1 unconnected (runs 16 and
+# 18). The router stops on a pin that no net leaves (DRT-0222), so the clock
+# buffer that fed only the copy goes with it. Dummy clock loads (clkload*)
+# have no loads by design and stay.
+proc dead_outputs {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [dead_outputs $inst]} {
+    lappend candidates $inst
+  }
+}
+while {[llength $candidates] > 0} {
+  set inst [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    } else {
+      set driver [$net getFirstOutput]
+      $iterm disconnect
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  puts "removed unconnected [$inst getName]"
+  odb::dbInst_destroy $inst
+  foreach driver $drivers {
+    if {[lsearch -exact $candidates $driver] < 0 && ![[$driver getMaster] isSequential] && [dead_outputs $driver]} {
+      lappend candidates $driver
+    }
+  }
+}
+
 # Fill the rows before routing, so the router sees the fill cells. Decap
 # cells are left out because they break the kit's M1.b rule.
 filler_placement $fill_cells
