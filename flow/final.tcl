@@ -4,6 +4,16 @@ source flow/load.tcl
 read_db $build_dir/10_detail_route.odb
 set block [ord::get_db_block]
 
+# Rename every net that shares its name with an instance, which a Verilog
+# reader rejects. The split clock inverters of run 18 named both alike.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]
+    $net rename ${name}_net
+    puts "renamed net $name"
+  }
+}
+
 # Write the database ahead of extraction, which drops the router's
 # patches.
 write_db $build_dir/final.odb
