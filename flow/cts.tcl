@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set inverter [odb::dbInst_create $block $inverter_master clock_inverter_${group}_$name]
-    set net [odb::dbNet_create $block clock_inverter_${group}_$name]
+    set net [odb::dbNet_create $block clock_inverter_net_${group}_$name]
     $net setSigType CLOCK
     [$inverter findITerm A] connect $input_net
     [$inverter findITerm Y] connect $net

@@ -40,8 +40,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
 }
 
-# Keep the resizer off the clock muxes and stagger selects while it repairs
-# setup. Gate cloning copied the host clock mux in run 16 and left the copy's
+# Keep the resizer off the clock muxes and stagger selects while it places
+# and repairs. Gate cloning copied the host clock mux in runs 16 and 18 and left the copy's
 # A1 undriven. The tree builder must find them free again.
 proc keep_clock_path {keep} {
   set names {}
