@@ -37,19 +37,57 @@ setattr -set keep 1 t:sg13g2_IOPad*
 # tied low until the chains are stitched after placement.
 setattr -set keep 1 w:u_core.scan_in w:u_core.scan_out
 
+# map register arrays to flip-flops
+# Map each array that is written here, word by word under its own name:
+# the memory passes of synth would share and widen its words under the
+# name of the first. ROMs have no write port and stay for synth.
+yosys proc
+memory_collect
+memory_map {t:$mem_v2} {r:WR_PORTS>0} %i
+
+# Keep every register apart until it is mapped. opt_merge would merge
+# registers with the same next state, and the RTL comparison needs a
+# partner for each register of the RTL.
+setattr -set keep 1 {t:$*dff*}
+
 # generic synthesis, flat
 # Map adders as Kogge-Stone prefix trees and multipliers as Booth arrays,
 # because the equalizer meets the period at the slow corner only with
 # parallel-prefix carries. Skip the generic ABC pass of synth, which remaps
 # the prefix trees for area before the delay mapping below sees them: on a
 # registered 32-bit adder it left 4.04 ns of slack against 5.61 ns without it.
-synth -top $top -flatten -booth -run :fine
+# The steps of synth are written out so that wreduce leaves the registers
+# alone, since it folds equal sign bits of a register into one.
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+fsm
+opt
+wreduce * {t:$*dff*} %d
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap
+opt_clean
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $top -flatten -booth -noabc -run fine:
+
+# Leave the FFT lanes' carry-save sum registers out of the gate-level opt
+# passes. The top bit is constant, which opt finds only in the bit-blasted
+# Booth rows, and the RTL comparison cannot prove it.
+set logic_cells {* w:*.u_lane.partial_sum %ci1 t:$_*DFF* %i %d}
+opt -fast -full {*}$logic_cells
+memory_map
+opt -full {*}$logic_cells
+techmap
+opt -fast {*}$logic_cells
 
 # name each flip-flop after its register
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge {*}$logic_cells
 
 # map flip-flops and logic
 set dont_use_args {}
@@ -57,6 +95,9 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $cell_lib {*}$dont_use_args
+
+# let opt remove the unread flip-flops
+setattr -unset keep t:sg13g2_df*
 opt
 setundef -zero
 

@@ -119,9 +119,7 @@ from = ["u_core.u_regs.u_settings.request", "u_core.u_regs.u_settings.acknowledg
 modes = ["func"]
 reason = "request and acknowledge levels of the acq_handshake crossings, each through a two-stage synchronizer in the receiving domain"
 
-# Synthesis merges the equal settle counters of the settings and frame
-# handshakes, so the alive level of the settings handshake leaves the frame
-# handshake's counter.
+# alive level of the settings handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_regs.u_*.destination_settle*"]
