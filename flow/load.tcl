@@ -41,8 +41,8 @@ proc centre {inst} {
 }
 
 # Keep the resizer off the clock muxes and stagger selects while it places
-# and repairs. Gate cloning copied the host clock mux in runs 16 and 18 and left the copy's
-# A1 undriven. The tree builder must find them free again.
+# and repairs. Gate cloning copied the host clock mux in runs 16 and 18 and
+# left the copy's A1 undriven. The tree builder must find them free again.
 proc keep_clock_path {keep} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
