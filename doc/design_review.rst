@@ -555,7 +555,8 @@ and its result is listed under Review of the changed floorplan.
        changed plan was reviewed as below.
      - run 18 global and detailed routing (runs record); the sign-off's
        slack and routing items on the routed layout
-     - fix made, judged by run 18
+     - open: the enclosed channels are gone, but run 18 moved the crossing
+       onto the macros (F1)
 
 Review of the changed floorplan
 -------------------------------
@@ -592,11 +593,20 @@ clock tree and the I/O budgets were not checked in this review.
        their ends: a cell at (937, 1,240) um reaches est0's address pins
        939 um away over a route of about 1,680 um, about 1.8 ns unbuffered.
      - moderate
-     - The bands are partial blockages at 50% density, not empty, so the
-       placer can pull the lanes' and the equalizer's memory stages into
-       them. Run 18 shows whether long band-end detours remain. Narrower
-       bands (60 um) or fences are the next step if they do.
-     - run 18 global route (guides against pin distance, slack)
+     - Run 18 shows the fault. The placer spread FFT, equalizer and
+       autocorrelator logic through the bands at up to 50% density, and
+       chains of it hop from band to band across a macro (a net from
+       (1,463, 1,079) to (1,454, 1,181) um, across fft3). Only TopMetal1
+       crosses a macro north to south, at a legal pitch of 3.28 um. With
+       the flow's 2.28 um TopMetal1 tracks and no capacity reduction the
+       global router crossed on TopMetal1 without overflow (-2.59 ns), and
+       the detailed router was left with 2,972 violations, every one over
+       fft0, fft1, fft3 or est1 on Metal4, Metal5 and TopMetal1. With
+       tracks at the true pitch the global router detours again (-5.47 ns).
+       The crossing demand itself must come down: keep other logic out of
+       the bands (fences or a low density), or place the 64x64 macros
+       along the core's edges with their pins facing inward.
+     - run 18 global route probes and detailed routing (runs record)
      - open
    * - F2
      - A soft blockage keeps initial placement out of the bands, so the

@@ -340,12 +340,18 @@ through a delay cell added on a chain link.
 
 The simulation does not check shift timing. Because every cell but the
 latches has zero delay, a hold failure on a chain link does not show, and
-the shift-mode timing must cover every link. Note that chain 7 starts on the
-ADC flops that capture on the falling edge of ``clk_adc``, and the lockup
-latch behind them opens on the rising edge at which the next flop
-captures. With zero-delay latches, chain 7 of the same database measured
-one flop short (1,212 against 1,213, 125 cycles wrong), so that link is a
-hold check of the latch delay against the skew between the two trees.
+the shift-mode timing must cover every link.
+
+A falling-edge flop shifts in the same cycle as the rising-edge flop or
+the tester in front of it, so it adds no shift cycle. Chain 7 starts on the
+13 ADC capture flops that take I and the frame marker on the falling edge.
+The tester drives the scan input after the rising edge, the first of them
+takes it at the falling edge of the same cycle, and the chain therefore
+shifts in one cycle less than it has flops (1,221 cycles for 1,222 flops).
+The chain list marks these flops ``falling``, and the simulation expects one
+cycle less for each falling-edge flop that follows a rising-edge flop or the
+scan input. Run 16's simulation expected the flop count and failed chain 7
+for that reason.
 Verilator models two states, so an unknown on a chain shows only as
 mismatches.
 
@@ -354,13 +360,10 @@ Not yet verified
 
 * The scan shift simulation above ran on an earlier clock-tree database
   (chains of 1,213 and 1,214 flops). On run 16's routed database (chains of
-  1,222 and 1,223) chains 0 to 6 passed with their listed lengths, and
-  chain 7 measured 1,221 of 1,222 flops (125 of 257 cycles wrong): the link
-  behind the falling-edge ADC capture registers described above. The
-  broken-chain copy therefore failed on chains 3 and 7, and the self-test
-  failed. Whether the tester sees chain 7 one flop short depends on that
-  link's timing, which the zero-delay simulation does not model; it is
-  listed as a miss until the link is resolved.
+  1,222 and 1,223) chains 0 to 6 passed, and chain 7 measured 1,221 cycles
+  against the 1,222 that the simulation then expected, so the broken-chain
+  copy failed on chains 3 and 7. The expectation now counts the
+  falling-edge flops as above.
 * The RTL has no chains, since they are stitched in the flow. The chip
   bench run ``test=shift`` therefore checks only that no output is unknown
   and that the held outputs stay low. On the RTL of commit 9e74225 it saw no

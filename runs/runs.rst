@@ -21,49 +21,56 @@ density overflow at its end and the share of routing tiles that its
 congestion estimate found overfull. Runs 8 to 11 build the placement stages
 from a clean export of the commit named, in a build folder of their own.
 
-===  ====================  =============  ============  ========  ========  ===========  ===  ========  ======  =====  ============
-run  design                stage reached  WNS ns        TNS ns    hold ns   overflow     DRC  area mm²  cells   util.  commit
-===  ====================  =============  ============  ========  ========  ===========  ===  ========  ======  =====  ============
-1    derotator stand-in,   global place,  not read      not read  not read  not reached  --   0.80      42,486  --     RTL before
-     plan's groups,        stopped                                                            (synth)   logic          a72b8ee
+===  ====================  =============  ============  ========  ========  ===========  =====  ========  ======  =====  ============
+run  design                stage reached  WNS ns        TNS ns    hold ns   overflow     DRC    area mm²  cells   util.  commit
+===  ====================  =============  ============  ========  ========  ===========  =====  ========  ======  =====  ============
+1    derotator stand-in,   global place,  not read      not read  not read  not reached  --     0.80      42,486  --     RTL before
+     plan's groups,        stopped                                                              (synth)   logic          a72b8ee
      ripple adders
-2    first derotator,      global place   -2.22         not read  not read  0.10         --   1.03      59,370  --     RTL a7f8080
-     plan's groups                        (virtual)                                           (synth)   logic
-3    first derotator,      scan stitch    -8.58         -5,551    not read  0.10         --   1.03      59,370  --     RTL a7f8080,
-     new groups                           (design                                             (synth)   logic          76a9f79
+2    first derotator,      global place   -2.22         not read  not read  0.10         --     1.03      59,370  --     RTL a7f8080
+     plan's groups                        (virtual)                                             (synth)   logic
+3    first derotator,      scan stitch    -8.58         -5,551    not read  0.10         --     1.03      59,370  --     RTL a7f8080,
+     new groups                           (design                                               (synth)   logic          76a9f79
                                           repair only)
-4    run 2 placed again    detail place   -4.25         -2,997    -0.53     0.10         --   1.29      83,579  49.6%  RTL a7f8080
+4    run 2 placed again    detail place   -4.25         -2,997    -0.53     0.10         --     1.29      83,579  49.6%  RTL a7f8080
      for routability only
-5    current derotator,    detail place   -3.47         -2,245    -0.50     0.10, 2.3%   --   1.15      73,261  49.0%  RTL 30e8dda,
-     new groups                                                                                                        76a9f79,
-                                                                                                                       flow a5b04fa
-6    clean checkout,       detail place   -2.64         -978      -0.52     0.10, 2.1%   --   1.17      74,082  49.4%  a5b04fa
+5    current derotator,    detail place   -3.47         -2,245    -0.50     0.10, 2.3%   --     1.15      73,261  49.0%  RTL 30e8dda,
+     new groups                                                                                                          76a9f79,
+                                                                                                                         flow a5b04fa
+6    clean checkout,       detail place   -2.64         -978      -0.52     0.10, 2.1%   --     1.17      74,082  49.4%  a5b04fa
      current RTL
-7    pipelined RTL,        detail place   -1.56         -262      -0.67     0.10, 2.2%   --   1.20      74,431  48.6%  051b7da
+7    pipelined RTL,        detail place   -1.56         -262      -0.67     0.10, 2.2%   --     1.20      74,431  48.6%  051b7da
      previous flow
-8    run 6 placement,      detail place   -2.25         -309      -0.49     0.10, 2.1%   --   1.22      74,637  51.0%  RTL a5b04fa,
-     new stitch and                                                                                                    flow e9d17f6
+8    run 6 placement,      detail place   -2.25         -309      -0.49     0.10, 2.1%   --     1.22      74,637  51.0%  RTL a5b04fa,
+     new stitch and                                                                                                      flow e9d17f6
      repair stages
-9    pipelined RTL,        detail place   -1.12         -31       -0.69     0.10, 2.2%   --   1.29      80,078  49.8%  e9d17f6
+9    pipelined RTL,        detail place   -1.12         -31       -0.69     0.10, 2.2%   --     1.29      80,078  49.8%  e9d17f6
      every fix
-10   run 9, repair on      detail place   -0.95         -8.7      -0.69     0.10, 2.2%   --   1.29      80,125  49.8%  2ee460f
+10   run 9, repair on      detail place   -0.95         -8.7      -0.69     0.10, 2.2%   --     1.29      80,125  49.8%  2ee460f
      every endpoint
-11   run 10, 1.0 ns        detail place   +0.007        0.0       -0.69     0.10, 2.2%   --   1.31      80,914  50.4%  f6f7acc
+11   run 10, 1.0 ns        detail place   +0.007        0.0       -0.69     0.10, 2.2%   --     1.31      80,914  50.4%  f6f7acc
      repair slew
-13   CORR_TAPS 12, the     detail place   -0.274        -0.82     -0.67     not read     --   1.31      80,245  50.3%  3b990ab
+13   CORR_TAPS 12, the     detail place   -0.274        -0.82     -0.67     not read     --     1.31      80,245  50.3%  3b990ab
      landing checks
-14   pipelined RTL,        detail place   -0.106        -0.23     -0.68     not read     --   1.32      80,781  50.4%  5822527
+14   pipelined RTL,        detail place   -0.106        -0.23     -0.68     not read     --     1.32      80,781  50.4%  5822527
      placement margin
-14   clock trees and       test-mode      -0.137        --        +0.103    --           --   --        86,305  --     d2ea605
+14   clock trees and       test-mode      -0.137        --        +0.103    --           --     --        86,305  --     d2ea605
      hold repair           hold, func
                            recheck
-14   routing               global route   -3.84         --        -0.64     46 gcells    --   --        --      --     d2ea605
+14   routing               global route   -3.84         --        -0.64     46 gcells    --     --        --      --     d2ea605
                            (first)        (GR est.)               (fast)
-15   landing checks        detail place   -0.106        -0.23     -0.68     not read     --   1.32      80,781  50.4%  d2ea605
-16   bounded passes,       global route   -2.895        -192      -0.305    74 gcells    --   --        86,375  --     82ac119
+15   landing checks        detail place   -0.106        -0.23     -0.68     not read     --     1.32      80,781  50.4%  d2ea605
+16   bounded passes,       global route   -2.895        -192      -0.305    74 gcells    --     --        86,375  --     82ac119
      slew repair,          (second)       (GR est.)     (GR)      (slow)
      second full route
-===  ====================  =============  ============  ========  ========  ===========  ===  ========  ======  =====  ============
+18   stacked SRAM          detail place   +0.249        0.0       -0.694    --           --     1.32      80,988  50.6%  74ea286
+     column, pin-timed
+     ports
+18   the same              global route   -3.243        --        -0.027    0 gcells     --     --        --      --     74ea286
+                           (third)        (GR est.)               (slow)
+18   the same              detail route   -3.748        --        -0.079    --           2,972  --        --      --     74ea286
+                                          (extracted)             (slow)
+===  ====================  =============  ============  ========  ========  ===========  =====  ========  ======  =====  ============
 
 Runs 9 to 11 share synthesis, floorplan and global placement (stages 1 to
 6.2, built at 6ec405d, whose scripts for those stages equal f6f7acc's). Run 8
@@ -682,3 +689,74 @@ Run 17 is ``bash .ci/run`` on a clean clone of 5149db5, with an empty
 34 of 34, constrained 26 of 26, exceptions 3 of 3), the floorplan check and
 its failure copy (the turned macro and the Metal2 wire in the keep-out both
 rejected), and the four-state reset check with its self-test.
+
+Run 18: stacked SRAM column, pin-timed ports, routed
+-----------------------------------------------------
+
+Run 18 rebuilds from the frozen synthesis with the changed floorplan and
+the fixes that run 16's sign-off called for: the six 64x64 SRAMs stacked
+with their pins facing north into bands of their own (finding L1), pad
+ports timed against the clock pad's edge as the port limits require, the
+clock inverter ahead of the falling-edge ADC flops split into strong
+inverters of seven loads at most, setup repair kept off the clock muxes,
+diodes at every SRAM input and every gate an SRAM drives (1,060), and
+antenna repair on the global routes. The stages up to the functional
+recheck ran at 8 threads, global routing at 8 and detailed routing at 11.
+Every script is that of 74ea286, except that the final stage also renames
+the two nets that share a name with an instance (commit after 74ea286).
+
+*Placement and trees.* Placed timing was +0.249 ns with no failing
+endpoint (80,988 cells, 1.323 mm², 50.6%). With pin timing the shift-mode
+scan inputs need about 4.7 ns of hold delay at the slow corner, which the
+test-mode stage added (-4.728 to +0.097 ns). After the functional recheck
+setup read -0.709 ns at slow, of which -0.72 ns is ``spi_miso``, the only
+port that misses its budget: ``clk_host`` reaches the register 5.78 ns after
+its pad (mean 5.52 ns), because the host clock mux sits at (1,690,
+1,185) um, 2.2 mm from the clock pad, and the output pad takes 3.75 ns into
+5 pF. The internal paths missed by at most 0.19 ns.
+
+*Global routing.* Probes from the stage's own database (10 passes each)::
+
+   adjustment on Metal5, TopMetal1, TopMetal2   overflow   setup slow
+   0.15 (as run 16)                             12         -5.23 ns
+   0.0                                          0          -2.71 ns
+   0.0, TopMetal1 tracks at 3.28 um             0          -5.47 ns
+
+With 0.15, nets between neighbouring bands went round the column (net
+``_005692_``, 110 um between its pins, got 1,238 um of guides to x =
+1,879 um). Without the reduction they crossed the macro on TopMetal1, so
+the stage was built that way. It then repaired slew, setup and hold
+against the routed parasitics read back from SPEF (-2.327 to -0.746 ns,
+666 buffers, 95 hold buffers) and routed in full a third time, which read
+-3.243 ns because the new routes differ. Part of the setup repair is
+chains of ``sg13g2_buf_2`` on one net: 25 of them add 2.7 ns to the path
+into ``est0_wdata[20]`` in a probe routing of the stage's database. Antenna repair went from 235 nets to 0 (300 jumpers, 43
+diodes).
+
+*Detailed routing.* Passes 0 to 9 took 87 minutes and stalled near 3,000
+violations from pass 4 on (25,054, 8,712, 7,086, 3,155, 3,058, 3,044,
+3,007, 2,993, 2,979, 2,972). Every violation lies over fft0, fft1, fft3 or
+est1::
+
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1 To..l2
+   Cut Spacing          0      0      0     41      0      0      0      0
+   Metal Spacing        1      0    267      0    108      0    732     15
+   Short                7      1   1240      0    128      3    427      2
+
+The flow's TopMetal1 tracks are 2.28 um apart while the layer's pitch is
+3.28 um, so the global router counted 44% more TopMetal1 capacity over
+the macros than exists. The third probe, with tracks at the true pitch,
+detours again. The stacked column therefore leaves too many nets that
+must cross a macro north to south, since the placer spreads FFT,
+equalizer and autocorrelator logic through the bands (finding F1 of the
+review of the changed floorplan). The router's antenna check found 137
+nets, and no net is unrouted.
+
+*Final stage.* Extracted timing at ``func``::
+
+   slack routed, extracted
+     func    slow  setup   -3.748  hold   -0.079
+     func    fast  setup    2.349  hold   -0.009
+
+What failed or did not run: the ECO stage on the routed database was not
+part of this run, and the hand-off views were not rewritten.
