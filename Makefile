@@ -46,15 +46,20 @@ views: $(VIEW_DIR)/acq_chip_slow.lib $(VIEW_DIR)/acq_chip_fast.lib $(FLOW_DIR)/f
 # The full sign-off: the command in the main configuration, power and IR
 # of the shift workload, and the project's own scripts on the final layout.
 # Every part runs, and the target fails if any of them failed.
+# The three parts run side by side.
 signoff: views
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-shift || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) signoff-run & run=$$!; \
+	$(MAKE) signoff-shift & shift=$$!; \
+	$(MAKE) signoff-scripts & scripts=$$!; \
+	wait $$run || status=1; \
+	wait $$shift || status=1; \
+	wait $$scripts || status=1; \
 	exit $$status
 
+# the full run writes its figures to runs/signoff.csv
 signoff-run:
-	$(SIGNOFF) --out build/signoff/full
+	$(SIGNOFF) --record --out build/signoff/full
 
 signoff-shift:
 	$(SIGNOFF) -D workload=shift -D power_mode=shift --only power,ir --out build/signoff/shift

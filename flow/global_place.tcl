@@ -43,6 +43,7 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 # a virtual repair, and the repair stage after scan stitching buffers and
 # sizes for real.
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+source flow/clock_entry.tcl
 keep_clock_path 1
 global_placement -density 0.60 -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -pad_left 1 -pad_right 1
