@@ -40,8 +40,10 @@ proc clock_entry_pad {mux} {
   fail "clock entry: [$mux getName] A0 is not driven by a pad"
 }
 
-# Put cells side by side in the row nearest the pad's core edge, starting
-# at the site below the pad's centre and stepping east past anything placed.
+# Put cells in the row nearest the pad's core edge, starting at the site
+# below the pad's centre and stepping east past anything placed. Each cell
+# keeps its own width free on either side, since repair upsizes the muxes
+# (mux2_1 to mux2_2 in run 19) and the legalizer pads every cell by a site.
 proc place_clock_entry {block cells pad} {
   set dbu [$block getDbUnitsPerMicron]
   set pad_box [$pad getBBox]
@@ -84,8 +86,8 @@ proc place_clock_entry {block cells pad} {
       set moved 0
       foreach span $taken {
         lassign $span low high
-        if {$x < $high && $x + $width > $low} {
-          set x [expr {$origin + (($high - $origin + $site_width - 1) / $site_width) * $site_width}]
+        if {$x < $high + $width && $x + 2 * $width > $low - $width} {
+          set x [expr {$origin + (($high + $width - $origin + $site_width - 1) / $site_width) * $site_width}]
           set moved 1
         }
       }
@@ -96,10 +98,10 @@ proc place_clock_entry {block cells pad} {
     $inst setOrient [$best_row getOrient]
     $inst setLocation $x [$row_box yMin]
     $inst setPlacementStatus FIRM
-    lappend taken [list $x [expr {$x + $width}]]
+    lappend taken [list $x [expr {$x + 2 * $width}]]
     puts [format "clock entry: %-45s at (%.2f, %.2f) under pad %s" [$inst getName] \
       [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}] [$pad getName]]
-    set x [expr {$x + $width}]
+    set x [expr {$x + 2 * $width}]
   }
 }
 
