@@ -572,14 +572,16 @@ west band, about 575 µm            ADC capture beside the pads, decimator, inpu
                                    southwest and facing each other across the
                                    capture logic
 centre column, 784 µm wide,        est0, est1, fft2, fft3, fft0 and fft1 from
-centred on the core, from 238 to   south to north, every macro turned MX with its
-1,134 µm above its south edge      pins facing north into a 100 µm band of its
-                                   own, which holds its data registers at up to
-                                   50% density and is open at both ends, the
-                                   butterfly lanes and the equalizer beside and
-                                   north of the column
+centred on the core, from 200 to   south to north, every macro turned MX with its
+888 µm above its south edge        pins facing north into a 60 µm band of its
+                                   own, which is open at both ends and holds the
+                                   macro's data registers and the tie cells of
+                                   its pins, both placed at their pins before
+                                   global placement, which is kept out of the
+                                   band; the butterfly lanes and the equalizer
+                                   beside and north of the column
 south edge                         out below the column, pins facing north into
-                                   a 100 µm band below est0
+                                   a 60 µm band below est0
 east band                          output FIFO control and host port near the
                                    east pads, SPI and registers below the north
                                    pads and west of the keep-out

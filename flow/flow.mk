@@ -79,7 +79,7 @@ $(FLOW_DIR)/5_scan_replace.odb: $(FLOW_DIR)/5_scan_replace.inputs
 	$(call run_stage,5_scan_replace,$(OPENROAD) flow/scan_replace.tcl)
 
 # 6 global placement and scan stitching
-$(FLOW_DIR)/6_1_global_place.inputs: $(FLOW_DIR)/5_scan_replace.odb flow/global_place.tcl flow/clock_entry.tcl flow/macro_check.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/6_1_global_place.inputs: $(FLOW_DIR)/5_scan_replace.odb flow/global_place.tcl flow/clock_entry.tcl flow/macro_check.tcl flow/sram_registers.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/6_1_global_place.odb: $(FLOW_DIR)/6_1_global_place.inputs
 	$(call run_stage,6_1_global_place,$(OPENROAD) flow/global_place.tcl)

@@ -31,6 +31,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Fix the SRAM data registers at their pins before placement, so that the
+# placer sees their wires as they will be.
+set dbu [$block getDbUnitsPerMicron]
+source flow/sram_registers.tcl
+place_registers_at_pins $block $register_plan FIRM
+puts "SRAM data registers fixed at their pins [distance_summary [register_distances $sram_registers]]"
+
 # Global routing adjustments by layer, which the routability mode reads too.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 0.65

@@ -77,8 +77,11 @@ proc bottom_of {inst} {
 # face north into a band of its own. A band is open at both ends and is
 # crossed by no other macro's pins, which keeps the FFT lanes and the
 # equalizer from routing round the column to reach a channel.
+# A band holds only its macro's data registers, so it is kept to 60 um,
+# which still leaves about 140 Metal3 and 140 Metal5 tracks at each end for
+# the macro's pin nets.
 set banks {u_est0 u_est1 u_fft2 u_fft3 u_fft0 u_fft1}
-set bank_band_um 100.0
+set bank_band_um 60.0
 set channels [list [list $column_x [top_of $out] [expr {$column_x + $column_width}] [expr {[top_of $out] + $bank_band_um}]]]
 set level [expr {[top_of $out] + $bank_band_um}]
 foreach bank $banks {
@@ -140,11 +143,19 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Channels take the SRAM data registers but no more than half their area,
-# to avoid congestion at the channel ends.
-foreach channel $channels {
+# The capture channel takes its data registers but no more than half its
+# area, to avoid congestion at the channel ends.
+set cap_channel [lindex $channels end]
+set channel_blockage [odb::dbBlockage_create $block {*}[to_dbu $cap_channel]]
+$channel_blockage setMaxDensity 50.0
+
+# Close the column bands to global placement, which finds the data registers
+# already fixed at their pins. Logic placed there chained from band to band
+# across the macros, and only TopMetal1 crosses a macro north to south. The
+# blockages stay partial so that the later stages drop them.
+foreach channel [lrange $channels 0 end-1] {
   set channel_blockage [odb::dbBlockage_create $block {*}[to_dbu $channel]]
-  $channel_blockage setMaxDensity 50.0
+  $channel_blockage setMaxDensity 1.0
 }
 
 # rows: cut under macros, halos and the keep-out

@@ -70,36 +70,9 @@ foreach blockage [$block getBlockages] {
 source flow/sram_registers.tcl
 puts "SRAM data registers at global placement [distance_summary [register_distances $sram_registers]]"
 
-# Place the registers in rows just outside the halo on the pin edge, in the
-# order of their pins, with as many rows as their width needs.
-set halo [expr {round($macro_halo_um * $dbu)}]
-set core_x_dbu [[$block getCoreArea] xMin]
-set core_y_dbu [[$block getCoreArea] yMin]
-set row_height [expr {round($row_height_um * $dbu)}]
-set site [expr {round($site_width_um * $dbu)}]
-foreach {macro found} $register_plan {
-  set macro_box [$macro getBBox]
-  set macro_width [expr {[$macro_box xMax] - [$macro_box xMin]}]
-  set register_width [[[lindex $found 0 2] getMaster] getWidth]
-  set row_count [expr {int(ceil(1.25 * [llength $found] * $register_width / double($macro_width)))}]
-  set index 0
-  foreach item [lsort -real -index 0 $found] {
-    lassign $item pin_x pin_y inst
-    set row [expr {$index % $row_count}]
-    if {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2.0} {
-      set y [expr {[$macro_box yMin] - $halo - ($row + 1) * $row_height}]
-      set y [expr {$core_y_dbu + int(floor(double($y - $core_y_dbu) / $row_height + 1.0e-6)) * $row_height}]
-    } else {
-      set y [expr {[$macro_box yMax] + $halo + $row * $row_height}]
-      set y [expr {$core_y_dbu + int(ceil(double($y - $core_y_dbu) / $row_height - 1.0e-6)) * $row_height}]
-    }
-    set x [expr {round($pin_x - [[$inst getMaster] getWidth] / 2.0)}]
-    set x [expr {$core_x_dbu + (($x - $core_x_dbu) / $site) * $site}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
-  }
-}
+# Put the registers back at their pins as movable cells, so that the
+# legalizer below can fit them among the tie cells.
+place_registers_at_pins $block $register_plan PLACED
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set distances_legal [register_distances $sram_registers]
