@@ -29,7 +29,7 @@ define run_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan macros pdn scan_replace global_place scan_stitch repair detail_place place cts cts_repair global_route detail_route final route check_floorplan check_floorplan_fails flow_clean FORCE
+.PHONY: synth floorplan macros pdn scan_replace global_place scan_stitch repair detail_place place cts cts_repair global_route detail_route eco final route check_floorplan check_floorplan_fails flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -45,6 +45,7 @@ cts: $(FLOW_DIR)/8_1_cts.odb
 cts_repair: $(FLOW_DIR)/8_5_func_recheck.odb
 global_route: $(FLOW_DIR)/9_global_route.odb
 detail_route: $(FLOW_DIR)/10_detail_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
 final route: $(FLOW_DIR)/final.odb
 
 # 1 synthesis
@@ -148,8 +149,15 @@ $(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/10_detail_route.inputs
 	$(call run_stage,10_detail_route,$(OPENROAD) flow/detail_route.tcl)
 	@grep -E '^antenna|^unrouted|Total number of violations' $(FLOW_DIR)/10_detail_route.log | tail -6
 
-# 11 final database, netlist and extracted timing
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/10_detail_route.odb flow/final.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+# 11 timing and antenna ECO on the routed database
+$(FLOW_DIR)/11_eco.inputs: $(FLOW_DIR)/10_detail_route.odb flow/eco.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+	$(input_stamp)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.inputs
+	$(call run_stage,11_eco,$(OPENROAD) flow/eco.tcl)
+	@sed -n '/^eco summary/,$$p' $(FLOW_DIR)/11_eco.log
+
+# 12 final database, netlist and extracted timing
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/11_eco.odb flow/final.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)

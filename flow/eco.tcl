@@ -1,0 +1,488 @@
+# Timing and antenna ECO on the routed database
+set both_corners 1
+source flow/load.tcl
+set input_odb $build_dir/10_detail_route.odb
+set before_spef $build_dir/11_eco_before.spef
+
+# The extraction of the input runs in a process of its own, started below.
+# extract_parasitics rewrites the wires it reads and drops the router's
+# patches, and this session routes the database again and writes it.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $input_odb
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $::env(ECO_EXTRACT)
+  exit
+}
+
+set stage_start [clock seconds]
+proc step {message} {
+  puts [format "eco %5d s: %s" [expr {[clock seconds] - $::stage_start}] $message]
+}
+
+# load
+step "reading $input_odb"
+read_db $input_odb
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1}]
+set hold_delay_cell sg13g2_dlygate4sd3_1
+set modes {func shift capture}
+
+# extract
+step "extracting the routed wires into $before_spef"
+if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+  fail "extraction of $input_odb: $message"
+}
+
+# Pins of every signal net, to find the nets that the edits change.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Master and location of every placed cell.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# Time one mode. OpenSTA crashed with several modes as scenes in one session,
+# so the constraints and parasitics are cleared and read again for each mode.
+# Nets that the edits changed are estimated from their placement, since the
+# extracted file describes them as they were before.
+proc time_mode {mode} {
+  global spef spef_pins
+  if {[info exists ::timing_mode]} {
+    sta::clear_sta
+  }
+  set ::env(TIMING_MODE) $mode
+  uplevel #0 {source flow/mode.tcl}
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $spef_pins $name] || [dict get $spef_pins $name] ne $pins} {
+      est::estimate_parasitic_net [get_nets $name]
+      incr changed
+    }
+  }
+  step "timing $mode with [file tail $spef], $changed changed nets estimated"
+}
+
+# Record and print the worst setup and hold of the mode at both corners.
+proc measure {when} {
+  global timing_mode results
+  foreach corner {slow fast} {
+    set setup [worst_path_slack max $corner]
+    set hold [worst_path_slack min $corner]
+    if {$setup eq "none" || $hold eq "none"} {
+      fail "$timing_mode at the $corner corner has no constrained path"
+    }
+    dict set results $when $timing_mode $corner [list $setup $hold]
+    puts [format "slack %-6s %-7s %-4s setup %8s  hold %8s" $when $timing_mode $corner $setup $hold]
+  }
+}
+
+# Hold endpoints that still miss, with the instance pins apart from ports.
+proc hold_misses {} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  return [dict keys $ends]
+}
+
+# Repair hold in the current mode. repair_timing can leave a few endpoints in
+# every round (RSZ-0064), and a delay cell before each of them mends them. A
+# delay cell that takes the endpoint's setup margin comes out again.
+proc repair_hold {} {
+  global hold_delay_cell delay_cells setup_margin_ns
+  repair_timing -hold -setup_margin $setup_margin_ns -hold_margin $::hold_margin_ns -max_buffer_percent 20
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses [hold_misses]
+    if {[llength $misses] == 0} break
+    set added {}
+    foreach name $misses {
+      if {[string first / $name] < 0} {
+        puts "hold at port $name is left to the port budget"
+        continue
+      }
+      incr delay_cells
+      set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $name] \
+        -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells]
+      lappend added [list [get_full_name $cell] $name]
+    }
+    if {[llength $added] == 0} break
+    set removed 0
+    foreach pair $added {
+      lassign $pair cell name
+      set slack [get_property [get_pins $name] slack_max]
+      if {[string is double -strict $slack] && $slack < $setup_margin_ns} {
+        incr removed [take_out $cell]
+      }
+    }
+    puts "mend round $round: [llength $misses] endpoints missing hold, [expr {[llength $added] - $removed}] delay cells kept"
+  }
+}
+
+# Take a buffer or delay cell out, moving its loads to its input net.
+# remove_buffers merges the two nets instead, and the incremental global
+# router stops on such a merge when it holds the kept net as a local one
+# (GRT-0013). A cell that drives a port stays.
+proc take_out {name} {
+  set inst [$::block findInst $name]
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "NULL" || $output eq "NULL"} {
+    fail "$name is not connected as a buffer"
+  }
+  if {[$output getBTermCount] > 0} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  est::estimate_parasitic_net [get_nets [$input getName]]
+  return 1
+}
+
+# Output pin of a buffer or delay cell, for its worst slack.
+proc output_pin {name} {
+  set inst [$::block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  fail "$name has no output pin"
+}
+
+# names of the cells that are not in a set of cell states
+proc new_cells {states} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $states [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Legalize the cells that are new or changed since a set of cell states.
+# Every other placed cell is locked meanwhile, so the routed cells stay. The
+# moving cells keep a site free on each side: a cell that abutted a routed
+# one took the access points of its pins, and the router stopped with
+# DRT-1231 again on every attempt.
+proc legalize {states} {
+  set locked {}
+  set moving {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $states $name] && [dict get $states $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend moving $name
+    }
+  }
+  if {[llength $moving] > 0} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    fail "detailed_placement: $message"
+  }
+  sta::redirect_string_begin
+  set failed [catch {check_placement -verbose} message]
+  puts [sta::redirect_string_end]
+  if {$failed} {
+    fail "check_placement: $message"
+  }
+}
+
+# Destroy the wires of the nets whose pins changed or moved since a set of
+# net pins and cell states, so that they are routed again.
+proc unroute_changed {pins states} {
+  set nets [dict create]
+  dict for {name net_pins} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $net_pins} {
+      dict set nets $name 1
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $states $name] && [dict get $states $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+# Route in detail with the arguments of the detailed-routing stage. The
+# router can stop with DRT-1231 on pins of nets that the edits did not touch
+# (run 19: 19 pins over five attempts, new ones each time, when only their
+# wires were destroyed). On that error every signal wire is destroyed and the
+# router runs again from the global routes.
+proc route_detail {} {
+  global route_arguments
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    step "detailed routing, attempt $attempt"
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      step "detailed routing done, [drt::detailed_route_num_drvs] violations"
+      return
+    }
+    if {$attempt > 1 || [string first DRT-1231 $message] < 0} {
+      fail "detailed_route: $message"
+    }
+    set pins [llength [regexp -all -inline {Pin \S+ does not have access point} $log]]
+    set destroyed 0
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "DRT-1231 on $pins pins: $destroyed nets routed again from their global routes"
+  }
+}
+
+proc count_antennas {} {
+  sta::redirect_string_begin
+  set failed [catch {check_antennas} violations]
+  puts [sta::redirect_string_end]
+  if {$failed || ![string is integer -strict $violations]} {
+    fail "check_antennas: $violations"
+  }
+  return $violations
+}
+
+# Take the fill out ahead of the first parasitics estimate. The new cells and
+# diodes need its sites, and it goes back once routing ends, since it holds
+# nothing but the rails.
+remove_fillers
+
+# figures before the edits
+set spef $before_spef
+set spef_pins [net_pins]
+set results [dict create]
+foreach mode $modes {
+  time_mode $mode
+  measure before
+}
+set category [$block findMarkerCategory DRC]
+set router_before [expr {$category eq "NULL" ? "none" : [$category getMarkerCount]}]
+set antennas_before [count_antennas]
+
+set cells_before [cell_states]
+set pins_before [net_pins]
+
+# Start the incremental global router ahead of the edits. It counts the
+# routed wires as blockages, so no layer adjustment is set.
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
+if {![grt::have_routes]} {
+  fail "the database holds no global routes"
+}
+step "starting the incremental global router"
+global_route -start_incremental
+
+# Repair hold in the test modes, with the mode still loaded first.
+set delay_cells 0
+set test_states [cell_states]
+foreach mode [lreverse [lrange $modes 1 end]] {
+  if {$timing_mode ne $mode} {
+    time_mode $mode
+  }
+  step "repairing hold in $mode"
+  repair_hold
+  measure repaired
+}
+set test_cells [new_cells $test_states]
+
+# Remove the test-mode hold cells that take functional setup margin, a round
+# at a time, because a removal moves the worst paths.
+time_mode func
+set removed_total 0
+set kept_at_ports [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set names {}
+  foreach name $test_cells {
+    if {[$block findInst $name] eq "NULL" || [dict exists $kept_at_ports $name]} continue
+    set slack [get_property [output_pin $name] slack_max]
+    if {[string is double -strict $slack] && $slack < $setup_margin_ns} {
+      lappend names $name
+    }
+  }
+  puts "round $round: [llength $names] test-mode hold cells below the functional setup margin"
+  if {[llength $names] == 0} break
+  foreach name $names {
+    if {[take_out $name]} {
+      incr removed_total
+    } else {
+      dict set kept_at_ports $name 1
+    }
+  }
+}
+puts "test-mode hold cells added [llength $test_cells], removed $removed_total, kept at ports [dict size $kept_at_ports]"
+if {$removed_total > 0} {
+  time_mode func
+}
+
+# Repair slew and capacitance first. The routed wires left weak drivers on
+# long nets (run 19: an sg13g2_o21ai_1 into 0.22 pF, 3.3 ns of slew), which
+# no stage after global routing repaired.
+step "repairing slew and capacitance in func"
+repair_design
+measure design
+
+# Repair functional setup, then hold at both corners.
+step "repairing setup in func"
+keep_clock_path 1
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 100
+keep_clock_path 0
+step "repairing hold in func"
+repair_hold
+measure repaired
+
+# count the edits
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "cells added $added, removed $removed, resized $resized"
+
+# legalize and route the changed nets globally
+step "legalizing new and resized cells"
+legalize $cells_before
+set unrouted [unroute_changed $pins_before $cells_before]
+step "routing $unrouted changed nets globally"
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+
+# Repair antennas on the routed wires, and route the nets of diodes that
+# legalization moved globally again.
+set route_arguments [list -output_drc $build_dir/11_eco_drc.rpt \
+  -verbose 1 -drc_report_iter_step 10 -droute_end_iter 9]
+for {set round 0} {$round <= $antenna_rounds} {incr round} {
+  if {$round > 0} {
+    set violations [count_antennas]
+    puts "antenna round $round: $violations violating nets"
+    if {$violations == 0} break
+  }
+  set states [cell_states]
+  set pins [net_pins]
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 -allow_congestion
+  global_route -start_incremental
+  legalize $states
+  set unrouted [unroute_changed $pins $states]
+  step "antenna round $round: $unrouted nets routed again"
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  global_connect
+  route_detail
+}
+
+# fill the rows again
+filler_placement $fill_cells
+global_connect
+sta::redirect_string_begin
+set placement_failed [catch {check_placement -verbose} placement_error]
+puts [sta::redirect_string_end]
+if {$placement_failed} {
+  fail "check_placement: $placement_error"
+}
+
+# results
+set antennas_after [count_antennas]
+set router_after [drt::detailed_route_num_drvs]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "unrouted net [$net getName]"
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  fail "$unrouted nets are not routed"
+}
+write_db $build_dir/11_eco.odb
+
+# routed timing after the ECO, from the written database
+step "extracting the routed ECO"
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/11_eco.spef
+set spef $build_dir/11_eco.spef
+set spef_pins [net_pins]
+foreach mode $modes {
+  time_mode $mode
+  measure after
+}
+
+# summary
+puts "eco summary"
+foreach mode $modes {
+  foreach corner {slow fast} {
+    lassign [dict get $results before $mode $corner] setup_before hold_before
+    lassign [dict get $results after $mode $corner] setup_after hold_after
+    puts [format "  %-7s %-4s setup %8s -> %8s  hold %8s -> %8s" $mode $corner $setup_before $setup_after $hold_before $hold_after]
+  }
+}
+puts "  cells added $added, removed $removed, resized $resized"
+puts "  antenna violations $antennas_before -> $antennas_after"
+puts "  router violations $router_before -> $router_after"
+step "done"
