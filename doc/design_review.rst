@@ -606,8 +606,18 @@ clock tree and the I/O budgets were not checked in this review.
        The crossing demand itself must come down: keep other logic out of
        the bands (fences or a low density), or place the 64x64 macros
        along the core's edges with their pins facing inward.
-     - run 18 global route probes and detailed routing (runs record)
-     - open
+
+       Run 19 set the TopMetal1 tracks to the true pitch. The router then
+       detours, which left 14 violations but -6.70 ns of extracted setup.
+       The bands are now 60 um, global placement is kept out of them, and
+       each macro's data registers and pin tie cells are fixed at their
+       pins beforehand (exclusive regions made this OpenROAD's global
+       placement diverge, GPL-0304). A placement probe counted 97 nets
+       crossing a macro on TopMetal1 against 358, and run 20 routed with
+       no violation at -3.73 ns. The narrowed bands were reviewed as below.
+     - run 18 global route probes and detailed routing, runs 19 and 20
+       (runs record)
+     - closed for routing; setup is open (G2, G3)
    * - F2
      - A soft blockage keeps initial placement out of the bands, so the
        registers of DOUT[31] and DOUT[32] could land 359 um from their pins,
@@ -644,4 +654,98 @@ clock tree and the I/O budgets were not checked in this review.
      - minor
      - The plan and the test note now name ``sg13g2_sdfrbpq_1``.
      - run 18 netlist
+     - closed
+
+Review of the narrowed bands
+----------------------------
+
+The change of finding F1 was reviewed by a reviewer given only the
+requirements and the changed plan. The review worked through the track
+count at each band's open ends, the fit of the registers and tie cells in a
+60 um band, the SRAM read and write paths at the slow corner, the density
+that the logic moved out of the bands gives beside and north of the
+column, and the keep-out clearance. It found no fault in an even split of
+each band's 205 nets over its two ends (103 nets against 142 to 241 tracks
+of Metal3 and Metal5), in the band's room (64 registers take 13.7% of its
+10 rows of 784 um), in the read path, in the density outside the bands
+(about 49% on the current core) or in the keep-out clearance (188 um). It
+assumed a clock-to-output of 0.45 ns and a buffered wire delay of 0.15 to
+0.30 ns per mm, which the plan does not give, and did not check the power
+grid, IR drop or the skew along a band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - If every consumer of an FFT bank lies on one side of the column,
+       all 205 nets of its band leave one end, which fits 284 tracks only
+       with at most 28% capacity reduction (144% at 50%).
+     - moderate
+     - None needed in the layout: the lanes sit north and east of the
+       column and the nets leave both ends. Run 20's global route had no
+       overflow and its detailed route no violation.
+     - run 20 global and detailed routing
+     - closed
+   * - G2
+     - The blockage is dropped after global placement, so repair buffers
+       on the equalizer's nets to est0 and est1 at the south end of the
+       column (about 400 nets) are legalized into the fft bands, and chains
+       across the macros come back.
+     - moderate
+     - The placement probe of the change found 36 of the 97 remaining
+       crossings on repair's wire buffers. Keeping the band blockage
+       through repair, or moving est0 and est1 to the north end beside
+       the equalizer, is the next step.
+     - placement probe of run 20; sign-off slack
+     - open
+   * - G3
+     - The SRAM enables have about 0.41 ns for wire after one logic stage
+       (7.30 - 0.50 - 0.22 - 0.97 - 0.45 - 4.50 - 0.25 ns), and a route from
+       north of the column to est0 along its band is 1.15 to 1.54 mm,
+       0.17 to 0.46 ns.
+     - moderate
+     - Judged by the routed timing. Drive every SRAM input from a register
+       at the band end if the sign-off shows these paths.
+     - sign-off slack item
+     - open
+   * - G4
+     - The read budget counts the 0.5 ns early SRAM clock as certain, while
+       the plan allows up to 0.5 ns. With none, the read margin is 1.05 ns
+       and input hold needs 1.15 ns of path delay.
+     - minor
+     - The tree places the SRAM clocks 0.5 ns early by design; the
+       sign-off's slack items judge the read and hold paths with the built
+       tree.
+     - sign-off slack item
+     - open
+   * - G5
+     - The plan's west band of about 575 um meets the column's west edge
+       (575.44 um), so no logic can sit beside the column on the west.
+     - minor
+     - The plan now places the lanes and the equalizer north and east of
+       the column.
+     - the plan's Floorplan section
+     - closed
+   * - G6
+     - Registers placed but not fixed would be pushed out of a band kept at
+       1% density.
+     - minor
+     - The flow fixes them (and the tie cells) before global placement and
+       releases them only for legalization; 0 of 480 registers are over
+       100 um from their pins in run 20.
+     - run 20 stage 6_2 log
+     - closed
+   * - G7
+     - The plan gave the column as 200 to 888 um, which leaves out fft1's
+       own band up to about 946 um.
+     - minor
+     - The plan gives the column with its top band.
+     - the plan's Floorplan section
      - closed

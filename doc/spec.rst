@@ -500,17 +500,17 @@ so every SRAM read is a single-cycle path. The access time at the slow
 corner is 5.15 to 5.46 ns (kit Liberty, over clock slew and load). Every
 ``DOUT`` bit goes straight into a register within about 100 µm of its pin.
 
-========================================  ======
-term                                      ns
-========================================  ======
-period                                    7.30
-SRAM clock early against the register     + 0.50
-setup uncertainty                         − 0.22
+=========================================  ======
+term                                       ns
+=========================================  ======
+period                                     7.30
+SRAM clock early against the register      + 0.50
+setup uncertainty                          − 0.22
 register setup at slow (sg13g2_sdfrbpq_1)  − 0.30
-access time, worst macro                  − 5.46
-5% late derate on the access              − 0.27
-left for wire and slew at ``DOUT``        1.55
-========================================  ======
+access time, worst macro                   − 5.46
+5% late derate on the access               − 0.27
+left for wire and slew at ``DOUT``         1.55
+=========================================  ======
 
 The early SRAM clock gives the SRAM inputs 0.5 ns more hold margin and
 takes 0.5 ns of their setup margin. Their hold times are largest at the slow
@@ -573,13 +573,13 @@ west band, about 575 µm            ADC capture beside the pads, decimator, inpu
                                    capture logic
 centre column, 784 µm wide,        est0, est1, fft2, fft3, fft0 and fft1 from
 centred on the core, from 200 to   south to north, every macro turned MX with its
-888 µm above its south edge        pins facing north into a 60 µm band of its
-                                   own, which is open at both ends and holds the
+946 µm above its south edge, top   pins facing north into a 60 µm band of its
+band included                      own, which is open at both ends and holds the
                                    macro's data registers and the tie cells of
                                    its pins, both placed at their pins before
                                    global placement, which is kept out of the
                                    band; the butterfly lanes and the equalizer
-                                   beside and north of the column
+                                   north and east of the column
 south edge                         out below the column, pins facing north into
                                    a 60 µm band below est0
 east band                          output FIFO control and host port near the
