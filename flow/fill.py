@@ -134,8 +134,9 @@ step(f"{len(row_pattern.findall(def_text))} rows, keep-out {keepout.bbox().to_dt
 holder = layout.create_cell("fill_holder")
 
 
-def place_fill(name, area, pitch_x, pitch_y, shapes, origin=db.Point(0, 0), box=None):
-    """Fill area with tiles, each holding one box per layer inset by its margin, and return what is left."""
+def place_fill(name, area, pitch_x, pitch_y, shapes, origin=db.Point(0, 0), box=None, keep=0.0):
+    """Fill area with tiles, each holding one box per layer inset by its margin, and return what is left
+    at least keep um away from the tiles."""
     cell = layout.create_cell(name)
     for layer, datatype, margin_x, margin_y in shapes:
         cell.shapes(layout.layer(layer, datatype)).insert(
@@ -143,7 +144,7 @@ def place_fill(name, area, pitch_x, pitch_y, shapes, origin=db.Point(0, 0), box=
     tile = box if box is not None else db.Box(0, 0, um(pitch_x), um(pitch_y))
     remaining = db.Region()
     holder.fill_region(area, cell.cell_index(), tile, db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)),
-                       origin, remaining, db.Vector(), None)
+                       origin, remaining, db.Vector(um(keep), um(keep)), None)
     fill_cells.append(name)
     return remaining
 
@@ -169,12 +170,19 @@ for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"
     else:
         exclude += drawn(layer, skip=cell_indexes(block_names)).sized(um(0.5))
     area = fill_area - exclude
+    # The rest of the area is kept 0.25 um from the row tiles, whose boxes
+    # fill them from top to bottom. Without it the fine fill came within
+    # 0.26 um of them (run 19: 17,362 markers of M1Fil.b).
     if layer == 8:
         row_remaining = place_fill("fill_Metal1_rows", area, 1.5, 3.78, [(layer, FILL_DATATYPE, 0.25, 0.79)],
-                          db.Point(0, row_origin + um(0.79)), db.Box(0, um(0.79), um(1.5), um(2.99)))
+                          db.Point(0, row_origin + um(0.79)), db.Box(0, um(0.79), um(1.5), um(2.99)), keep=0.25)
     else:
         row_remaining = area
-    remaining = place_fill(f"fill_{name}_coarse", row_remaining, 3.5, 3.5, [(layer, FILL_DATATYPE, 0.5, 0.5)])
+
+    # Coarse squares of 2.9 um at a 3.5 um pitch cover 69% of their area.
+    # Squares of 2.5 um left Metal2 and Metal3 under the kit's minimum
+    # density in 30 and 5 windows of 800 um (run 19).
+    remaining = place_fill(f"fill_{name}_coarse", row_remaining, 3.5, 3.5, [(layer, FILL_DATATYPE, 0.3, 0.3)])
     place_fill(f"fill_{name}_fine", remaining, 1.5, 1.5, [(layer, FILL_DATATYPE, 0.25, 0.25)])
     step(f"{name} fill placed in {area.area() * dbu * dbu / 1e6:.3f} mm2")
 
