@@ -67,8 +67,10 @@ Findings of the review of the plan
        ``func`` setup before and after in the run record. Run 14: the shift
        repair alone took ``func`` setup from -0.17 to -2.60 ns, so the flow
        now removes test-mode hold cells on failing functional paths (77 in
-       run 14) and leaves those hold misses to the sign-off, which is not
-       reached yet
+       run 14) and leaves those hold misses to the sign-off. Run 21's
+       sign-off: ``shift`` and ``capture`` hold -0.796 ns at slow and
+       -0.387 ns at fast (148 to 157 endpoints), after the ECO took out 35
+       hold cells on paths that miss ``func`` setup (-4.081 ns); open
    * - R6
      - A false detection before the thresholds are written, or a missed long
        training, leaves ``gain_freeze`` high with no record, so the host never
@@ -115,7 +117,8 @@ Findings of the review of the plan
        pad's ``PAD`` pin is listed with that reason.
      - signoff timing electrical and sdc (port budgets) in ``func`` at both
        corners. The sdc check passes in every mode on the placed design
-       (run 15); electrical needs the routed layout, not reached yet
+       (run 15) and on run 21's routed layout, and no output pad is among
+       run 21's electrical misses, which are SRAM data inputs
    * - R11
      - The SRAM input hold time is largest at the slow corner, so with a
        0.5 ns early SRAM clock a hold repair made at the fast corner alone
@@ -126,8 +129,8 @@ Findings of the review of the plan
      - signoff timing slack (hold) at both corners in every mode. Run 14
        repairs ``func`` hold at both corners after the SRAM clocks are set
        0.5 ns early (+0.103 ns slow, +0.080 ns fast with placement
-       parasitics); the sign-off figures need the routed layout, not reached
-       yet
+       parasitics). Run 21's sign-off: ``func`` hold passes at slow,
+       typical and fast on the routed layout
    * - M1
      - Clock gates held idle in test modes would stop the shift clock to
        their flops.
