@@ -14,52 +14,50 @@ Tcl flow under make.
 
 ![routed acq_chip](runs/routed.png)
 
-The picture is the routed design of run 16. The design is **not signed
-off**. The RTL is frozen and the function group of the sign-off passes. Run
-16 is the first pass through global and detailed routing, extraction, seal
-ring, fill and GDS, and the sign-off was run on it in parts (see the runs
-record): setup misses by 4.34 ns on nets that detour round the SRAM column,
-hold misses in every mode, and 504 routing rule violations and 323 antenna nets
-are left beside that column.
+The picture is the routed design of run 21. The design is **not signed
+off**. The RTL is frozen, and the function group of the sign-off passes.
+Run 21 is the first run in which routing, antennas and LVS pass: setup
+misses by 4.08 ns on nets between the FFT and estimate banks, and shift and
+capture hold miss by 0.80 ns on backward paths between scan groups.
 
 ## Targets and measured figures
 
-Run 16 is built from the frozen RTL: stages up to the functional recheck
-as in run 14 (d2ea605), global routing at 82ac119, detailed routing at
-312dfe7, the final database, GDS and sign-off at 7c53f49. Sign-off figures
-are from `signoff run` with `--only` in parts on that layout
-(`build/signoff/run16_*`).
+Run 21 is `make signoff` at f21f593 in a build folder whose synthesis to
+detailed routing (run 20) was built from the same scripts at dfffdb7. Its
+sign-off report is `build/signoff/full` with the shift workload in
+`build/signoff/shift`, and its figures are in `runs/signoff.csv`. Run 19 is
+the same flow at f35ee32 without the narrowed bands and the ECO stage, built
+and signed off from an empty build folder.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | -4.339 ns, 279 of 20,241 endpoints, TNS -246.9 ns (sign-off); placed -0.106 ns | run 16 sign-off; runs 14, 15 |
-| hold in `func` | not negative at every corner | -0.160 ns slow (3 endpoints), -0.101 ns typical (3), -0.101 ns fast (12) | run 16 sign-off |
-| hold in `shift` and `capture` | not negative at every corner | -0.735 ns slow (187 endpoints), -0.467 ns typical (194), -0.354 ns fast (234), the same in both modes | run 16 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 103 pins over slew at slow (worst fft1 `A_ADDR[0]` 6.3 ns), 30 over capacitance, 2 over fanout | run 16 sign-off |
-| routing | no violation, every net routed | 504 rule violations and 96 shorts (sign-off), 473 by the router after 10 passes, between fft0 and fft1 and over fft1; 0 unrouted nets | run 16 |
-| global routing | no overflow | 74 gcells of overflow after 10 congestion passes | run 16 |
-| antennas | no violation | 323 nets (worst ratio 533 of 200, Metal2) | run 16 sign-off |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 55,390 logic cells and 9,827 flip-flops at synthesis, 80,781 placed, 86,855 routed (1.498 mm2, fill excluded) | runs 14, 16 (sign-off placement) |
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | -4.081 ns, 189 of 20,357 endpoints, TNS -163.4 ns; placed +0.119 ns | run 21 sign-off; run 20 placement |
+| hold in `func` | not negative at every corner | passes at slow, typical and fast | run 21 sign-off |
+| hold in `shift` and `capture` | not negative at every corner | -0.796 ns slow (148 endpoints), -0.516 ns typical, -0.387 ns fast | run 21 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | 35 pins over slew at slow (worst fft3 `A_DIN[38]` 1.93 ns against 0.595), capacitance passes, 1 pin over fanout (ADC group clock select, 12 of 8) | run 21 sign-off |
+| routing | no violation, every net routed | passes (no rule violation, no short, every net routed); global routing without overflow | run 21 sign-off; run 20 |
+| antennas | no violation | passes | run 21 sign-off |
+| DRC | no marker | 28 density markers: Metal2 global density (1), Metal2 and Metal3 fill coverage in windows of 800 um (22 and 5); no other rule broken | run 21 sign-off |
+| LVS | clean | passes, 26 of 26 items | run 21 sign-off |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 55,345 logic cells and 9,888 flip-flops at synthesis; 80,879 placed | run 20 |
 | standard-cell and macro area at RTL freeze | outline for 53% utilization | 0.985 mm2 at synthesis, 1.316 mm2 placed, macros 0.498 mm2 | run 14 |
-| SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | floorplan check, run 15 |
-| die | square, 53% core utilization | 2,646.00 um square, core 1,935.36 um; 50.4% placed; routed 53.3% by the sign-off's count, 55.5% by the plan's (core less the keep-out) | runs 15, 16 |
-| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every item passes on the routed database, including no signal wire or supply shape below TopMetal1 in the keep-out | floorplan check, run 16 |
-| scan chains | 8, within 2% | 1,222 to 1,223 flip-flops (0.08%), 9,777 scan flip-flops each on one chain, 47 lockup latches | runs 14, 16 (floorplan check on the routed database) |
-| scan groups | at most 30% of scan flops per edge | 25.0% each | runs 14, 16 |
-| scan shift simulation | every chain flushed, a broken chain caught | routed database: chains 0 to 6 pass, chain 7 measures 1,221 of 1,222 flops, so the self-test also fails (chains 3 and 7) | `tests/scan_shift`, run 16 |
-| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | function run of run 16 |
-| gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | function run of run 16 |
-| chip bench | every run passes | 17 of 17 on the RTL; every run on the synthesized and the final routed netlist from three random starts and from all ones (`gatesim`) | function run and sign-off of run 16 |
-| coverage | 90% lines and branches | 99.22% lines, 98.62% branches | function run at freeze; coverage passes in run 16 |
-| mutants | 26 of 30, 14 of 20 in control | pass | function run of run 16 |
-| equivalence, crossings, parasitics, corners, placement, macros, grid | pass | pass on the routed layout | run 16 sign-off |
-| final netlist against the RTL (`rtl`) | proved or simulated equal | 968 of 9,729 registers not shown equal, with 215 RTL and 144 netlist registers unpartnered after synthesis | run 16 sign-off |
-| shift-workload power | as the specification | passes | run 16 sign-off (`-D workload=shift`) |
-| power | reported | 120.9 mW in `frames`, 48.9 mW in `shift` at 25 MHz | run 16 sign-off |
-| static IR drop per rail | 1.6% at each workload's power | `frames`: 1.747% (21 mV) on VDD, over; `shift`: 0.661% (7.9 mV) | run 16 sign-off |
-| clocks | port skew and clock slew within the specification's limits | clk_adc port skew 1.107 ns (0.75), clk_core in test modes 1.619 ns (1.2); 15 clock pins over 150 ps at typical (worst 536 ps) | run 16 sign-off |
-| constraints | sdc, constrained, exceptions pass | constrained 26 of 26 and exceptions 3 of 3 pass; sdc fails the port budgets on the built tree (ADC inputs 3.43 to 8.03 ns against the pin edge) | run 16 sign-off; run 15 passed them on the placed design |
-| DRC, LVS | clean | not judged: both decks were still running on the first GDS after 50 minutes when run 16 was recorded | run 16 sign-off |
+| SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | floorplan check, run 21 |
+| die | square, 53% core utilization | 2,646.00 um square, core 1,935.36 um; 50.6% placed, 56.3% routed by the plan's count (core less the keep-out), over the floorplan check's 3-point band | run 21 floorplan check |
+| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every item passes on the routed database | floorplan check, run 21 |
+| scan chains | 8, within 2% | 1,229 to 1,230 flip-flops (0.08%) | run 21 |
+| scan groups | at most 30% of scan flops per edge | 25.0% each | run 21 |
+| scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the routed netlist, and the broken-chain copy fails | `tests/scan_shift`, run 21 |
+| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | run 21 sign-off |
+| gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | run 21 sign-off |
+| chip bench | every run passes | 17 of 17 on the RTL; the gate-level runs on the synthesized and final netlists | run 21 sign-off |
+| coverage | 90% lines and branches | passes | run 21 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | pass; 9 survivors, the same kinds the test plan lists | run 21 sign-off |
+| equivalence, crossings, parasitics, corners, placement, macros, grid | pass | pass on the routed layout | run 21 sign-off |
+| final netlist against the RTL (`rtl`) | proved or simulated equal | passes with the scan enable and test mode low; 13 of 32,001 compare points rest on 20,000 random cycles, the rest are proved | run 21 sign-off |
+| power | reported | 120.9 mW in `frames`, 48.6 mW in `shift` at 25 MHz | run 21 sign-off |
+| static IR drop per rail | 1.6% at each workload's power | `frames`: 1.804% (21.6 mV) on VDD, over, VSS within; `shift`: 0.664% (7.96 mV) on VDD, 0.613% on VSS | run 21 sign-off |
+| clocks | port skew and clock slew within the specification's limits | clk_core port skew in shift and capture 1.292 ns (1.2); 6 clock pins over 150 ps at typical (worst 437 ps); the ADC port skew passes | run 21 sign-off |
+| constraints | sdc, constrained, exceptions pass | pass on the routed layout | run 21 sign-off |
 
 ## RTL freeze
 
@@ -71,45 +69,38 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Status
 
-What is open, in the order it blocks the sign-off (figures from run 16;
+What is open, in the order it blocks the sign-off (figures from run 21;
 `signoff/pending` lists each item with its figure):
 
-* The floorplan's centre column of six 784 um wide SRAMs lets nets cross it
-  only on TopMetal1 or the gaps of Metal4. The global router's congestion
-  passes send short nets into the fft0 and fft1 channel round the column's
-  ends (93 um apart, 2,059 um of route guides), which gives the -4.34 ns
-  setup miss, the slew misses on fft1's address pins and the routing
-  violations, which all lie between fft0 and fft1 and over fft1. Repair with
-  routed parasitics does not hold, since the repaired nets take the same
-  detours. The fault and the candidate fixes stand as L1 in the design
-  review; a changed floorplan needs that review before it is built.
-* Hold misses in every mode: `func` by -0.160 ns (3 endpoints at slow,
-  12 at fast), `shift` and `capture` by -0.735 ns at slow (187 endpoints),
-  mostly the backward paths between scan groups whose hold cells the
-  functional recheck removed. No ECO stage on the routed database exists
-  yet.
-* 323 nets break the antenna rule; no antenna round ran while routing
-  violations remain, and the SRAM inputs have no diodes.
-* Static drop in `frames` is 1.747% on VDD, over the 1.6% limit, at the
-  column's west end.
-* The sign-off's sdc check fails the port budgets once the tree is built,
-  and the clocks check fails the falling-edge ADC capture registers' port
-  skew and 15 clock pins' slew at the typical corner.
-* Repair left one input of a cloned host clock mux undriven
-  (`structure`).
-* The scan shift simulation of the routed database measures chain 7 one
-  flop short (1,221 of 1,222), the chain that starts on the falling-edge
-  ADC capture registers, so its broken-chain self-test also fails on
-  chain 7.
-* The `rtl` check does not show 968 registers of the final netlist equal
-  to the RTL; 215 RTL registers and 144 netlist registers have no partner
-  after synthesis. The final netlist equals the synthesized one.
-* DRC and LVS of the first GDS had not ended after 50 minutes, so neither
-  is judged.
-* The full sign-off was run in parts with `--only`, so nothing is recorded
-  in `runs/signoff.csv` yet.
-* The landing checks passed on a clean clone of 5149db5 with an empty
-  `HOME` in 2,062 s (run 17).
+* Setup misses by 4.08 ns. The worst paths run from the FFT banks' read
+  registers to the equalizer's estimate write data, between macros at
+  opposite ends of the column, and 35 SRAM data inputs along the bands are
+  over their slew limit. The narrowed bands (finding F1) took the routing
+  from 2,972 violations (run 18) to none and setup from -6.70 ns (run 19)
+  to -3.73 ns before the ECO. Repair buffers still land in the bands (G2),
+  and est0 and est1 sit at the far end of the column from the equalizer.
+* Shift and capture hold miss by 0.80 ns at slow on backward paths between
+  scan groups. The ECO repairs them to +0.09 ns and then takes out the hold
+  cells whose paths miss functional setup (35 in run 21), the trade that
+  finding R5 of the design review describes.
+* DRC leaves 28 density markers: Metal2 is under the 35% global
+  density (26.4% by the fill script's own report on run 19's GDS, refilled
+  with the current script), and 22 windows of Metal2 and 5 of Metal3 fall
+  under 25% coverage.
+  The fill script's Metal1 spacing fault of run 19 (17,362 markers) is
+  mended.
+* Static drop in `frames` is 1.804% on VDD, over the 1.6% limit, at a
+  core clock buffer near the middle of the die (run 19: 1.851%).
+* The clocks check fails the core clock's port skew in the test modes by
+  0.09 ns and the slew of 6 clock pins at the typical corner.
+* The floorplan check reads 56.3% utilization on the routed database, over
+  the 3-point band round 53%: clock trees, repair, hold and ECO cells and
+  the SRAM diodes add 5.7 points to the placed 50.6%.
+* The mutant draw leaves survivors in arithmetic that the bench's EVM
+  bounds hide and in test-mode logic (see the test plan); no better test
+  has been written for them yet.
+* The landing checks passed on a clean clone of ccef313 with an empty
+  `HOME` in 912 s on six cores.
 * The design is about twice the planned 32,000 cells (see the
   specification). The half-band's stopband, the 802.11bd clause numbers and
   the NGV pilot positions are open points in the specification.
@@ -130,7 +121,7 @@ repository.
 |---|---|
 | `make test` | the landing checks: model tests, the sign-off function group (lock, design, bench, mutants, coverage), the flow through detailed placement, the early constraint check on the placed database, the floorplan and scan check with its failure case, and the four-state reset check with its self-test |
 | `make place` | synthesis, floorplan and pad ring, macros and keep-out, power grid, scan flops, global placement, scan stitching, repair and detailed placement, into `build/flow/` |
-| `make route` | the flow on from placement: clock trees, repair in every mode, global and detailed routing, the final database |
+| `make route` | the flow on from placement: clock trees, repair in every mode, global and detailed routing, the ECO on the routed database, the final database |
 | `make gds` | stream-out with the kit's cell layouts, seal ring and fill |
 | `make views` | the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make signoff` | the views, the sign-off command in both workloads, and the project's own scripts (floorplan check, scan shift simulation and its broken-chain copy, four-state reset check) |
