@@ -696,7 +696,7 @@ and its estimate banks, and records leave through the output FIFO to the
 east pads. A macro's pins are all on one edge and only TopMetal1 crosses a
 macro north to south, so every bank faces the logic that uses it and no
 unit is split by a row of macros. Coordinates below are core offsets on the
-1,995.84 µm core (run 23).
+1,995.84 µm core (run 25).
 
 =================================  ==============================================
 region                             contents
@@ -712,15 +712,18 @@ FFT channel, south edge, 406 to    fft0 (west) and fft2 (east) flush with the
                                    butterfly lanes, the address generator and
                                    the banks' pin registers
 equalizer channel, 406 to          est0 (MX) back to back on fft1 and est1 (R0)
-1,191 µm across, 454 to 1,006 µm   facing it across a 420 µm channel that holds
+1,191 µm across, 454 to 1,105 µm   facing it across a 522 µm channel that holds
 up                                 the equalizer and the combiner
 output FIFO, east edge at          ``out`` back to back on fft3 and turned MX, its
 1,293 µm, 454 µm up                pins facing north, reached by the equalizer
                                    from the channel's east mouth and by the host
                                    port from the east pads
 capture memories, west edge,       cap0 (MX) and cap1 (R0) facing each other
-559 to 860 µm up                   across a 60 µm channel, beside the mouth of
-                                   the equalizer channel and above the derotator
+620 to 940 µm up                   across an 80 µm channel, beside the mouth of
+                                   the equalizer channel and above the derotator;
+                                   each overlaps the bank rows' x range by
+                                   10.6 µm, so 100 µm lie between est0's top and
+                                   cap0 and between cap1 and est1's bottom
 west and north                     ADC capture beside the pads, decimator, input
                                    FIFO, autocorrelator, cross-correlator,
                                    derotator, control and the CORDIC, the last
@@ -739,6 +742,15 @@ banks facing each other (−2.21 ns, TNS as the side-by-side rows) the worst
 paths are the FFT's own control into its pin registers, which slew repair
 and setup repair reach, and fewer nets cross a macro on TopMetal1 (144
 against 191). That arrangement is built.
+
+Run 23 built it with a 420 µm equalizer channel and the capture memories
+41.5 µm above est0 and 60 µm apart. Every routing violation, the five LVS
+shorts and the antenna miss lay round the 21.5 µm slot between est0's and
+cap0's halos, which every net from the west strip into the equalizer
+channel passes, and cap1's pin diodes were legalized out of the full
+capture channel (design review D4 and D8). From run 25 the capture
+memories stand 100 µm clear of both estimate banks and 80 µm apart, which
+widens the equalizer channel to 522 µm.
 
 Every SRAM input is driven by a register or a single gate placed at its
 pin. The RTL already registers the write data, the write enables and the

@@ -78,22 +78,40 @@ place_at $fft3 $east_x [lindex $fft_channel 3] R0
 set est0 [find_macro $block RM_IHPSG13_1P_64x64* u_est0]
 set est1 [find_macro $block RM_IHPSG13_1P_64x64* u_est1]
 place_at $est0 $rows_x [expr {[top_of $fft1] + $row_gap_um}] MX
-set equalizer_channel [list $rows_x [top_of $est0] [expr {$rows_x + $bank_width}] [expr {[top_of $est0] + $equalizer_channel_um}]]
-place_at $est1 $rows_x [lindex $equalizer_channel 3] R0
 
 # output FIFO on the east edge, back to back on fft3, pins facing north to
 # the host port and west to the equalizer
 set out [find_macro $block RM_IHPSG13_2P_256x32* u_out]
 place_at $out [expr {floor(($core_side - [macro_width $out]) / $site_width_um) * $site_width_um}] [expr {[top_of $fft3] + $row_gap_um}] MX
 
-# Capture memories on the west edge above the FFT channel's mouth, facing
-# each other across the capture logic.
+# Capture memories on the west edge beside the equalizer channel, facing
+# each other across the capture logic. They are wider than the strip west
+# of the bank rows, so each overlaps the banks' x range: a full gap of
+# cap_gap_um lies between cap0 and est0's top edge, and between cap1 and
+# est1's bottom edge, so that the nets from the west strip into the
+# equalizer channel pass a throat wider than the halos (run 23's 21.5 um
+# slot at the est0 and cap0 corner held all its routing violations).
 set cap0 [find_macro $block RM_IHPSG13_1P_256x32* u_cap0]
 set cap1 [find_macro $block RM_IHPSG13_1P_256x32* u_cap1]
-set cap_y [expr {[top_of $est0] + $macro_channel_um}]
+set cap_y [expr {[top_of $est0] + $cap_gap_um}]
 place_at $cap0 0 $cap_y MX
 set cap_channel [list 0 [top_of $cap0] [macro_width $cap0] [expr {[top_of $cap0] + $cap_channel_um}]]
 place_at $cap1 0 [lindex $cap_channel 3] R0
+
+# est1 faces est0 across the equalizer channel: at least
+# equalizer_channel_um, and a full gap above cap1 where it overlaps est1's
+# x range.
+set est1_y [expr {[top_of $est0] + $equalizer_channel_um}]
+if {[macro_width $cap1] > $rows_x} {
+  set est1_y [expr {max($est1_y, [top_of $cap1] + $cap_gap_um)}]
+}
+set equalizer_channel [list $rows_x [top_of $est0] [expr {$rows_x + $bank_width}] $est1_y]
+place_at $est1 $rows_x $est1_y R0
+if {[bottom_of $est1] - [top_of $cap1] < $cap_gap_um - 1.0e-6 && [macro_width $cap1] > $rows_x} {
+  fail "cap1 lies [format %.2f [expr {[bottom_of $est1] - [top_of $cap1]}]] um below est1, less than $cap_gap_um um"
+}
+puts [format "equalizer channel %.2f um, capture channel %.2f um, cap gap %.2f um" \
+  [expr {[bottom_of $est1] - [top_of $est0]}] [expr {[bottom_of $cap1] - [top_of $cap0]}] [expr {[bottom_of $cap0] - [top_of $est0]}]]
 set channels [list $fft_channel $equalizer_channel $cap_channel]
 set column_top [top_of $est1]
 

@@ -4,7 +4,9 @@
 # chain right after the scan_en pad holds every scan enable pin until the
 # edge that the old value must still control has passed. The chain is sized
 # from the worst hold slack at the scan enable pins at each corner.
-set scan_enable_margin_ns 0.30
+# Run 23 sized the chain to 0.30 ns at placement and signed off at -0.054 ns
+# (0.354 ns lost to the tree, repair and extraction), hence 0.60.
+set scan_enable_margin_ns 0.60
 set scan_enable_delay_cell sg13g2_dlygate4sd3_1
 
 unset_case_analysis [get_ports scan_en]

@@ -58,7 +58,9 @@ set manufacturing_grid_um 0.005
 set macro_channel_um 40.0
 set fft_channel_um 300.0
 set equalizer_channel_um 420.0
-set cap_channel_um 60.0
+set cap_channel_um 80.0
+# clearance from a bank's top edge to a capture memory that overlaps its x range
+set cap_gap_um 100.0
 set macro_halo_um 10.0
 set sram_register_reach_um 100.0
 
