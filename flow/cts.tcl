@@ -82,6 +82,33 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Move each clock gate beside the root buffer of its subtree. The placer
+# left gates up to 465 um from their registers in run 23, and the gate's
+# weak output then drove the wire to its subtree (0.95 ns at the xcorr
+# history gate, all of it skew against ungated registers). The strong
+# buffer that feeds the gate takes the long wire instead.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+  set root [lindex $loads 0]
+  lassign [centre $inst] old_x old_y
+  lassign [$root getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lassign [centre $inst] new_x new_y
+  puts [format "clock gate %s moved %.1f um to its subtree root %s" [$inst getName] \
+    [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}] [$root getName]]
+}
+
 # gates, SRAM clocks and groups balanced
 set ::clock_tree_built 1
 source flow/clock_balance.tcl

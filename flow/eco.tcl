@@ -1,8 +1,24 @@
 # Timing and antenna ECO on the routed database
 set both_corners 1
 source flow/load.tcl
-set input_odb $build_dir/10_detail_route.odb
-set before_spef $build_dir/11_eco_before.spef
+
+# The second round starts from the first round's routed database and the
+# extraction that the first round wrote of it.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round == 1} {
+  set input_odb $build_dir/10_detail_route.odb
+  set before_spef $build_dir/11_eco_before.spef
+  set output_name 11_eco
+} elseif {$eco_round == 2} {
+  set input_odb $build_dir/11_eco.odb
+  set before_spef $build_dir/11_eco.spef
+  set output_name 11_2_eco
+} else {
+  fail "unknown ECO round $eco_round"
+}
 
 # The extraction of the input runs in a process of its own, started below.
 # extract_parasitics rewrites the wires it reads and drops the router's
@@ -29,9 +45,13 @@ set hold_delay_cell sg13g2_dlygate4sd3_1
 set modes {func shift capture}
 
 # extract
-step "extracting the routed wires into $before_spef"
-if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
-  fail "extraction of $input_odb: $message"
+if {$eco_round == 1} {
+  step "extracting the routed wires into $before_spef"
+  if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+    fail "extraction of $input_odb: $message"
+  }
+} elseif {![file exists $before_spef]} {
+  fail "$before_spef is missing"
 }
 
 # Pins of every signal net, to find the nets that the edits change.
@@ -111,8 +131,15 @@ proc hold_misses {} {
 # every round (RSZ-0064), and a delay cell before each of them mends them. A
 # delay cell that takes the endpoint's setup margin comes out again.
 proc repair_hold {} {
+  repair_timing -hold -setup_margin $::setup_margin_ns -hold_margin $::hold_margin_ns -max_buffer_percent 20
+  return [mend_hold]
+}
+
+# Put a delay cell before each endpoint that still misses hold, and return
+# the cells kept.
+proc mend_hold {} {
   global hold_delay_cell delay_cells setup_margin_ns
-  repair_timing -hold -setup_margin $setup_margin_ns -hold_margin $::hold_margin_ns -max_buffer_percent 20
+  set kept {}
   for {set round 1} {$round <= 3} {incr round} {
     set misses [hold_misses]
     if {[llength $misses] == 0} break
@@ -124,7 +151,7 @@ proc repair_hold {} {
       }
       incr delay_cells
       set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $name] \
-        -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells]
+        -buffer_name eco${::eco_round}_hold_$delay_cells -net_name eco${::eco_round}_hold_net_$delay_cells]
       lappend added [list [get_full_name $cell] $name]
     }
     if {[llength $added] == 0} break
@@ -132,12 +159,44 @@ proc repair_hold {} {
     foreach pair $added {
       lassign $pair cell name
       set slack [get_property [get_pins $name] slack_max]
-      if {[string is double -strict $slack] && $slack < $setup_margin_ns} {
-        incr removed [take_out $cell]
+      if {[string is double -strict $slack] && $slack < $setup_margin_ns && [take_out $cell]} {
+        incr removed
+      } else {
+        lappend kept $cell
       }
     }
     puts "mend round $round: [llength $misses] endpoints missing hold, [expr {[llength $added] - $removed}] delay cells kept"
   }
+  return $kept
+}
+
+# Take out the test-mode hold cells whose output lacks functional setup
+# margin, a round at a time, because a removal moves the worst paths. The
+# functional mode must be loaded.
+proc remove_setup_takers {names} {
+  set removed 0
+  set kept_at_ports [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    set takers {}
+    foreach name $names {
+      if {[$::block findInst $name] eq "NULL" || [dict exists $kept_at_ports $name]} continue
+      set slack [get_property [output_pin $name] slack_max]
+      if {[string is double -strict $slack] && $slack < $::setup_margin_ns} {
+        lappend takers $name
+      }
+    }
+    puts "round $round: [llength $takers] test-mode hold cells below the functional setup margin"
+    if {[llength $takers] == 0} break
+    foreach name $takers {
+      if {[take_out $name]} {
+        incr removed
+      } else {
+        dict set kept_at_ports $name 1
+      }
+    }
+  }
+  puts "test-mode hold cells checked [llength $names], removed $removed, kept at ports [dict size $kept_at_ports]"
+  return $removed
 }
 
 # Take a buffer or delay cell out, moving its loads to its input net.
@@ -342,32 +401,9 @@ foreach mode [lreverse [lrange $modes 1 end]] {
 }
 set test_cells [new_cells $test_states]
 
-# Remove the test-mode hold cells that take functional setup margin, a round
-# at a time, because a removal moves the worst paths.
+# remove the test-mode hold cells that take functional setup margin
 time_mode func
-set removed_total 0
-set kept_at_ports [dict create]
-for {set round 1} {$round <= 8} {incr round} {
-  set names {}
-  foreach name $test_cells {
-    if {[$block findInst $name] eq "NULL" || [dict exists $kept_at_ports $name]} continue
-    set slack [get_property [output_pin $name] slack_max]
-    if {[string is double -strict $slack] && $slack < $setup_margin_ns} {
-      lappend names $name
-    }
-  }
-  puts "round $round: [llength $names] test-mode hold cells below the functional setup margin"
-  if {[llength $names] == 0} break
-  foreach name $names {
-    if {[take_out $name]} {
-      incr removed_total
-    } else {
-      dict set kept_at_ports $name 1
-    }
-  }
-}
-puts "test-mode hold cells added [llength $test_cells], removed $removed_total, kept at ports [dict size $kept_at_ports]"
-if {$removed_total > 0} {
+if {[remove_setup_takers $test_cells] > 0} {
   time_mode func
 }
 
@@ -396,6 +432,23 @@ step "repairing hold in func"
 repair_hold
 measure repaired
 
+# Mend the test-mode hold misses that the removal left. repair_timing puts
+# its cells on shared nets (run 23: the nco_clear fanout tree, which also
+# feeds functional paths without margin), while a delay cell right at a
+# missing endpoint delays only the paths into that endpoint.
+set mend_cells {}
+foreach mode [lrange $modes 1 end] {
+  time_mode $mode
+  step "mending hold at the endpoints in $mode"
+  lappend mend_cells {*}[mend_hold]
+  measure mended
+}
+time_mode func
+if {[remove_setup_takers $mend_cells] > 0} {
+  time_mode func
+}
+measure mended
+
 # count the edits
 set added 0
 set resized 0
@@ -423,10 +476,16 @@ step "routing $unrouted changed nets globally"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 
 # Repair antennas on the routed wires, and route the nets of diodes that
-# legalization moved globally again.
-set route_arguments [list -output_drc $build_dir/11_eco_drc.rpt \
+# legalization moved globally again. A round that changed nothing keeps the
+# routing it read.
+set route_arguments [list -output_drc $build_dir/${output_name}_drc.rpt \
   -verbose 1 -drc_report_iter_step 10 -droute_end_iter 9]
-for {set round 0} {$round <= $antenna_rounds} {incr round} {
+set first_round 0
+if {$added + $removed + $resized == 0 && $antennas_before == 0} {
+  step "no cell changed and no antenna violation: routing kept"
+  set first_round [expr {$antenna_rounds + 1}]
+}
+for {set round $first_round} {$round <= $antenna_rounds} {incr round} {
   if {$round > 0} {
     set violations [count_antennas]
     puts "antenna round $round: $violations violating nets"
@@ -456,7 +515,11 @@ if {$placement_failed} {
 
 # results
 set antennas_after [count_antennas]
-set router_after [drt::detailed_route_num_drvs]
+if {$first_round > $antenna_rounds} {
+  set router_after $router_before
+} else {
+  set router_after [drt::detailed_route_num_drvs]
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
@@ -468,14 +531,14 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   fail "$unrouted nets are not routed"
 }
-write_db $build_dir/11_eco.odb
+write_db $build_dir/${output_name}.odb
 
 # routed timing after the ECO, from the written database
 step "extracting the routed ECO"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/11_eco.spef
-set spef $build_dir/11_eco.spef
+write_spef $build_dir/${output_name}.spef
+set spef $build_dir/${output_name}.spef
 set spef_pins [net_pins]
 foreach mode $modes {
   time_mode $mode
@@ -483,7 +546,7 @@ foreach mode $modes {
 }
 
 # summary
-puts "eco summary"
+puts "eco summary, round $eco_round"
 foreach mode $modes {
   foreach corner {slow fast} {
     lassign [dict get $results before $mode $corner] setup_before hold_before
