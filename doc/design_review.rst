@@ -794,7 +794,7 @@ warm-up and gain freeze budget, and the IR budget of the new grid (about
        (est1's top at 1,535 um, under the keep-out's 1,557 um less one
        channel).
      - runs 23 and 24, placed unit spread and sign-off slack
-     - open: run 24 built the 950 um channel and was worse at every stage (-2.476 ns extracted against run 23's -1.436 ns), so run 23's 420 um channel stays
+     - open: run 24 built the 950 um channel and was worse at every stage (-2.476 ns extracted against run 23's -1.436 ns); from run 25 the channel is 522 um only because of the capture memories' gaps (D8), which does not fix this item
    * - D2
      - The outline was fixed from run 21's cell area with the 15-tap
        decimator. The 27-tap decimator adds about 0.044 mm² with scan,
@@ -824,9 +824,9 @@ warm-up and gain freeze budget, and the IR budget of the new grid (about
        under its 50% blockage, against 128 data registers and up to 64
        hold cells on ``A_DIN``.
      - minor
-     - Run 24 widens the channel to 80 um (15 rows).
-     - run 24 placement
-     - open: run 23's cap1 pin diodes were legalized 140 um away, out of the channel, and 73 SRAM pins miss slew
+     - The channel is 80 um (15 rows) from run 25.
+     - run 25 placement and sign-off
+     - built in run 25: 54.9% of the channel's area placed (run 23: 72.8%); the pin slew result waits for run 25's sign-off
    * - D5
      - The margins table at the core still used run 6's 1,874.88 um core,
        and the Scan and test section and the open points still said that
@@ -860,9 +860,83 @@ warm-up and gain freeze budget, and the IR budget of the new grid (about
        violations and the ECO with 133, all within 200 um of the slot,
        and run 24 (caps above est1, the same corner) with 34.
      - serious
-     - Not built. Keep a full channel between a capture memory and any
-       bank corner, for example by placing the capture memories with a
-       gap of at least 100 um above the bank they overlap, or by moving
-       the bank rows east so that they clear the capture memories' width.
-     - runs 23 and 24 detailed routing reports
+     - Keep a full channel between a capture memory and any bank corner.
+       Moving the bank rows east cannot work (2 x 784.48 + 20.48 +
+       416.64 = 2,006.08 um against the 1,995.84 um core), so from run 25
+       the capture memories stand 100 um clear of est0's top and of est1's
+       bottom.
+     - run 25 detailed routing and sign-off
+     - built in run 25; closed only if its routing and LVS pass
+
+Review of the capture memory gaps
+---------------------------------
+
+The capture memories were moved 100 um clear of both estimate banks and
+80 um apart (D4 and D8), which widens the equalizer channel from 420 to
+522 um. The change was reviewed by a reviewer given only the requirements
+and the changed specification, who ran the macro stage on run 23's
+floorplan and queried run 23's routed and run 25's placed databases. These
+cases hold: every channel and pin edge rule (FFT 302.30 um, equalizer
+521.54 um, capture 81.56 um, est0 to cap0 101.96 um and cap1 to est1
+100.46 um), the keep-out (est1's top 452.8 um under its limit), the two
+gaps (about 62 um free each after the bank pin registers, about 240
+Metal3 tracks, against 80 and 79 nets through them in run 25's placement),
+the capture channel (15 rows, 41% taken by its fixed registers and ties,
+54.9% placed in run 25), every SRAM's pin edge and the pad order. Moving
+the bank rows east instead was shown not to fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D9
+     - est1 moves up 98.28 um. Run 23's sign-off already had 32 of 128
+       ``fft3.rdata`` to ``est1_wdata`` endpoints failing (-0.790 to
+       -0.255 ns), and run 25's placement lengthens that median path from
+       1,099 to 1,226 um, about 0.09 ns more.
+     - minor
+     - No floorplan change. The ``est1_wdata`` registers have at least
+       5.1 ns to spare toward ``A_DIN``, so they can sit nearer the FFT if
+       the sign-off shows these paths.
+     - run 25 sign-off slack
      - open
+   * - D10
+     - The specification says that the channel holds the equalizer and
+       the combiner. Its rows hold 0.386 mm² against the 0.73 to
+       0.80 mm² that D1 gives, and run 25 places the combiner (``u_cmul``)
+       east of the channel, from 1,266 to 1,863 um.
+     - minor
+     - The specification says where the combiner sits and that the wider
+       channel does not fix D1.
+     - the specification's Floorplan section
+     - closed
+   * - D11
+     - The specification puts the capture memories above the derotator
+       and the ADC capture beside the pads. Run 25 places most of the
+       derotator north of cap1 (median y 1,204 um) and the ADC capture
+       at y 1,487 to 1,964 um, above the ``adc_data`` pads (y 29 to
+       1,450 um).
+     - minor
+     - The specification gives the placed positions. ADC input slack
+       was +2.085 ns in run 23, so no layout change.
+     - the specification's Floorplan section
+     - closed
+   * - D12
+     - The specification gives est1's top as 1,105 um, the macro stage
+       1,103.86 um.
+     - minor
+     - The specification says 1,104 um.
+     - the specification's Floorplan section
+     - closed
+   * - D13
+     - D1, D4 and D8 still named runs 23 and 24 only.
+     - minor
+     - Their status names run 25.
+     - this table
+     - closed
