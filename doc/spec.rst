@@ -712,20 +712,23 @@ FFT channel, south edge, 406 to    fft0 (west) and fft2 (east) flush with the
                                    butterfly lanes, the address generator and
                                    the banks' pin registers
 equalizer channel, 406 to          est0 (MX) back to back on fft1 and est1 (R0)
-1,191 µm across, 454 to 1,105 µm   facing it across a 522 µm channel that holds
-up                                 the equalizer and the combiner
+1,191 µm across, 454 to 1,104 µm   facing it across a 522 µm channel that holds
+up                                 most of the equalizer; the combiner lies east
+                                   of the channel's mouth, north of the output
+                                   FIFO
 output FIFO, east edge at          ``out`` back to back on fft3 and turned MX, its
 1,293 µm, 454 µm up                pins facing north, reached by the equalizer
                                    from the channel's east mouth and by the host
                                    port from the east pads
 capture memories, west edge,       cap0 (MX) and cap1 (R0) facing each other
 620 to 940 µm up                   across an 80 µm channel, beside the mouth of
-                                   the equalizer channel and above the derotator;
+                                   the equalizer channel and below most of the
+                                   derotator;
                                    each overlaps the bank rows' x range by
                                    10.6 µm, so 100 µm lie between est0's top and
                                    cap0 and between cap1 and est1's bottom
-west and north                     ADC capture beside the pads, decimator, input
-                                   FIFO, autocorrelator, cross-correlator,
+west and north                     ADC capture above the ADC pads, decimator,
+                                   input FIFO, autocorrelator, cross-correlator,
                                    derotator, control and the CORDIC, the last
                                    two north of the output FIFO
 east band                          host port near the east pads, SPI and
@@ -750,7 +753,8 @@ cap0's halos, which every net from the west strip into the equalizer
 channel passes, and cap1's pin diodes were legalized out of the full
 capture channel (design review D4 and D8). From run 25 the capture
 memories stand 100 µm clear of both estimate banks and 80 µm apart, which
-widens the equalizer channel to 522 µm.
+widens the equalizer channel to 522 µm. The wider channel does not hold the
+whole equalizer (design review D1 and D10).
 
 Every SRAM input is driven by a register or a single gate placed at its
 pin. The RTL already registers the write data, the write enables and the
