@@ -173,6 +173,7 @@ step("Activ and GatPoly fill placed")
 # Fill and metal keep 0.44 um apart (MxFil.b and MxFil.c ask for 0.42), so a
 # tile edge or a piece stays 0.22 um inside the area that it may take.
 half_space = um(0.22)
+fill_space = 2 * half_space
 minimum_width = um(1.0)
 
 # Pieces are cut on a 5 um grid, the widest fill that MxFil.a2 allows.
@@ -194,16 +195,51 @@ def largest_box(polygon):
     return max(candidates, key=lambda box: box.area(), default=None)
 
 
-def place_pieces(layer, area):
+def clear_of(box, other):
+    """Return box, or the largest part of it that keeps the fill spacing from other, or None."""
+    gap_x = max(other.left - box.right, box.left - other.right, 0)
+    gap_y = max(other.bottom - box.top, box.bottom - other.top, 0)
+    if gap_x * gap_x + gap_y * gap_y >= fill_space * fill_space:
+        return box
+    left = max(box.left, other.right + fill_space)
+    right = min(box.right, other.left - fill_space)
+    bottom = max(box.bottom, other.top + fill_space)
+    top = min(box.top, other.bottom - fill_space)
+    parts = [(left, box.bottom, box.right, box.top), (box.left, box.bottom, right, box.top),
+             (box.left, bottom, box.right, box.top), (box.left, box.bottom, box.right, top)]
+    parts = [db.Box(*part) for part in parts
+             if min(part[2] - part[0], part[3] - part[1]) >= minimum_width]
+    return max(parts, key=lambda part: part.area(), default=None)
+
+
+def place_pieces(layer, name, area):
     """Cut the area on the piece grid, fill the largest box of each piece and return the area left."""
     pieces = area.sized(-half_space) & piece_grid
-    boxes = pieces.rectangles().with_bbox_min(minimum_width, None)
-    for polygon in (pieces - boxes).each():
-        box = largest_box(polygon)
-        if box is not None:
-            boxes.insert(box)
-    holder.shapes(layout.layer(layer, FILL_DATATYPE)).insert(boxes)
-    return area - boxes.sized(half_space)
+    boxes = [box for box in map(largest_box, pieces.each()) if box is not None]
+
+    # Two parts of one piece can meet across a corner between two wire ends,
+    # where shrinking the area keeps each part off the metal but not off the
+    # other (run 23: 10 markers of M3Fil.b). The smaller box loses the side
+    # that faces the larger one, or is dropped.
+    kept = {}
+    trimmed = dropped = 0
+    for box in sorted(boxes, key=lambda box: box.area(), reverse=True):
+        key = ((box.left - grid_box.left) // piece_pitch, (box.bottom - grid_box.bottom) // piece_pitch)
+        neighbours = kept.setdefault(key, [])
+        original = box
+        for other in neighbours:
+            box = clear_of(box, other)
+            if box is None:
+                break
+        if box is None:
+            dropped += 1
+            continue
+        trimmed += box != original
+        neighbours.append(box)
+    placed = db.Region([box for neighbours in kept.values() for box in neighbours])
+    step(f"{name} pieces: {placed.count()} boxes, {trimmed} trimmed and {dropped} dropped for the fill spacing")
+    holder.shapes(layout.layer(layer, FILL_DATATYPE)).insert(placed)
+    return area - placed.sized(half_space)
 
 
 # Metal fill enters the pad ring and the routing keep-out, and stays off the
@@ -234,7 +270,7 @@ for layer, name, square, pieces in metal_fill:
     margin = (3.5 - square) / 2
     area = place_fill(f"fill_{name}_coarse", area, 3.5, 3.5, [(layer, FILL_DATATYPE, margin, margin)])
     if pieces:
-        area = place_pieces(layer, area)
+        area = place_pieces(layer, name, area)
     place_fill(f"fill_{name}_fine", area, 1.44, 1.44, [(layer, FILL_DATATYPE, 0.22, 0.22)])
     step(f"{name} fill placed")
 
@@ -278,7 +314,8 @@ for name in fill_cells:
     if layout.has_cell(name):
         layout.cell(name).delete()
 
-# check the fill against the macros and the seal ring
+# check the fill against the macros, the seal ring, the grid and the spacing rules
+fill_spacing = {8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42, 126: 3.0, 134: 3.0}
 for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134):
     index = layout.find_layer(layer, FILL_DATATYPE)
     fill = db.Region(top.shapes(index))
@@ -291,6 +328,24 @@ for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134):
                    if any(value % grid for value in (shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top)))
     if off_grid:
         fail(f"{off_grid} fill shapes on layer {layer} are off the manufacturing grid")
+
+    # Measure fill to fill and fill to metal as MxFil.b and MxFil.c do, corner to corner included.
+    # Shapes that only touch at a corner stay apart, so such a pair is measured too.
+    if layer in fill_spacing:
+        space = um(fill_spacing[layer])
+        fill.min_coherence = True
+        close = fill.space_check(space, False, db.Metrics.Euclidian).count()
+        if close:
+            fail(f"fill on layer {layer} is closer than {fill_spacing[layer]} um to other fill at {close} edge pairs")
+
+        # Measure exactly only the fill within the square halo of the metal, because a
+        # separation check over every fill shape took minutes on Metal1.
+        metal = drawn(layer, skip=cell_indexes(macro_names)) + macros
+        near = fill.interacting(fill & metal.sized(space))
+        nearby_metal = metal & near.sized(space)
+        close = near.separation_check(nearby_metal, space, False, db.Metrics.Euclidian).count() + (near & metal).count()
+        if close:
+            fail(f"fill on layer {layer} is closer than {fill_spacing[layer]} um to metal or a macro at {close} places")
     in_keepout = (fill & keepout).area() * dbu * dbu
     step(f"layer {layer}: {fill.count()} fill shapes, {in_keepout:.0f} um2 of them in the keep-out")
 if len(layout.top_cells()) != 1:
