@@ -42,6 +42,8 @@ read_db $input_odb
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1}]
 set hold_delay_cell sg13g2_dlygate4sd3_1
+# delay of one hold cell at the slow corner, with margin
+set hold_cell_delay_ns 0.70
 set modes {func shift capture}
 
 # extract
@@ -438,14 +440,62 @@ repair_hold
 measure repaired
 
 # Mend the test-mode hold misses that the removal left. repair_timing puts
-# its cells on shared nets (run 23: the nco_clear fanout tree, which also
-# feeds functional paths without margin), while a delay cell right at a
-# missing endpoint delays only the paths into that endpoint.
+# its cells on shared nets (run 23: the nco_clear fanout tree), and a delay
+# cell at a missing endpoint delays its functional paths too (run 25: 47 of
+# 291 such cells cost functional setup and came out). Each delay cell goes
+# on the input pin of the hold path nearest the endpoint whose functional
+# setup slack can take it, so it delays only the paths through that pin.
 set mend_cells {}
+set test_mode [lindex $modes 1]
+for {set round 1} {$round <= 3} {incr round} {
+  time_mode $test_mode
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $end] < 0} continue
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} {
+        set pins [linsert $pins 0 [get_full_name $pin]]
+      }
+    }
+    # The last pin is the launching register's clock pin.
+    dict set candidates $end [lrange $pins 0 end-1]
+  }
+  measure mended
+  puts "path mend round $round: [dict size $candidates] endpoints missing hold in $test_mode"
+  if {[dict size $candidates] == 0} break
+
+  time_mode func
+  set chosen [dict create]
+  set unplaced 0
+  dict for {end pins} $candidates {
+    set found 0
+    foreach pin [concat [list $end] $pins] {
+      set slack [get_property [get_pins $pin] slack_max]
+      if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $hold_cell_delay_ns} {
+        dict set chosen $pin 1
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      incr unplaced
+      puts "no pin with setup slack for a hold cell on the path to $end: [llength $pins] input pins"
+    }
+  }
+  foreach pin [dict keys $chosen] {
+    incr delay_cells
+    set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
+      -buffer_name eco${eco_round}_path_hold_$delay_cells -net_name eco${eco_round}_path_hold_net_$delay_cells]
+    lappend mend_cells [get_full_name $cell]
+  }
+  puts "path mend round $round: [dict size $chosen] delay cells, $unplaced endpoints with no pin that has the setup slack"
+  if {[dict size $chosen] == 0} break
+}
 foreach mode [lrange $modes 1 end] {
   time_mode $mode
-  step "mending hold at the endpoints in $mode"
-  lappend mend_cells {*}[mend_hold]
   measure mended
 }
 time_mode func
