@@ -11,10 +11,10 @@ SIGNOFF_CONFIG := signoff/acq_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: test model-test function early reset-x reset-x-self-test drift-long unit-exact unit-mutants views views-check views-check-fails pinout pinout-fails signoff signoff-run signoff-shift signoff-scripts results results-fails
+.PHONY: test model-test fill-spacing function early reset-x reset-x-self-test drift-long unit-exact unit-mutants views views-check views-check-fails pinout pinout-fails signoff signoff-run signoff-shift signoff-scripts results results-fails
 
 # what CI runs on every landing
-test: model-test unit-exact unit-mutants function place early check_floorplan check_floorplan_fails reset-x reset-x-self-test
+test: model-test unit-exact unit-mutants fill-spacing function place early check_floorplan check_floorplan_fails reset-x reset-x-self-test
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -26,6 +26,10 @@ function:
 # constraints of every mode on the placed design
 early: $(FLOW_DIR)/7_detail_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_detail_place.odb --out build/signoff/early
+
+# fill spacing on a small layout, and two layouts the fill stage must reject
+fill-spacing:
+	tests/fill_spacing/run.sh
 
 reset-x:
 	tests/reset_x/run.sh

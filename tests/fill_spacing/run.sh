@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Fill spacing check of the fill stage
-#
-# Usage: tests/fill_spacing/run.sh
+# Fill spacing test
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
