@@ -388,27 +388,22 @@ if {![grt::have_routes]} {
 step "starting the incremental global router"
 global_route -start_incremental
 
-# Repair hold in the test modes, with the mode still loaded first, and
-# take out the cells that cost functional setup. The second round leaves
-# this to the endpoint mending below: after it, repair_design stopped on
-# ORD-2018 in every attempt on run 23's first-round database.
+# Repair hold in the test modes, with the mode still loaded first.
 set delay_cells 0
-if {$eco_round == 1} {
-  set test_states [cell_states]
-  foreach mode [lreverse [lrange $modes 1 end]] {
-    if {$timing_mode ne $mode} {
-      time_mode $mode
-    }
-    step "repairing hold in $mode"
-    repair_hold
-    measure repaired
+set test_states [cell_states]
+foreach mode [lreverse [lrange $modes 1 end]] {
+  if {$timing_mode ne $mode} {
+    time_mode $mode
   }
-  set test_cells [new_cells $test_states]
-  time_mode func
-  if {[remove_setup_takers $test_cells] > 0} {
-    time_mode func
-  }
-} elseif {$timing_mode ne "func"} {
+  step "repairing hold in $mode"
+  repair_hold
+  measure repaired
+}
+set test_cells [new_cells $test_states]
+
+# remove the test-mode hold cells that take functional setup margin
+time_mode func
+if {[remove_setup_takers $test_cells] > 0} {
   time_mode func
 }
 

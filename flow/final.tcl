@@ -1,7 +1,7 @@
 # Final database, views and routed timing
 set both_corners 1
 source flow/load.tcl
-read_db $build_dir/11_2_eco.odb
+read_db $build_dir/11_eco.odb
 set block [ord::get_db_block]
 
 # Rename every net that shares its name with an instance, which a Verilog

@@ -45,7 +45,7 @@ cts: $(FLOW_DIR)/8_1_cts.odb
 cts_repair: $(FLOW_DIR)/8_5_func_recheck.odb
 global_route: $(FLOW_DIR)/9_global_route.odb
 detail_route: $(FLOW_DIR)/10_detail_route.odb
-eco: $(FLOW_DIR)/11_2_eco.odb
+eco: $(FLOW_DIR)/11_eco.odb
 final route: $(FLOW_DIR)/final.odb
 
 # 1 synthesis
@@ -156,15 +156,8 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.inputs
 	$(call run_stage,11_eco,$(OPENROAD) flow/eco.tcl)
 	@sed -n '/^eco summary/,$$p' $(FLOW_DIR)/11_eco.log
 
-# 11.2 second ECO round on the first round's routed and extracted database
-$(FLOW_DIR)/11_2_eco.inputs: $(FLOW_DIR)/11_eco.odb flow/eco.tcl flow/buffer_chains.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
-	$(input_stamp)
-$(FLOW_DIR)/11_2_eco.odb: $(FLOW_DIR)/11_2_eco.inputs
-	$(call run_stage,11_2_eco,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
-	@sed -n '/^eco summary/,$$p' $(FLOW_DIR)/11_2_eco.log
-
 # 12 final database, netlist and extracted timing
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/11_2_eco.odb flow/final.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/11_eco.odb flow/final.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
