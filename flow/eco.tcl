@@ -2,23 +2,8 @@
 set both_corners 1
 source flow/load.tcl
 
-# The second round starts from the first round's routed database and the
-# extraction that the first round wrote of it.
-set eco_round 1
-if {[info exists ::env(ECO_ROUND)]} {
-  set eco_round $::env(ECO_ROUND)
-}
-if {$eco_round == 1} {
-  set input_odb $build_dir/10_detail_route.odb
-  set before_spef $build_dir/11_eco_before.spef
-  set output_name 11_eco
-} elseif {$eco_round == 2} {
-  set input_odb $build_dir/11_eco.odb
-  set before_spef $build_dir/11_eco.spef
-  set output_name 11_2_eco
-} else {
-  fail "unknown ECO round $eco_round"
-}
+set input_odb $build_dir/10_detail_route.odb
+set before_spef $build_dir/11_eco_before.spef
 
 # The extraction of the input runs in a process of its own, started below.
 # extract_parasitics rewrites the wires it reads and drops the router's
@@ -47,13 +32,9 @@ set hold_cell_delay_ns 0.70
 set modes {func shift capture}
 
 # extract
-if {$eco_round == 1} {
-  step "extracting the routed wires into $before_spef"
-  if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
-    fail "extraction of $input_odb: $message"
-  }
-} elseif {![file exists $before_spef]} {
-  fail "$before_spef is missing"
+step "extracting the routed wires into $before_spef"
+if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+  fail "extraction of $input_odb: $message"
 }
 
 # Pins of every signal net, to find the nets that the edits change.
@@ -153,7 +134,7 @@ proc mend_hold {} {
       }
       incr delay_cells
       set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $name] \
-        -buffer_name eco${::eco_round}_hold_$delay_cells -net_name eco${::eco_round}_hold_net_$delay_cells]
+        -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells]
       lappend added [list [get_full_name $cell] $name]
     }
     if {[llength $added] == 0} break
@@ -390,27 +371,22 @@ if {![grt::have_routes]} {
 step "starting the incremental global router"
 global_route -start_incremental
 
-# Repair hold in the test modes, with the mode still loaded first, and
-# take out the cells that cost functional setup. The second round leaves
-# this to the endpoint mending below: after it, repair_design stopped on
-# ORD-2018 in every attempt on run 23's first-round database.
+# Repair hold in the test modes, with the mode still loaded first.
 set delay_cells 0
-if {$eco_round == 1} {
-  set test_states [cell_states]
-  foreach mode [lreverse [lrange $modes 1 end]] {
-    if {$timing_mode ne $mode} {
-      time_mode $mode
-    }
-    step "repairing hold in $mode"
-    repair_hold
-    measure repaired
+set test_states [cell_states]
+foreach mode [lreverse [lrange $modes 1 end]] {
+  if {$timing_mode ne $mode} {
+    time_mode $mode
   }
-  set test_cells [new_cells $test_states]
-  time_mode func
-  if {[remove_setup_takers $test_cells] > 0} {
-    time_mode func
-  }
-} elseif {$timing_mode ne "func"} {
+  step "repairing hold in $mode"
+  repair_hold
+  measure repaired
+}
+set test_cells [new_cells $test_states]
+
+# remove the test-mode hold cells that take functional setup margin
+time_mode func
+if {[remove_setup_takers $test_cells] > 0} {
   time_mode func
 }
 
@@ -488,7 +464,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin [dict keys $chosen] {
     incr delay_cells
     set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
-      -buffer_name eco${eco_round}_path_hold_$delay_cells -net_name eco${eco_round}_path_hold_net_$delay_cells]
+      -buffer_name eco_path_hold_$delay_cells -net_name eco_path_hold_net_$delay_cells]
     lappend mend_cells [get_full_name $cell]
   }
   puts "path mend round $round: [dict size $chosen] delay cells, $unplaced endpoints with no pin that has the setup slack"
@@ -533,7 +509,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10
 # Repair antennas on the routed wires, and route the nets of diodes that
 # legalization moved globally again. A round that changed nothing keeps the
 # routing it read.
-set route_arguments [list -output_drc $build_dir/${output_name}_drc.rpt \
+set route_arguments [list -output_drc $build_dir/11_eco_drc.rpt \
   -verbose 1 -drc_report_iter_step 10 -droute_end_iter 9]
 set first_round 0
 if {$added + $removed + $resized == 0 && $antennas_before == 0} {
@@ -586,14 +562,14 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   fail "$unrouted nets are not routed"
 }
-write_db $build_dir/${output_name}.odb
+write_db $build_dir/11_eco.odb
 
 # routed timing after the ECO, from the written database
 step "extracting the routed ECO"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/${output_name}.spef
-set spef $build_dir/${output_name}.spef
+write_spef $build_dir/11_eco.spef
+set spef $build_dir/11_eco.spef
 set spef_pins [net_pins]
 foreach mode $modes {
   time_mode $mode
@@ -601,7 +577,7 @@ foreach mode $modes {
 }
 
 # summary
-puts "eco summary, round $eco_round"
+puts "eco summary"
 foreach mode $modes {
   foreach corner {slow fast} {
     lassign [dict get $results before $mode $corner] setup_before hold_before
