@@ -99,10 +99,13 @@ clocks, with ``test_mode`` at 0, from the three clock pads through the
 domain muxes and the stagger wrappers. The balancing step that follows
 (``flow/clock_balance.tcl``) moves every clock gate and SRAM clock pin along
 its group's tree, because the tree builder hangs them on a leaf like a
-register and the registers behind a gate then clock late. It then adds
-delay buffers at the roots of the early core groups to bring them up to the
-latest group. These figures are from run 14's tree at the slow corner with
-placement parasitics in ``func``:
+register and the registers behind a gate then clock late. A gate is hung on
+the latest tree net that is not later than it needs, and delay buffers in
+front of it make up the rest. Where the registers behind a gate are late
+even from the select's own net, the select's other loads are delayed to
+them. The step then adds delay buffers at the roots of the early core
+groups to bring them up to the latest group. These figures are from run
+14's tree at the slow corner with placement parasitics in ``func``:
 
 =====  =========  ===================  ===========  ========================
 group  registers  mean latency before  root delay   after, before the latest
@@ -119,6 +122,19 @@ gate. The root buffers are placed behind the stagger select, so they stay in
 the clock path in the test modes, where the stagger steps add to them. The
 test-mode latencies of the routed design are given under Group clock
 windows.
+
+In the test modes each group clocks through its delay cells, and the ADC and
+host trees through the test input of their domain muxes, so the functional
+balance does not put the groups one step apart. The shift hold stage
+(``flow/stagger_trim.tcl``) therefore measures the mean clock arrival of the
+scan flops behind every select in ``shift`` and puts buffers in front of the
+select's delayed input (``A1``). The core trees are brought one mean step
+apart at the fast corner, where the step leaves the least room, and the last
+group is taken a little past its place. The ADC and host trees are then
+brought to the core tree of their group at both corners alike. A trim can
+only delay, so a host tree that clocks after the core tree of group 0 sets
+the place of every group. The functional clocks never pass these buffers,
+so the trim costs nothing in ``func``.
 
 Group clock windows
 -------------------

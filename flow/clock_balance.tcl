@@ -1,10 +1,13 @@
 # Clock tree balancing
 # The tree builder hangs every clock gate and SRAM clock pin on a leaf of
 # its group's tree, like a register, so the registers behind a gate come up
-# to 1.3 ns late. Each gate, and each SRAM clock pin, is moved to the tree
-# net whose arrival puts its registers at the group's mean, and each SRAM a
-# set advance ahead of it. The groups of each clock are then delayed at
-# their roots to the latest group.
+# to 1.3 ns late. Each gate is moved up its group's tree to the latest net
+# that is not later than it needs, and delay buffers in front of it make up
+# the rest, so that its registers clock at the mean of the registers behind
+# the group's select. Where a gate's registers are late even from the
+# select's own net, the select's other loads are delayed to them instead.
+# Each SRAM is set an advance ahead of its group. The groups of each clock
+# are then delayed at their roots to the latest group.
 
 # clock arrival measurement from the sign-off tool's SDC helpers
 source /opt/signoff/sdc.tcl
@@ -104,8 +107,10 @@ proc origin_latencies {} {
 }
 
 # Move a clock pin to the tree net above it whose arrival is nearest to the
-# one wanted.
-proc rehang {iterm wanted} {
+# one wanted. With early set, take the latest net that is at most half a
+# step later than wanted, or the earliest if none is, and leave the rest of
+# the delay to buffers.
+proc rehang {iterm wanted {early 0}} {
   set best ""
   foreach step [tree_path $iterm] {
     lassign $step net arrival
@@ -114,7 +119,16 @@ proc rehang {iterm wanted} {
     # Skip a net that already drives the Liberty fanout limit. In run 21 the
     # ADC group's select took ten gates beside its two tree buffers.
     if {$net ne [$iterm getNet] && [llength [$net getITerms]] > $::clock_tree_fanout} continue
-    if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+    if {$best eq ""} {
+      set best $step
+    } elseif {$early} {
+      set best_arrival [lindex $best 1]
+      set limit [expr {$wanted + $::clock_balance_step_ns / 2}]
+      if {($arrival <= $limit && ($best_arrival > $limit || $arrival > $best_arrival))
+          || ($arrival > $limit && $best_arrival > $limit && $arrival < $best_arrival)} {
+        set best $step
+      }
+    } elseif {abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
       set best $step
     }
   }
@@ -131,6 +145,29 @@ proc rehang {iterm wanted} {
 proc add_clock_delay {pins} {
   set name "clock_delay_[incr ::clock_delay_count]"
   insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $pins -buffer_name $name -net_name ${name}_net
+
+  # insert_buffer puts a number after both names, so the new buffer is found
+  # through its net, whose name keeps the count apart from that number.
+  set nets [get_nets -quiet ${name}_net*]
+  if {[llength $nets] != 1} {
+    fail "clock balance: expected one net ${name}_net* after insert_buffer, found [llength $nets]"
+  }
+  set driver [get_pins -of_objects $nets -filter "direction==output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+
+  # Stand the first buffer of a chain at the cell that feeds it. insert_buffer
+  # puts it at the loads, so the select or tree buffer above drove a long stub
+  # to it (up to 1.2 mm from a select in the first trial), which slowed the
+  # whole group. The later buffers of the chain stay at the loads, so that the
+  # gate or SRAM behind them sees a short wire.
+  set buffer [[ord::get_db_block] findInst $name]
+  set feed [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$feed ne "NULL" && ![string match clock_delay_* [[$feed getInst] getName]]} {
+    lassign [centre [$feed getInst]] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+  return [get_pins $name/A]
 }
 
 proc delay_pin {iterm wanted} {
@@ -170,8 +207,10 @@ dict for {origin entry} $means {
 
 # Gates and SRAM clock pins, each against the mean of its own group. The
 # moves come first and the delay buffers after one new estimate, because the
-# resizer stops on parasitics that predate a move.
-foreach round {1 2} {
+# resizer stops on parasitics that predate a move. A gate's own delay falls
+# once a buffer sharpens its clock edge, so every round measures it anew.
+proc balance_pins {round} {
+  global block clock_balance_step_ns sram_clock_advance_ns
   set moved 0
   set delayed 0
   estimate_parasitics -placement
@@ -186,8 +225,13 @@ foreach round {1 2} {
     set group_mean [lindex [dict get $means $origin] 0]
     if {$master eq "sg13g2_slgcp_1" && [dict exists $means $inst_name]} {
       set clock_pin [$inst findITerm CLK]
-      set behind [expr {[lindex [dict get $means $inst_name] 0] - [clock_arrival_at [get_pins [iterm_name $clock_pin]]]}]
-      incr moved [rehang $clock_pin [expr {$group_mean - $behind}]]
+      set arrival [clock_arrival_at [get_pins [iterm_name $clock_pin]]]
+      set wanted [expr {$group_mean - ([lindex [dict get $means $inst_name] 0] - $arrival)}]
+      if {$arrival > $wanted + $clock_balance_step_ns / 2} {
+        incr moved [rehang $clock_pin $wanted 1]
+      } elseif {$arrival < $wanted - $clock_balance_step_ns} {
+        lappend late_pins $clock_pin $wanted
+      }
     } elseif {[string match RM_* $master]} {
       foreach pin_name {A_CLK B_CLK} {
         set clock_pin [$inst findITerm $pin_name]
@@ -210,6 +254,68 @@ foreach round {1 2} {
   puts "clock balance round $round: $moved pins moved, $delayed delay buffers"
 }
 
+foreach round {1 2 3} {
+  balance_pins $round
+}
+
+# Where a gate's registers are still more than a step late, the gate moves
+# to its select's own net, and the select's other loads are delayed to the
+# latest such gate.
+proc late_gates {} {
+  set means [origin_latencies]
+  set late_gates [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![dict exists $means $inst_name]} continue
+    set origin [dict get $::register_origin $inst_name]
+    if {![dict exists $means $origin]} continue
+    set late [expr {[lindex [dict get $means $inst_name] 0] - [lindex [dict get $means $origin] 0]}]
+    if {$late > $::clock_balance_step_ns} {
+      dict set late_gates $inst $late
+    }
+  }
+  return $late_gates
+}
+
+estimate_parasitics -placement
+set moved 0
+dict for {inst late} [late_gates] {
+  incr moved [rehang [$inst findITerm CLK] -1.0e9 1]
+}
+estimate_parasitics -placement
+set targets [dict create]
+dict for {inst late} [late_gates] {
+  set origin [dict get $::register_origin [string map {\\ ""} [$inst getName]]]
+  if {![dict exists $targets $origin] || $late > [dict get $targets $origin]} {
+    dict set targets $origin $late
+  }
+}
+dict for {origin late} $targets {
+  set select [$block findInst $origin]
+  set output [expr {[[$select getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+  set direct {}
+  foreach iterm [[[$select findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" || [string match RM_* $master]} continue
+    lappend direct [get_pins [iterm_name $iterm]]
+  }
+  if {[llength $direct] == 0} continue
+  set probe [lindex $direct 0]
+  set start [clock_arrival_at $probe]
+  set added 0
+  while {$late - ([clock_arrival_at $probe] - $start) > $clock_balance_step_ns / 2 && $added < 16} {
+    set direct [add_clock_delay $direct]
+    incr added
+  }
+  puts [format "select %s: %d delay buffers for gates %.3f ns late" $origin $added $late]
+}
+if {$moved > 0 || [dict size $targets] > 0} {
+  foreach round {4 5} {
+    balance_pins $round
+  }
+}
+
 # Delay the early groups at their roots until each is within one buffer's
 # delay of the latest group.
 estimate_parasitics -placement
@@ -220,15 +326,12 @@ foreach group $groups {
 }
 foreach group $groups {
   set late [expr {$latest - [lindex [dict get $means $group] 0]}]
-  set root_pins [get_pins -of_objects [get_nets -of_objects [get_pins $group/X]] -filter "direction==input"]
   set added 0
-  set probe [lindex $root_pins 0]
-  set start [clock_arrival_at $probe]
-  while {$late - ([clock_arrival_at $probe] - $start) > $clock_balance_step_ns / 2 && $added < 24} {
+  while {$late > $clock_balance_step_ns / 2 && $added < 24} {
     add_clock_delay [get_pins -of_objects [get_nets -of_objects [get_pins $group/X]] -filter "direction==input"]
     incr added
+    estimate_parasitics -placement
+    set late [expr {$latest - [lindex [dict get [origin_latencies] $group] 0]}]
   }
-  estimate_parasitics -placement
-  set late [expr {$latest - [lindex [dict get [origin_latencies] $group] 0]}]
   puts [format "group %s: %d delay buffers, %.3f ns before the latest group" $group $added $late]
 }

@@ -69,7 +69,9 @@ foreach inst [$block getInsts] {
 # The functional constraints hold test_mode at 0, so the trees are built
 # from the three clock pads through the domain muxes and stagger wrappers.
 # The liberty fanout limit of 8 binds clock nets too, so no cluster may hold
-# more sinks than that.
+# more sinks than that. The tree buffers may stand over the macros and are
+# legalized below. Kept off the macros, the branch point above the flip-flops
+# in the FFT channel moved 500 um north and left them 0.25 ns late.
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 clock_tree_synthesis \
   -buf_list $clock_tree_buffers \
@@ -78,7 +80,7 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_tree_fanout \
   -sink_clustering_max_diameter $clock_cluster_diameter_um \
   -distance_between_buffers $clock_buffer_distance_um \
-  -balance_levels \
+  -no_obstruction_aware \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -108,6 +110,11 @@ foreach inst [$block getInsts] {
   puts [format "clock gate %s moved %.1f um to its subtree root %s" [$inst getName] \
     [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}] [$root getName]]
 }
+
+# Put repeaters on the long root wires from the selects to their trees.
+# They carried up to 1.1 ns of slew.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_repeater_distance_um
 
 # gates, SRAM clocks and groups balanced
 set ::clock_tree_built 1

@@ -118,7 +118,7 @@ $(FLOW_DIR)/8_2_cts_repair.odb: $(FLOW_DIR)/8_2_cts_repair.inputs
 	@grep -E '^slack |^  func ' $(FLOW_DIR)/8_2_cts_repair.log | tail -3
 
 # 9 global routing and antenna repair
-$(FLOW_DIR)/8_3_shift_hold.inputs: $(FLOW_DIR)/8_2_cts_repair.odb flow/test_hold.tcl flow/scan_enable_delay.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/8_3_shift_hold.inputs: $(FLOW_DIR)/8_2_cts_repair.odb flow/test_hold.tcl flow/stagger_trim.tcl flow/scan_enable_delay.tcl flow/mode.tcl $(MODE_SDC_FILES) $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/8_3_shift_hold.odb: $(FLOW_DIR)/8_3_shift_hold.inputs
 	$(call run_stage,8_3_shift_hold,TIMING_MODE=shift INPUT_STAGE=8_2_cts_repair OUTPUT_STAGE=8_3_shift_hold $(OPENROAD) flow/test_hold.tcl)

@@ -93,10 +93,15 @@ set fanout_leaf_buffer sg13g2_buf_4
 set fanout_trunk_buffer sg13g2_buf_8
 
 # clock trees
+# A 150 um cluster takes in the lone flip-flops that a 60 um one left a
+# level early on the tree's leaf nets. Wires over 600 um get repeaters,
+# which reaches the root wires and none of the leaf nets. The trials are in
+# the run record's clock tree probe on run 23's placement.
 set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set clock_cluster_diameter_um 60
+set clock_cluster_diameter_um 150
 set clock_buffer_distance_um 200
+set clock_repeater_distance_um 600
 set clock_delay_buffer sg13g2_buf_8
 set clock_balance_step_ns 0.08
 set sram_clock_advance_ns 0.50

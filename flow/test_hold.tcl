@@ -14,6 +14,7 @@ set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 report_corners "before hold repair"
 if {$timing_mode eq "shift"} {
+  source flow/stagger_trim.tcl
   source flow/scan_enable_delay.tcl
 }
 

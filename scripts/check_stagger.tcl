@@ -218,13 +218,23 @@ if {$unclocked > 0} {
 # stagger step of each select
 set steps {}
 say ""
+# The flow's trim buffers (stagger_trim_*) may stand between the delay
+# cells and A1. The step is taken at the end of the delay cells, ahead of
+# them.
 say "stagger selects, arrival (rise, late) in ns"
-say [format "  %-36s %6s %7s %7s %7s %9s" select stages A0 A1 X "per step"]
+say [format "  %-36s %6s %6s %7s %7s %7s %9s" select stages trims A0 A1 X "per step"]
 foreach select $selects {
   lassign $select group domain inst
   set name [$inst getName]
   set stages 0
+  set trims 0
+  set chain_end [sta::find_pin "$name/A1"]
   set driver [[[$inst findITerm A1] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match stagger_trim_* [[$driver getInst] getName]]} {
+    incr trims
+    set chain_end [sta::find_pin "[[$driver getInst] getName]/A"]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
   while {$driver ne "NULL" && [regexp {^sg13g2_dlygate} [[[$driver getInst] getMaster] getName]]} {
     incr stages
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
@@ -236,9 +246,9 @@ foreach select $selects {
   lassign $times a0 a1 x
   set step "-"
   if {$stages > 0} {
-    set step [format %.3f [expr {($a1 - $a0) / $stages}]]
+    set step [format %.3f [expr {([get_property $chain_end arrival_max_rise] - $a0) / $stages}]]
   }
-  say [format "  %-36s %6d %7.3f %7.3f %7.3f %9s" $name $stages $a0 $a1 $x $step]
+  say [format "  %-36s %6d %6d %7.3f %7.3f %7.3f %9s" $name $stages $trims $a0 $a1 $x $step]
   if {$stages > 0} {
     lappend steps $step
   }

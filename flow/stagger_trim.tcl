@@ -1,0 +1,211 @@
+# Stagger trim
+# The functional balance leaves the core groups level with each other, but in
+# the test modes every group clocks through its delay cells and the ADC and
+# host trees through the test input of their domain muxes, so the groups do
+# not come one step apart and the two trees of group 0 and group 3 do not
+# clock together. Buffers in front of a select's delayed input trim each tree
+# in the test modes alone. The functional clocks never pass these buffers.
+#
+# A tree's place is its mean scan flop arrival less its group's steps, in
+# steps of its corner. The root buffers that level the groups at the slow
+# corner shrink more towards the fast corner than the wires of the trees do,
+# so no trim can level the trees at both corners. The core trees are
+# therefore levelled at the fast corner, whose step of 0.26 ns leaves far less
+# room than 0.60 ns. The ADC and host trees are then levelled with the core
+# tree of their group at both corners alike, since they share its window.
+set trim_buffer $clock_delay_buffer
+set trim_limit 24
+source /opt/signoff/sdc.tcl
+
+# selects and the scan flops of each tree
+proc tree_flop_pins {select} {
+  set pins {}
+  set queue [list [list [[$select findITerm X] getNet] 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^sg13g2_sdfrbpq} $master]} {
+        if {$parity == 0 && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [sta::find_pin "[$load getName]/CLK"]
+        }
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp)} $master]} continue
+      set next [expr {[string match sg13g2_inv* $master] ? 1 - $parity : $parity}]
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean late arrival of a rising clock edge at each corner, in ns. Every
+# fourth pin is enough for a mean and keeps each measurement to seconds.
+proc corner_means {pins} {
+  sta::worst_slack_cmd max
+  set sums [dict create slow 0.0 fast 0.0]
+  set counts [dict create slow 0 fast 0]
+  for {set index 0} {$index < [llength $pins]} {incr index 4} {
+    set vertex [lindex [[lindex $pins $index] vertices] 0]
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock corner edge
+      if {$edge ne "rise" || ![dict exists $sums $corner]} continue
+      dict set sums $corner [expr {[dict get $sums $corner] + $time * 1e9}]
+      dict incr counts $corner
+    }
+  }
+  set means [dict create]
+  foreach corner {slow fast} {
+    if {[dict get $counts $corner] == 0} {
+      fail "stagger trim: no $corner arrival at [get_full_name [lindex $pins 0]]"
+    }
+    dict set means $corner [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
+  }
+  return $means
+}
+
+# weighted place of a tree, in steps
+proc tree_place {means group weights} {
+  set place 0.0
+  dict for {corner weight} $weights {
+    set step [dict get $::steps $corner]
+    set place [expr {$place + $weight * ([dict get $means $corner] - $group * $step) / $step}]
+  }
+  return $place
+}
+
+set trees {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_stagger_g([0-9]+)_([a-z]+)\.u_select$} [$inst getName] -> group domain]} {
+    set pins [tree_flop_pins $inst]
+    if {[llength $pins] == 0} {
+      fail "stagger trim: no scan flop behind [$inst getName]"
+    }
+    lappend trees [list $group $domain $inst $pins]
+  }
+}
+if {[llength $trees] != $scan_group_count + 2} {
+  fail "stagger trim: found [llength $trees] group trees, expected [expr {$scan_group_count + 2}]"
+}
+
+# step of one delay cell at each corner
+set sums [dict create slow 0.0 fast 0.0]
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {u_stagger_g[0-9]+_core\.g_delay.*u_delay$} [$inst getName]]} {
+    set name [$inst getName]
+    set output [corner_means [get_pins $name/X]]
+    set input [corner_means [get_pins $name/A]]
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $output $corner] - [dict get $input $corner]}]
+    }
+    incr count
+  }
+}
+if {$count == 0} {
+  fail "stagger trim: no stagger delay cell found"
+}
+set steps [dict create]
+foreach corner {slow fast} {
+  dict set steps $corner [expr {[dict get $sums $corner] / $count}]
+}
+puts [format "stagger trim: mean step %.3f ns slow, %.3f ns fast, over %d delay cells" [dict get $steps slow] [dict get $steps fast] $count]
+
+# Put buffers in front of a select's delayed input until its tree is
+# within half a buffer of a place, or past it for the last group, which has
+# no group after it to run into. The tree furthest behind goes first, and
+# its first buffer measures what one buffer moves a place. The last group's core tree goes after the others and is taken past
+# the latest place that they reached.
+set trim_count 0
+set trim_each 0.0
+proc trim_tree {tree target weights} {
+  global trim_buffer trim_limit trim_each scan_group_count
+  lassign $tree group domain inst pins
+  set place [tree_place [corner_means $pins] $group $weights]
+  set input [get_pins [$inst getName]/A1]
+  set added 0
+  set margin [expr {$group == $scan_group_count - 1 ? 0.0 : 0.5}]
+  while {$target - $place > $margin * $trim_each && $added < $trim_limit} {
+    set name stagger_trim_[incr ::trim_count]
+    insert_buffer -buffer_cell $trim_buffer -load_pins $input -buffer_name $name -net_name ${name}_net
+    set nets [get_nets -quiet ${name}_net*]
+    if {[llength $nets] != 1} {
+      fail "stagger trim: expected one net ${name}_net* after insert_buffer, found [llength $nets]"
+    }
+    set input [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $nets -filter "direction==output"]]]/A]
+    incr added
+    set before $place
+    set place [tree_place [corner_means $pins] $group $weights]
+    if {$place <= $before} {
+      fail "stagger trim: a buffer in front of [$inst getName] did not delay its tree"
+    }
+    if {$trim_each == 0.0} {
+      set trim_each [expr {$place - $before}]
+    }
+  }
+  set means [corner_means $pins]
+  puts [format "stagger trim: group %d %-4s %2d buffers, mean %.3f ns slow, %.3f ns fast, place %.3f of %.3f steps" \
+    $group $domain $added [dict get $means slow] [dict get $means fast] [tree_place $means $group $weights] $target]
+  return $place
+}
+
+# Core trees at the fast corner. The latest place counts the ADC and host
+# trees too, because a trim can only delay them.
+set fast_only {fast 1.0}
+set latest -1e9
+foreach tree $trees {
+  lassign $tree group domain inst pins
+  set means [corner_means $pins]
+  puts [format "stagger trim: group %d %-4s %5d flops, mean %.3f ns slow, %.3f ns fast before the trim" \
+    $group $domain [llength $pins] [dict get $means slow] [dict get $means fast]]
+  set latest [expr {max($latest, [tree_place $means $group $fast_only])}]
+}
+set core_trees [dict create]
+set behind {}
+foreach tree $trees {
+  lassign $tree group domain inst pins
+  if {$domain eq "core"} {
+    lappend behind [list [tree_place [corner_means $pins] $group $fast_only] $tree]
+    dict set core_trees $group $tree
+  }
+}
+set last_group [expr {$scan_group_count - 1}]
+set reached $latest
+foreach entry [lsort -real -index 0 $behind] {
+  if {[lindex $entry 1 0] != $last_group} {
+    set reached [expr {max($reached, [trim_tree [lindex $entry 1] $latest $fast_only])}]
+  }
+}
+trim_tree [dict get $core_trees $last_group] $reached $fast_only
+
+# ADC and host trees with the core tree of their group
+set both {slow 0.5 fast 0.5}
+foreach tree $trees {
+  lassign $tree group domain inst pins
+  if {$domain eq "core"} continue
+  if {![dict exists $core_trees $group]} {
+    fail "stagger trim: group $group has no core tree"
+  }
+  set core [dict get $core_trees $group]
+  set target [tree_place [corner_means [lindex $core 3]] $group $both]
+  set place [trim_tree $tree $target $both]
+  if {$place - $target > 0.25} {
+    puts [format "stagger trim: group %d %s tree stays %.3f steps after the core tree" $group $domain [expr {$place - $target}]]
+  }
+}
+
+# Legalize the trim buffers before the hold repair. They crowd the edge row
+# of the ADC select, and moved there only after the repair they cost the
+# shift hold at the ADC data pins 0.13 ns.
+detailed_placement
+estimate_parasitics -placement
