@@ -4,9 +4,10 @@
 # chain right after the scan_en pad holds every scan enable pin until the
 # edge that the old value must still control has passed. The chain is sized
 # from the worst hold slack at the scan enable pins at each corner.
-# Run 23 sized the chain to 0.30 ns at placement and signed off at -0.054 ns
-# (0.354 ns lost to the tree, repair and extraction), hence 0.60.
-set scan_enable_margin_ns 0.60
+# Run 23 sized the chain to 0.30 ns here and signed off at -0.054 ns, run 25
+# to 0.319 ns and signed off at -0.485 ns: the tree, repair and extraction
+# took 0.35 to 0.80 ns. Setup at these pins has over 11 ns to spare.
+set scan_enable_margin_ns 1.20
 set scan_enable_delay_cell sg13g2_dlygate4sd3_1
 
 unset_case_analysis [get_ports scan_en]
@@ -35,7 +36,8 @@ proc scan_enable_hold {corner} {
   return [get_property $path slack]
 }
 
-# one delay cell first, to measure what each one adds at either corner
+# Add delay cells until both corners have the margin. The first cell drives
+# the whole tree and adds far more than the next ones, so each is measured.
 set slack_before [dict create]
 foreach corner {slow fast} {
   dict set slack_before $corner [scan_enable_hold $corner]
@@ -63,19 +65,11 @@ proc add_scan_enable_delay {} {
   set scan_enable_net [[$inst findITerm X] getNet]
   incr delay_count
 }
-if {[dict get $slack_before slow] < $scan_enable_margin_ns || [dict get $slack_before fast] < $scan_enable_margin_ns} {
+while {[scan_enable_hold slow] < $scan_enable_margin_ns || [scan_enable_hold fast] < $scan_enable_margin_ns} {
+  if {$delay_count >= 24} {
+    fail "24 scan enable delay cells leave hold under $scan_enable_margin_ns ns"
+  }
   add_scan_enable_delay
-  estimate_parasitics -placement
-  set needed 1
-  foreach corner {slow fast} {
-    set after [scan_enable_hold $corner]
-    set each [expr {max(0.05, $after - [dict get $slack_before $corner])}]
-    set count [expr {int(ceil(($scan_enable_margin_ns - [dict get $slack_before $corner]) / $each))}]
-    set needed [expr {max($needed, $count)}]
-  }
-  while {$delay_count < min($needed, 24)} {
-    add_scan_enable_delay
-  }
   estimate_parasitics -placement
 }
 puts [format "scan enable delay cells %d, hold after: slow %.3f ns, fast %.3f ns" $delay_count [scan_enable_hold slow] [scan_enable_hold fast]]
