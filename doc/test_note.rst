@@ -176,29 +176,32 @@ stagger. It passes only if the check then fails on overlapping windows.
 Note that this self-test proves little while the real layout fails in the
 same way.
 
-These figures are from ``make stagger-check`` in run 23's ``make
-signoff`` (commit 2bfac43) on its routed database and SPEF. Times are in ns
-after the rising edge at the ``clk_core`` pin.
+These figures are from ``make stagger-check`` in run 25's ``make
+signoff`` (release candidate 3e90a61) on its routed database and SPEF.
+Times are in ns after the rising edge at the ``clk_core`` pin.
 
 =====  =====  =====  =====  =============  ======  =============  ======
 group  edge   flops  share  slow window    spread  fast window    spread
 =====  =====  =====  =====  =============  ======  =============  ======
-0      rise   2,568  25.0%  3.07 to 4.13   1.07    1.40 to 2.08   0.68
-1      rise   2,567  25.0%  4.16 to 5.09   0.93    1.90 to 2.42   0.52
-2      rise   2,568  25.0%  4.62 to 5.19   0.57    2.02 to 2.31   0.28
-3      rise   2,554  24.9%  5.03 to 5.77   0.74    2.16 to 2.57   0.41
-3      fall   13     0.1%   25.95          0.04    22.53          0.02
+0      rise   2,568  25.0%  3.08 to 3.95   0.87    1.40 to 1.89   0.49
+1      rise   2,567  25.0%  4.04 to 4.44   0.40    1.85 to 2.07   0.23
+2      rise   2,568  25.0%  4.60 to 5.05   0.45    2.02 to 2.30   0.28
+3      rise   2,554  24.9%  5.11 to 5.61   0.50    2.19 to 2.52   0.33
+3      fall   13     0.1%   26.05 to 26.10 0.05    22.58 to 22.60 0.02
 =====  =====  =====  =====  =============  ======  =============  ======
 
-The step of one delay cell is about 0.60 ns at the slow corner and
-0.26 ns at the fast corner. Groups 0 and 1 are apart at the slow corner
-(0.03 ns), but groups 1, 2 and 3 overlap by up to 0.47 ns there, and at
-the fast corner every neighbouring pair overlaps except groups 0 and 3, so
-the check fails with 3 items at the slow corner and 5 at the fast corner.
-Merged, the overlapping windows make one rising edge that clocks 74.9% of
-the scan flops at the slow corner and 99.9% at the fast corner. The shares
-per group pass. With the same trees the windows would come apart from a
-step of 1.064 ns at the slow corner and 0.661 ns at the fast corner.
+The step of one delay cell is 0.59 ns at the slow corner and 0.26 ns at
+the fast corner. At the slow corner every window is apart, and each edge
+clocks 25.0% of the scan flops, so the check passes there. At the fast
+corner groups 0 and 1, 1 and 2, and 2 and 3 overlap by 0.045, 0.054 and
+0.109 ns, and merged they make one rising edge that clocks 99.9% of the
+scan flops, so the check fails with 3 items. With the same trees the
+windows would come apart from a step of 0.367 ns at the fast corner.
+
+Run 23's trees spread the groups over 1.07, 0.93, 0.57 and 0.74 ns at the
+slow corner. Run 25 moved each clock gate beside its subtree's root, which
+took groups 1 to 3 under 0.5 ns. Group 0 still spreads over 0.87 ns at
+the slow corner; its cause has not been traced on run 25's trees.
 
 Run 21's trees spread group 0 over 1.51 ns at the slow corner and 0.91 ns
 at the fast corner. Run 23's spread 1.07 and 0.68 ns, still more than a
@@ -328,68 +331,71 @@ The check assumes the following:
 * The derates, clock uncertainty, driving cell and loads of the test-mode
   constraints apply.
 
-Since run 23 the shift hold stage puts a chain of ``sg13g2_dlygate4sd3_1``
-cells behind the ``scan_en`` pad, sized from the hold slack at every scan
-enable pin at both corners with placement parasitics (two cells in run 23,
-from -2.515 to +0.312 ns at the slow corner). These figures are from ``make
-scan-enable-check`` in run 23's ``make signoff`` (commit 2bfac43) on its
-routed database and SPEF. Slack is the worst over each group's scan enable
-pins, in ns.
+The shift hold stage puts a chain of ``sg13g2_dlygate4sd3_1`` cells behind
+the ``scan_en`` pad, sized from the hold slack at every scan enable pin at
+both corners with placement parasitics. Run 25 sized it with two cells to
++0.319 ns at the slow corner (a margin of 0.60 ns was asked, but the
+sizing estimated every cell from the first one, which drives the whole
+tree). These figures are from ``make scan-enable-check`` in run 25's ``make
+signoff`` (release candidate 3e90a61) on its routed database and SPEF.
+Slack is the worst over each group's scan enable pins, in ns.
 
 =======  =====  ==========  =========  ==========  =========
 group    pins   slow setup  slow hold  fast setup  fast hold
 =======  =====  ==========  =========  ==========  =========
-0        2,568  28.24       1.61       30.20       0.86
-1        2,567  28.95       0.63       30.62       0.51
-2        2,568  29.89       0.14       31.04       0.46
-3 rise   2,554  30.37       -0.05      31.24       0.41
-3 fall   13     11.37       19.36      11.64       20.22
+0        2,568  28.74       1.41       30.56       0.88
+1        2,567  29.35       0.90       30.82       0.71
+2        2,568  30.14       0.08       31.11       0.45
+3 rise   2,554  30.67       -0.49      31.34       0.24
+3 fall   13     11.86       18.98      11.86       20.07
 =======  =====  ==========  =========  ==========  =========
+
+The check fails at the slow corner on 2,207 pins of group 3. From
+4454af5 the stage adds cells one at a time until both corners hold
+1.20 ns, since runs 23 and 25 lost 0.35 and 0.80 ns between the stage and
+sign-off.
 
 ==========================================  ==============  ==============
 figure                                      slow            fast
 ==========================================  ==============  ==============
-insertion, pad pin to scan enable pins      3.75 to 5.91    1.55 to 2.72
-insertion spread                            2.16            1.17
-scan enable pins with negative hold slack   312             0
+insertion, pad pin to scan enable pins      3.54 to 5.43    1.49 to 2.38
+insertion spread                            1.89            0.89
+scan enable pins with negative hold slack   2,207           0
 ==========================================  ==============  ==============
 
-Setup passes with at least 11.4 ns of margin. Hold passes at the fast
-corner and misses by 0.054 ns on 312 pins of group 3 at the slow corner,
-because the chain was sized with placement parasitics and a margin of
-0.3 ns that the extracted wires used up. Run 21, without the chain, missed
-by 2.792 ns at slow and 0.777 ns at fast. Until a third delay cell is
-added, change ``scan_en`` no earlier than 1.1 ns after the rising
-``clk_core`` edge. The typical corner has not been checked.
+Setup passes with at least 11.86 ns of margin. Hold passes at the fast
+corner and misses by 0.485 ns at the slow corner. For run 25's layout,
+change ``scan_en`` no earlier than 1.49 ns after the rising ``clk_core``
+edge (the check's own window at the slow corner, 1.49 to 19.86 ns). The
+typical corner has not been checked.
 
 Chains of the latest run
 ------------------------
 
-Run 23's scan stitching (stage 6_2) wrote these chains. The scan data
-of chain N enters on ``adc_data[N]`` (head) and leaves on ``host_data[N]``
-(tail).
+These are run 25's chains, as its floorplan check and shift simulation
+read them from the final database. The scan data of chain N enters on
+``adc_data[N]`` (head) and leaves on ``host_data[N]`` (tail).
 
 =====  =====  ======  ===============
 chain  group  length  lockup latches
 =====  =====  ======  ===============
-0      0      1,284   3
+0      0      1,284   4
 1      0      1,284   7
-2      1      1,284   1
+2      1      1,284   2
 3      1      1,283   2
 4      2      1,284   1
 5      2      1,284   1
-6      3      1,284   16
+6      3      1,284   18
 7      3      1,283   18
 =====  =====  ======  ===============
 
-The chains hold 10,270 scan flops and 49 lockup latches, and their lengths
+The chains hold 10,270 scan flops and 53 lockup latches, and their lengths
 are 0.08% apart. A load or unload therefore takes 1,284 shift cycles, or
-51.4 µs at 25 MHz. The stitching log gives::
+51.4 µs at 25 MHz.
 
-   scan flip-flops 10270, chains 1283 to 1284 long (spread 0.08%), lockup latches 49
-
-The group balance step moved core flip-flops between neighbouring groups to
-give these shares of the scan flops:
+In run 23 the group balance step moved core flip-flops between neighbouring
+groups to give these shares of the scan flops (run 25's stage log was
+overwritten, and its floorplan check reads the same shares after balance):
 
 =====  ==============  =============  =====
 group  before balance  after balance  share
@@ -400,7 +406,7 @@ group  before balance  after balance  share
 3      2,631           2,567          25.0%
 =====  ==============  =============  =====
 
-The floorplan and scan check passed every item on run 23's routed database
+The floorplan and scan check passed every item on run 25's routed database
 (``final.odb``) in its ``make signoff``: 8 chains, each inside one group,
 every scan flop on exactly one chain, each group at 25.0% against the 30%
 limit, and no synchronizer first stage on a chain. The cell order of every
@@ -471,7 +477,7 @@ chain breaks.
 both the simulation and the link trace of that copy fail on chain 3 and on
 no other chain.
 
-On run 23's final database (``final.odb``, 90,271 cells without the
+On run 25's final database (``final.odb``, 89,976 cells without the
 physical-only ones), in its ``make signoff``, the link trace followed every
 chain in list order, every chain passed with its listed length and no
 mismatch, and the copy with the broken chain 3 failed on chain 3 alone:
@@ -479,14 +485,14 @@ mismatch, and the copy with the broken chain 3 failed on chain 3 alone:
 =====  =====  =======  ========  ============  ===================
 chain  group  lockups  listed    measured      broken chain 3 copy
 =====  =====  =======  ========  ============  ===================
-0      0      3        1,284     1,284         1,284
+0      0      4        1,284     1,284         1,284
 1      0      7        1,284     1,284         1,284
-2      1      1        1,284     1,284         1,284
+2      1      2        1,284     1,284         1,284
 3      1      2        1,283     1,283         none, 120 of 257
                                                cycles wrong
 4      2      1        1,284     1,284         1,284
 5      2      1        1,284     1,284         1,284
-6      3      16       1,283     1,283         1,283
+6      3      18       1,283     1,283         1,283
 7      3      18       1,282     1,282         1,282
 =====  =====  =======  ========  ============  ===================
 
