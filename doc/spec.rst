@@ -1134,7 +1134,10 @@ be settled against the standard before RTL freeze, because it changes the
 equalizer's pilot loop for kind-3 symbols.
 
 The shift hold repair of the paths listed under Scan and test costs
-``func`` setup on the single-cycle paths from ``acq_control`` to
-``acq_derotator``, and the ECO stage takes back the test-mode hold cells
-that cost ``func`` setup, so test-mode hold stays open where the two meet.
-The run record gives the figures of each run.
+``func`` setup where a hold cell sits on a net or pin that functional paths
+without margin also use, and the ECO stage takes such cells back, so
+test-mode hold stays open where the two meet (run 25: -0.819 ns at slow on
+22 endpoints from ``acq_control`` to ``acq_derotator``). From 448251d the
+ECO puts each remaining delay cell on the input pin of the hold path
+nearest its endpoint that has the functional setup slack for it. The run
+record gives the figures of each run.
