@@ -14,52 +14,61 @@ Tcl flow under make.
 
 ![routed acq_chip](runs/routed.png)
 
-The picture is the routed design of run 23, the first on the outline fixed
-at RTL freeze (die 2,706.48 um, 7.325 mm2) with the macros placed from the
-data flow: the FFT banks in two rows on the south edge, the estimate banks
-facing each other across the equalizer, every SRAM input driven from its
-pin. The design is **not signed off**. Release 1.0 (see the release notes)
-goes on from run 23's routed database with the misses listed below.
+The picture is the routed design of run 25 on the outline fixed at RTL
+freeze (die 2,706.48 um, 7.325 mm2), with the macros placed from the data
+flow: the FFT banks in two rows on the south edge, the estimate banks facing
+each other across the equalizer, the capture memories on the west edge
+100 um clear of both estimate banks, every SRAM input driven from its pin.
+The design is **not signed off**. Release 1.0 (see the release notes)
+goes on from run 25's routed database with the misses listed below.
 
 ## Targets and measured figures
 
-Run 23 is `make final` and `make signoff` in one build folder, with stage
-scripts whose content equals commit 2bfac43's (the sign-off ran at that
-commit and reran no stage). Later commits change the fill stage, which now
-puts every fill box on the manufacturing grid, so `make signoff` at a later
-commit fills and streams the GDS again; the rest of the flow is the same. Its sign-off report is `build/signoff/full`,
-with the shift workload in `build/signoff/shift` and the project's scripts
-in `build/flow/make_signoff.log`; its figures are in `runs/signoff.csv`,
-and the Sign-off results page gives them by mode and corner. Run 21 (the
-previous outline, f21f593) is given where it shows what changed.
+Run 25 is `make signoff` in a clean clone of the release candidate 3e90a61
+(build folder under `/var/cache`, `FLOW_CPUS=0-9 FLOW_THREADS=10
+SIGNOFF_CORES=10`). The make was held once and took in later commits on
+the way, and every stage ran with the content that 3e90a61 gives it; the
+run record says which commit each stage came from. Its sign-off report is
+`build/signoff/full`, with the shift workload in `build/signoff/shift` and
+the project's scripts in `build/make_signoff.log`; the Sign-off results page
+gives the figures by mode and corner. Its verdict::
 
-| target | required | measured, run 23 | run 21 |
+    SIGNOFF FAIL acq_chip-frames (not signed off): 21 passed; failed: routing,
+    antenna, drc, lvs; open: slack, clocks, electrical
+
+Routing, antennas, DRC and LVS failed only on the stale rows of run 23 in
+`signoff/pending`; each of them passes. The release commit f2ac517 differs
+from 3e90a61 only in those rows. Run 23 (2bfac43) is given where it shows
+what changed.
+
+| target | required | measured, run 25 | run 23 |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | -1.571 ns, 131 of 21,225 endpoints, TNS -95.9 ns (typical +1.914, fast +2.504); placed +0.198 ns, global route -1.002 ns | -4.081 ns, 189 endpoints |
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | -0.438 ns, 73 of 21,227 endpoints, TNS -7.18 ns, worst `u_fft3.rdata[41]` to the combiner (`u_cmul`); the flow's own extraction read -0.055 ns; placed +0.283 ns, global route -0.716 ns | -1.571 ns, 131 endpoints |
 | hold in `func` | not negative at every corner | passes at slow, typical and fast | passes |
-| hold in `shift` and `capture` | not negative at every corner | -0.769 ns slow (138 endpoints), -0.485 ns typical (140), -0.353 ns fast (151) | -0.796 ns slow |
-| slew, capacitance, fanout | Liberty and SDC limits | 73 pins over slew at slow (worst cap1 `A_DIN[12]` 1.967 ns against 0.595), 37 over capacitance (worst `u_fft.access_en[1]` 481 fF against 300, cap1 `A_DOUT` 229 fF against 64); fanout passes | 35 pins over slew, fanout 1 pin |
-| clocks | port skew and clock slew within the specification's limits | clk_core port skew in shift and capture 1.230 ns (1.2) at the ADC capture flops; 5 clock pins over 150 ps at typical (worst 227 ps) | 1.292 ns; 6 pins, 437 ps |
-| routing | no violation, every net routed | fails: 286 router violations, all within 200 um of the corner between est0 and cap0 (finding D8) | passes |
-| antennas | no violation | 1 net (`rep_out_data[39]`, Metal5, ratio 343 against 200) | passes |
-| DRC | no marker | every density rule passes; 2,065,923 markers, nearly all off-grid fill. Run 23's layout refilled by the fill stage of 3534fea leaves 12: 10 fill spacing (M3Fil.b) and 2 spacing markers of the router's corner (M2.b, M5.b) | 28 density markers |
-| LVS | clean | fails: 5 shorts, at the corner between est0 and cap0 | passes |
-| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.932% on VDD (11.2 mV) and 0.882% on VSS, `shift` 0.332% and 0.315% | `frames` 1.804% on VDD |
-| power | reported | 116.0 mW in `frames`, 48.8 mW in `shift` at 25 MHz | 120.9, 48.6 mW |
-| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | 2,706.48 um square (7.325 mm2), core 1,995.84 um; 48.9% placed, 53.9% routed by the specification's count | 2,646 um, 56.3% routed |
+| hold in `shift` and `capture` | not negative at every corner | -0.819 ns slow (22 endpoints), -0.526 ns typical (26), -0.397 ns fast (33), from `u_control.nco_clear` to `u_derotator` | -0.769 ns slow (138) |
+| slew, capacitance, fanout | Liberty and SDC limits | 10 pins over slew at slow (worst `_171771_/Y` 3.54 ns against 2.51), 2 over capacitance in the test modes (`g_scan[1].u_scan_in_gate/X` 405 fF against 300), 1 clock buffer over fanout (16 against 8) | 73 slew, 37 capacitance |
+| clocks | port skew and clock slew within the specification's limits | clk_core port skew in shift and capture 1.488 ns (1.2) at the ADC capture flops; 5 clock pins over 150 ps at typical (worst 172 ps) | 1.230 ns; 227 ps |
+| routing | no violation, every net routed | passes (the detailed router ends with no violation) | 286 violations |
+| antennas | no violation | passes | 1 net |
+| DRC | no marker | passes: every rule of the kit's deck and every density rule (685 markers where bond pads meet their I/O cells lie inside the kit's pad cells and are not counted) | 2,065,923 markers (off-grid fill) |
+| LVS | clean | passes | 5 shorts |
+| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.894% on VDD (10.7 mV) and 0.870% on VSS, `shift` 0.327% and 0.306% | passes, 0.932% |
+| power | reported | 115.1 mW in `frames`, 48.4 mW in `shift` at 25 MHz (typical) | 116.0, 48.8 mW |
+| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | 2,706.48 um square (7.325 mm2), core 1,995.84 um; 48.9% placed, 53.8% routed by the specification's count | 53.9% routed |
 | keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every item of the floorplan check passes on the routed database | passes |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 57,068 logic cells and 10,320 flip-flops at synthesis; 83,542 placed; size check passes | 80,879 placed |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 57,068 logic cells and 10,320 flip-flops at synthesis; 83,539 placed; size check passes | 83,542 placed |
 | SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | the same |
-| scan chains | 8, within 2% | 1,283 to 1,284 flip-flops (0.08%), 49 lockup latches | 1,229 to 1,230 |
-| scan groups | each staggered shift edge clocks at most 30% of scan flops | 25.0% per group, but the group clock windows overlap (stagger check fails: one merged edge holds 74.9% of scan flops at slow, 99.9% at fast) | overlap, 99.9% |
-| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | setup passes by 11.4 ns; hold -0.054 ns on 312 pins at slow, passes at fast | -2.792 ns |
+| scan chains | 8, within 2% | 1,283 to 1,284 flip-flops (0.08%), 53 lockup latches | 49 latches |
+| scan groups | each staggered shift edge clocks at most 30% of scan flops | slow: every group window apart, 25.0% per edge; fast: groups 0 to 3 overlap by up to 0.109 ns, one merged edge clocks 99.9% (stagger check fails at fast) | fails at both corners |
+| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | setup passes by 11.9 ns; hold -0.485 ns on 2,207 pins at slow, passes at fast | -0.054 ns |
 | scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the final netlist, and the broken-chain copy fails | passes |
 | cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | 727 |
 | gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 |
 | chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the gate-level runs on the synthesized and final netlists | passes |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | pass; 9 survivors, each answered by a unit bench or shown equivalent in the test plan | pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | pass | pass |
 | equivalence, `rtl`, crossings, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass |
 | four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes |
+| hand-off views | build and load | every view of `make views` loads back (views check on run 25) | passes |
 
 ## RTL freeze
 
@@ -89,44 +98,42 @@ pins.
 
 ## Status
 
-What is open, with run 23's figures (`signoff/pending` lists each item):
+What is open, with run 25's figures (`signoff/pending` lists each item):
 
-* Setup misses by 1.57 ns at slow (run 21: 4.08 ns). The worst paths are
-  in the cross-correlator's products and from the FFT's read registers to
-  est0's write data, and the FFT's control drives its pin registers across
-  the FFT channel (finding D3). Attempts: the narrowed bands (run 20), the
-  data-flow floorplan with pin registers (runs 22 and 23), the removal of
-  rebuffer chains (run 23). A wider equalizer channel (run 24) was worse.
-* Routing ends with 286 violations and one antenna net at the corner where
-  cap0 overlaps est0 by 10.6 um with a 21.5 um slot between their halos
-  (finding D8). The fix, a full channel between the capture memories and
-  any bank, has not been built.
-* Shift and capture hold miss by 0.77 ns at slow on the paths from
-  `acq_control` to `acq_derotator`, three scan groups later. The ECO
-  repairs them and takes back the hold cells that cost `func` setup
-  (finding R5).
-* The scan groups' clock windows overlap (group spread up to 1.07 ns at
-  slow against a step of 0.60 ns), so the staggered edges are not shown to
-  clock at most 30% of scan flops each. The trees were not rebuilt to a
-  latency and skew budget: their 3.1 to 3.9 ns of latency and 2,747
-  `sg13g2_buf_16` come from a binary tree of up to twenty levels.
-* Clock port skew in the test modes (1.230 ns against 1.2) and the slew of
-  5 clock pins at typical (227 ps against 150).
-* 73 SRAM data pins over slew and 37 pins over capacitance, most at cap1,
-  whose pin diodes were legalized out of the full 60 um capture channel
-  to the far side of the macro (finding D4).
-* `scan_en` hold misses by 0.054 ns on 312 pins at slow: the delay chain
-  was sized with placement parasitics.
-* LVS finds 5 shorts at the same corner as the router violations. The
-  fill of run 23 was off the 5 nm manufacturing grid (2,066,598 markers);
-  the fill stage now snaps every box to the grid and fails on any that is
-  not. Run 23's layout refilled so leaves 12 DRC markers (10 M3Fil.b, and
-  M2.b and M5.b at the router's corner).
+* Setup misses by 0.438 ns at slow on 73 endpoints (run 23: 1.571 ns on
+  131), mostly from the FFT's read registers to the combiner, which lies
+  east of the equalizer channel (design review D10). The flow's own
+  extraction after the ECO read -0.055 ns. Attempts: the data-flow
+  floorplan with pin registers (runs 22 and 23), the removal of rebuffer
+  chains (run 23), the capture memory gaps and the clock gates at their
+  subtrees (run 25). A second ECO round gained 0.07 ns but its reroute
+  ended with 11,607 router violations, so it is not in the flow.
+* Shift and capture hold miss by 0.82 ns at slow on 22 endpoints from
+  `acq_control` to `acq_derotator`. The ECO's delay cells at those
+  endpoints cost functional setup and came out again. From 448251d the ECO
+  puts them on the hold path's input pins that have functional setup
+  slack (probe on run 25's database: -0.928 to -0.400 ns estimated).
+* The scan groups' windows are apart at slow but overlap at fast by up to
+  0.109 ns against a step of 0.26 ns, so one fast edge clocks 99.9% of the
+  scan flops.
+* Clock port skew in the test modes (1.488 ns against 1.2) at the ADC
+  capture flops, and the slew of 5 clock pins at typical (172 ps against
+  150).
+* 10 pins over slew at slow, 2 over capacitance in the test modes and one
+  clock buffer over fanout 8.
+* `scan_en` hold misses by 0.485 ns on 2,207 pins at slow. The delay chain
+  stopped at +0.319 ns with placement parasitics; from 4454af5 it is sized
+  cell by cell to 1.2 ns.
+* The verdict of run 25's `make signoff` also lists routing, antennas, DRC
+  and LVS as failed, only because their rows of run 23 were still in
+  `signoff/pending` ("nothing fails under the pending row"). Each passes,
+  and the rows are gone.
+* Run 26 built the clock tree probe's trees (7814725) with the changes
+  above. Its first ECO read func setup -2.443 ns extracted before repair
+  (run 25: -1.140 ns); see the run record.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
-* The landing checks passed on a clean clone of 60c4c04 with an empty
-  `HOME` in 1,123 s on six cores.
 
 ## Tools
 
@@ -142,7 +149,7 @@ repository.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: model tests, the bit-exact and test-mode unit benches and the survivor check, the sign-off function group (lock, design, bench, mutants, coverage), the flow through detailed placement, the early constraint check on the placed database, the floorplan and scan check with its failure case, and the four-state reset check with its self-test |
+| `make test` | the landing checks: model tests, the bit-exact and test-mode unit benches and the survivor check, the fill spacing test, the sign-off function group (lock, design, bench, mutants, coverage), the flow through detailed placement, the early constraint check on the placed database, the floorplan and scan check with its failure case, and the four-state reset check with its self-test |
 | `make place` | synthesis, floorplan and pad ring, macros and keep-out, power grid, scan flops, global placement, scan stitching, repair and detailed placement, into `build/flow/` |
 | `make route` | the flow on from placement: clock trees, repair in every mode, global and detailed routing, the ECO on the routed database, the final database |
 | `make gds` | stream-out with the kit's cell layouts, seal ring and fill |
