@@ -31,7 +31,7 @@ the way, and every stage ran with the content that 3e90a61 gives it; the
 run record says which commit each stage came from. Its sign-off report is
 `build/signoff/full`, with the shift workload in `build/signoff/shift` and
 the project's scripts in `build/make_signoff.log`; the Sign-off results page
-gives the figures by mode and corner. Its verdict::
+gives the figures by mode and corner. Its verdict:
 
     SIGNOFF FAIL acq_chip-frames (not signed off): 21 passed; failed: routing,
     antenna, drc, lvs; open: slack, clocks, electrical
