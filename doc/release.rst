@@ -4,26 +4,19 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``acq_chip`` is taken from run 23, the best routed database
-of the closure work. It is **not signed off**: the sign-off of run 23 ends
-with SIGNOFF FAIL, and each item that fails is listed below with its figure
-and cause. Chip integration can use the views to floorplan and time the
-chip, but the GDS must not go to tape-out in this state.
+Release 1.0 of ``acq_chip`` is taken from run 25, built by ``make
+signoff`` in a clean clone of the release candidate. The release commit is
+f2ac517, which differs from the candidate 3e90a61 only in the list of open
+sign-off items. It is **not signed off**: the sign-off of run 25 ends with
+SIGNOFF FAIL, and each item that fails is listed below with its figure and
+cause. Chip integration can use the views to floorplan and time the chip,
+but the GDS must not go to tape-out in this state.
 
-Run 23 was built by ``make final`` and ``make signoff`` in one build
-folder. Its stage scripts up to the final database equal those of the
-commits after it, which changed only the fill stage, the checks' shared
-report code, the results page and the documents. It was not rebuilt from a
-clean checkout, because a full build and sign-off take about four and a
-half hours on this machine. ``signoff run signoff/acq_chip.toml --release``
-was started on run 23's build folder beside the full sign-off and was
-killed by the kernel's out-of-memory handler after 722 s (exit 137, the
-sign-off's process at 11.4 GB while the full sign-off's DRC ran). Up to
-then it had failed antenna, electrical, slack and clocks, as the full
-sign-off did, and passed lock, design, bench, size, structure, placement,
-crossings, equiv, grid, parasitics, coverage, corners, macros, exceptions,
-constrained, sdc and power. Its DRC, LVS, routing, IR and the rest did
-not run.
+The clone's make was held once before the clock tree stage and took in
+later commits on the way; every stage ran with the content that 3e90a61
+gives it (the run record lists the commit of each stage). After the full
+sign-off, ``signoff run signoff/acq_chip.toml --release -j 8`` was run on
+the same build folder at f2ac517: RELEASE_RESULT
 
 Views
 -----
@@ -58,42 +51,41 @@ Figures
 -------
 
 The full figures by mode and corner are in the Sign-off results page. The
-items that keep release 1.0 from signing off are these (run 23):
+items that keep release 1.0 from signing off are these (run 25):
 
 =========================  ====================================================
-item                       run 23
+item                       run 25
 =========================  ====================================================
-setup, ``func``, slow      -1.571 ns, 131 of 21,225 endpoints
-hold, ``shift`` and        -0.769 ns at slow, -0.353 ns at fast
-``capture``
-routing and LVS            286 router violations and 5 shorts at the corner
-                           between est0 and cap0
-antennas                   1 net, ratio 343 against 200
-slew and capacitance       73 and 37 pins over at slow, most at cap1
-clocks                     test-mode port skew 1.230 ns (1.2), 5 clock pins
-                           over 150 ps at typical
-scan groups                the group clock windows overlap
-scan enable                hold -0.054 ns on 312 pins at slow
-DRC                        2,065,923 markers, nearly all off-grid fill; the
-                           refilled layout leaves 12 (10 M3Fil.b, M2.b and
-                           M5.b at the router's corner); every density rule
-                           passes
+setup, ``func``, slow      -0.438 ns, 73 of 21,227 endpoints, from the FFT's
+                           read registers to the combiner
+hold, ``shift`` and        -0.819 ns at slow (22 endpoints), -0.397 ns at
+``capture``                fast, from ``acq_control`` to ``acq_derotator``
+slew, capacitance,         10 pins over slew at slow, 2 over capacitance in
+fanout                     the test modes, 1 clock buffer over fanout 8
+clocks                     test-mode port skew 1.488 ns (1.2), 5 clock pins
+                           over 150 ps at typical (172 ps)
+scan groups                windows apart at slow, overlapping by up to
+                           0.109 ns at fast
+scan enable                hold -0.485 ns on 2,207 pins at slow
 =========================  ====================================================
 
-These pass: function (bench, coverage, mutants, gate-level runs),
+These pass: routing, antennas, DRC (every rule of the kit's deck and every
+density rule) and LVS, function (bench, coverage, mutants, gate-level runs),
 equivalence and the final netlist against the RTL, crossings, structure,
 constraints, placement, macros, the power grid and the static IR drop of
-both workloads (``frames`` 0.932%, ``shift`` 0.332% on VDD), the outline
-(7.325 mm²) and the routed utilization (53.9%), the floorplan and scan
-check, the scan shift simulation and the four-state reset check.
+both workloads (``frames`` 0.894%, ``shift`` 0.327% on VDD), the outline
+(7.325 mm²) and the routed utilization (53.8%), the floorplan and scan
+check, the scan shift simulation, the four-state reset check and the views
+check.
 
 What was not run
 ----------------
 
-* ``make signoff`` from a clean checkout of the release commit, and a
-  complete ``--release`` run (see above).
 * A timing analysis at the typical corner of the stagger and scan enable
   checks, and any analysis of the peak shift current.
+* The sign-off's lock check compares the locked limits with the lock that
+  the project copied them from; in the clone that lock is not beside the
+  checkout, so the check reports nothing to compare (n/a).
 * A characterisation of the SRAM macros beyond the kit's views. Every
   figure that rests on the SRAMs' abstract or on their fast view at −55 °C
   is marked as an estimate on the Sign-off results page.
