@@ -16,7 +16,15 @@ The clone's make was held once before the clock tree stage and took in
 later commits on the way; every stage ran with the content that 3e90a61
 gives it (the run record lists the commit of each stage). After the full
 sign-off, ``signoff run signoff/acq_chip.toml --release -j 8`` was run on
-the same build folder at f2ac517: RELEASE_RESULT
+the same build folder at f2ac517. Its verdict::
+
+   SIGNOFF FAIL acq_chip-frames (not signed off): 26 passed; failed:
+   slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+It ran the kit's DRC deck without the extra rules, which the release bars
+leave out above 10,000 cells; the full sign-off before it ran them, and
+they passed.
 
 Views
 -----

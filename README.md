@@ -38,7 +38,11 @@ gives the figures by mode and corner. Its verdict:
 
 Routing, antennas, DRC and LVS failed only on the stale rows of run 23 in
 `signoff/pending`; each of them passes. The release commit f2ac517 differs
-from 3e90a61 only in those rows. Run 23 (2bfac43) is given where it shows
+from 3e90a61 only in those rows, and `signoff run signoff/acq_chip.toml
+--release` on run 25's build at f2ac517 gives:
+
+    SIGNOFF FAIL acq_chip-frames (not signed off): 26 passed; failed: slack,
+    clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults Run 23 (2bfac43) is given where it shows
 what changed.
 
 | target | required | measured, run 25 | run 23 |
@@ -128,9 +132,13 @@ What is open, with run 25's figures (`signoff/pending` lists each item):
   and LVS as failed, only because their rows of run 23 were still in
   `signoff/pending` ("nothing fails under the pending row"). Each passes,
   and the rows are gone.
-* Run 26 built the clock tree probe's trees (7814725) with the changes
-  above. Its first ECO read func setup -2.443 ns extracted before repair
-  (run 25: -1.140 ns); see the run record.
+* Run 26 (see the run record) showed what the next flow gives: scan enable
+  hold passes at both corners, test-mode hold misses on 4 endpoints
+  (-0.383 ns), clock slew passes, and the fast stagger windows overlap by
+  0.039 ns, but setup is -1.187 ns and the test-mode port skew 2.247 ns, so
+  its trees are not the release's.
+* The landing checks passed on a clean clone of f893742 with an empty
+  environment in 1,146 s on six cores.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
