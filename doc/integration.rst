@@ -338,7 +338,7 @@ without arcs, as OpenROAD writes them.
 
 The views of run 25's final database were written by the ``make
 signoff`` of run 25 (release candidate 3e90a61) and read back by
-``scripts/check_views.sh`` at commit f893742's scripts. The GDS is the one
+``scripts/check_views.sh``, the script of ``make views-check``. The GDS is the one
 that run 25 signed off.
 
 =========================  =========  ===============================================================
@@ -355,9 +355,8 @@ file                       size (MB)  read back
 ``acq_chip_*.sdc``         0.01 each  every name found, one clock in ``shift`` and ``capture``
 =========================  =========  ===============================================================
 
-The read-back session times the netlist with the view SDC and OpenROAD's
-own delay calculation, so its slack differs from the sign-off's (−0.438 ns
-at slow). Each SPEF leaves 1,159 drivers unannotated (1,181 in run 23), and
+The read-back slack differs from the sign-off's (−0.438 ns at slow), and
+the difference has not been traced. Each SPEF leaves 1,159 drivers unannotated (1,181 in run 23), and
 these nets have not been looked into. A copy of the views with a truncated typical Liberty file fails
 the check (``make views-check-fails``).
 
