@@ -124,7 +124,10 @@ What is open, with run 25's figures (`signoff/pending` lists each item):
   capture flops, and the slew of 5 clock pins at typical (172 ps against
   150).
 * 10 pins over slew at slow, 2 over capacitance in the test modes and one
-  clock buffer over fanout 8.
+  clock buffer over fanout 8. The worst slew pins are FFT read-data
+  multiplexers (`sg13g2_a221oi_1`) that drive a repeater 215 um away across
+  est0's row; the clock buffer is the root of a gate's subtree that the
+  tree builder gave 16 loads.
 * `scan_en` hold misses by 0.485 ns on 2,207 pins at slow. The delay chain
   stopped at +0.319 ns with placement parasitics; from 4454af5 it is sized
   cell by cell to 1.2 ns.
