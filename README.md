@@ -140,8 +140,9 @@ What is open, with run 25's figures (`signoff/pending` lists each item):
   (-0.383 ns), clock slew passes, and the fast stagger windows overlap by
   0.039 ns, but setup is -1.187 ns and the test-mode port skew 2.247 ns, so
   its trees are not the release's.
-* The landing checks passed on a clean clone of f893742 with an empty
-  environment in 1,146 s on six cores.
+* The landing checks passed on a clean clone of 35aac35 with an empty
+  environment in 1,102 s on six cores (and of f893742 in 1,146 s); later
+  commits change only documents and run records.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
