@@ -120,6 +120,54 @@ repair_clock_nets -max_wire_length $clock_repeater_distance_um
 set ::clock_tree_built 1
 source flow/clock_balance.tcl
 
+# Split the clock cells that drive more than the fanout limit. The tree
+# builder gave the root buffer of the status capture clock's tree 16 loads
+# in runs 25 and 26. Copies of the cell, fed from its input net and placed
+# beside it, take the loads in groups by position, so every load keeps the
+# same depth of tree.
+set split_cells 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads [list [lindex [centre [$iterm getInst]] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= $clock_tree_fanout} continue
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {([llength $loads] + $clock_tree_fanout - 1) / $clock_tree_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_$group]
+    set net [odb::dbNet_create $block [$inst getName]_split_net_$group]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr split_cells
+  }
+  puts "clock cell [$inst getName] with [llength $loads] loads split into $groups"
+}
+puts "clock cells added by splitting: $split_cells"
+
 # clock buffers by strength
 set clock_buffers [dict create]
 foreach inst [$block getInsts] {

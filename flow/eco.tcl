@@ -25,6 +25,7 @@ proc step {message} {
 step "reading $input_odb"
 read_db $input_odb
 set block [ord::get_db_block]
+source flow/corner_rc.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1}]
 set hold_delay_cell sg13g2_dlygate4sd3_1
 # delay of one hold cell at the slow corner, with margin
@@ -75,8 +76,9 @@ proc time_mode {mode} {
   set ::env(TIMING_MODE) $mode
   uplevel #0 {source flow/mode.tcl}
   estimate_parasitics -placement
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner [dict get $spef $corner]
+  }
   set changed 0
   dict for {name pins} [net_pins] {
     if {![dict exists $spef_pins $name] || [dict get $spef_pins $name] ne $pins} {
@@ -84,7 +86,7 @@ proc time_mode {mode} {
       incr changed
     }
   }
-  step "timing $mode with [file tail $spef], $changed changed nets estimated"
+  step "timing $mode with [file tail [dict get $spef slow]] and [file tail [dict get $spef fast]], $changed changed nets estimated"
 }
 
 # Record and print the worst setup and hold of the mode at both corners.
@@ -301,13 +303,16 @@ proc unroute_changed {pins states} {
 }
 
 # Route in detail with the arguments of the detailed-routing stage. The
-# router can stop with DRT-1231 on pins of nets that the edits did not touch
-# (run 19: 19 pins over five attempts, new ones each time, when only their
-# wires were destroyed). On that error every signal wire is destroyed and the
-# router runs again from the global routes.
+# router can stop with DRT-1231 on pins of nets that the edits did not touch.
+# On that error the wires of every net on the named pins' cells are
+# destroyed and the router runs again; after three such attempts every
+# signal wire is destroyed and routed again from the global routes. Run 26
+# took that last step on the first error, for one pin, and its full reroute
+# took 46 minutes and moved the worst setup path.
 proc route_detail {} {
   global route_arguments
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set attempts 5
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     step "detailed routing, attempt $attempt"
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_arguments} message]
@@ -316,10 +321,33 @@ proc route_detail {} {
       step "detailed routing done, [drt::detailed_route_num_drvs] violations"
       return
     }
-    if {$attempt > 1 || [string first DRT-1231 $message] < 0} {
+    if {$attempt == $attempts || [string first DRT-1231 $message] < 0} {
       fail "detailed_route: $message"
     }
-    set pins [llength [regexp -all -inline {Pin \S+ does not have access point} $log]]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    set nets [dict create]
+    foreach {match pin} $pins {
+      set pin [string map [list "\\" ""] $pin]
+      set inst [$::block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    if {$attempt < $attempts - 1 && [dict size $nets] > 0} {
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "DRT-1231 on [expr {[llength $pins] / 2}] pins: [dict size $nets] nets of their cells routed again"
+      continue
+    }
     set destroyed 0
     foreach net [$::block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -328,7 +356,7 @@ proc route_detail {} {
         incr destroyed
       }
     }
-    puts "DRT-1231 on $pins pins: $destroyed nets routed again from their global routes"
+    puts "DRT-1231 on [expr {[llength $pins] / 2}] pins: $destroyed nets routed again from their global routes"
   }
 }
 
@@ -348,7 +376,7 @@ proc count_antennas {} {
 remove_fillers
 
 # figures before the edits
-set spef $before_spef
+set spef [corner_spefs $before_spef]
 set spef_pins [net_pins]
 set results [dict create]
 foreach mode $modes {
@@ -393,9 +421,21 @@ if {[remove_setup_takers $test_cells] > 0} {
 # Repair slew and capacitance first. The routed wires left weak drivers on
 # long nets (run 19: an sg13g2_o21ai_1 into 0.22 pF, 3.3 ns of slew), which
 # no stage after global routing repaired.
+source flow/macro_crossings.tcl
+if {[drive_macro_crossings $macro_crossing_buffer] > 0} {
+  time_mode func
+}
 step "repairing slew and capacitance in func"
 repair_design
 measure design
+
+# The scan input gates drive their chain heads only in the test modes, and
+# func holds their output constant, so their load is repaired in shift (run
+# 26: u_scan_in_gate outputs at 405 and 503 fF against 300).
+time_mode [lindex $modes 1]
+step "repairing slew and capacitance in [lindex $modes 1]"
+repair_design
+time_mode func
 
 # Repair functional setup, then hold at both corners.
 step "repairing setup in func"
@@ -569,7 +609,7 @@ step "extracting the routed ECO"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/11_eco.spef
-set spef $build_dir/11_eco.spef
+set spef [corner_spefs $build_dir/11_eco.spef]
 set spef_pins [net_pins]
 foreach mode $modes {
   time_mode $mode

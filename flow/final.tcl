@@ -34,7 +34,9 @@ source flow/mode.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+dict for {corner corner_spef} [corner_spefs $build_dir/final.spef] {
+  read_spef -corner $corner $corner_spef
+}
 report_corners "routed, extracted"
 
 # functional timing reports by corner; signoff times every mode

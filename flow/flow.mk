@@ -6,7 +6,7 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_CPUS ?= 0-2
 OPENROAD := QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -exit
 YOSYS := TMPDIR=/tmp taskset -c $(FLOW_CPUS) yosys
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/corner_rc.tcl flow/macro_crossings.tcl
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES = $(FLOW_SDC) $(shell sed -n 's/^ *source  *\([^ ]*\).*/\1/p' $(FLOW_SDC))
 MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/test_modes.tcl

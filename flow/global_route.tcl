@@ -82,6 +82,8 @@ report_corners "after global routing"
 # show.
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_buf_1}]
 set_placement_padding -global -left 1 -right 1
+source flow/macro_crossings.tcl
+drive_macro_crossings $macro_crossing_buffer
 repair_design
 detailed_placement
 

@@ -5,7 +5,7 @@ set timing_mode func
 if {[info exists ::env(TIMING_MODE)]} {
   set timing_mode $::env(TIMING_MODE)
 }
-source $platform_dir/setRC.tcl
+source flow/corner_rc.tcl
 set ::clock_tree_built 1
 
 # Read the constraints inside a capture, so that a constraint that matches

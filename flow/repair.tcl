@@ -39,6 +39,9 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13
 # default an sg13g2_nand3_1 drove an 840 um wire in the equalizer at 1.75 ns
 # without a buffer. The limit holds in this stage only, not in the constraints.
 set_max_transition 1.0 [current_design]
+source flow/macro_crossings.tcl
+drive_macro_crossings $macro_crossing_buffer
+estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 puts "after repair_design"

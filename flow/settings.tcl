@@ -90,6 +90,7 @@ set lockup_latch sg13g2_dllrq_1
 
 # repair
 set fanout_leaf_buffer sg13g2_buf_4
+set macro_crossing_buffer sg13g2_buf_8
 set fanout_trunk_buffer sg13g2_buf_8
 
 # clock trees
@@ -113,6 +114,16 @@ set antenna_rounds 2
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# parasitics by corner
+# Sign-off extracts the routed wires with the flow's nominal rules and scales
+# the capacitance to each corner's RC: its SPEF of run 26 carries the same
+# resistances and capacitances as the flow's, under a C_UNIT of 1.12 pF at
+# the slow corner and 0.88 pF at the fast one. The flow's own timing takes
+# the same factors, for estimated and extracted wires alike. With nominal
+# wires at both corners, run 25's ECO read -0.055 ns where sign-off read
+# -0.438 ns on the same routing.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
 
 # timing repair
 set setup_margin_ns 0.10

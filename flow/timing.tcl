@@ -1,5 +1,5 @@
 # Placement timing set-up
-source $platform_dir/setRC.tcl
+source flow/corner_rc.tcl
 
 # The constraints are read inside a capture, so that a constraint that
 # matches no object stops the flow.
