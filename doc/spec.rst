@@ -1072,6 +1072,21 @@ fast view is characterized at −55 °C and the cells' at −40 °C, and the cor
 set-up records this. SRAM clocks may arrive up to 0.5 ns before the
 registers that capture their data.
 
+Sign-off extracts the routed wires with the flow's nominal rules and scales
+their capacitance to each corner: 1.12 times at the slow corner and 0.88
+times at the fast one, with the same resistances (its parasitics of run 26).
+The flow's own timing takes the same factors for placed, globally routed
+and extracted wires (``corner_capacitance_scale`` in the flow settings),
+from run 27 on. Run 25's ECO, timed with nominal wires at both corners, read
+-0.055 ns of setup where sign-off read -0.438 ns on the same routing.
+
+Over an SRAM only TopMetal1 runs north to south, so a net whose driver and
+load lie on opposite sides of a macro row, both within its east-west
+extent, is routed over it on TopMetal1 or round it. The load side of such a
+net is driven by an ``sg13g2_buf_8`` placed at the driver, from run 27 on;
+in run 26 an ``sg13g2_a221oi_1`` drove 177 fF round fft1 and est0 at 3.5 ns
+of slew.
+
 Logic is pipelined for about 4.5 ns per stage at the slow corner. A 16 × 16
 multiplier takes at least two stages, and a 24-bit adder with a mux before
 it is about one stage. Placed timing at the slow corner, with scan flops,

@@ -304,11 +304,11 @@ proc unroute_changed {pins states} {
 
 # Route in detail with the arguments of the detailed-routing stage. The
 # router can stop with DRT-1231 on pins of nets that the edits did not touch.
-# On that error the wires of every net on the named pins' cells are
-# destroyed and the router runs again; after three such attempts every
-# signal wire is destroyed and routed again from the global routes. Run 26
-# took that last step on the first error, for one pin, and its full reroute
-# took 46 minutes and moved the worst setup path.
+# On that error the wires of every net on the named pins' cells, and on the
+# cells within 5 um of them, are destroyed and the router runs again. After
+# three such attempts every signal wire is destroyed and routed again from
+# the global routes. Run 26 took that last step on the first error, for one
+# pin, and its full reroute took 46 minutes and moved the worst setup path.
 proc route_detail {} {
   global route_arguments
   set attempts 5
@@ -325,13 +325,32 @@ proc route_detail {} {
       fail "detailed_route: $message"
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    set nets [dict create]
+    set boxes {}
     foreach {match pin} $pins {
-      set pin [string map [list "\\" ""] $pin]
+      # The database keeps the escapes of the names in the message.
       set inst [$::block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map [list "\\" ""] [file dirname $pin]]]
+      }
       if {$inst eq "NULL"} {
         fail "DRT-1231 names $pin, whose cell is not in the database"
       }
+      lappend boxes [$inst getBBox]
+    }
+    # the nets of the named cells and of every cell within 5 um of them
+    set reach [expr {5 * [$::block getDbUnitsPerMicron]}]
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach named $boxes {
+        if {[$box xMax] >= [$named xMin] - $reach && [$box xMin] <= [$named xMax] + $reach &&
+            [$box yMax] >= [$named yMin] - $reach && [$box yMin] <= [$named yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near || [[$inst getMaster] isBlock]} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -345,7 +364,7 @@ proc route_detail {} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "DRT-1231 on [expr {[llength $pins] / 2}] pins: [dict size $nets] nets of their cells routed again"
+      puts "DRT-1231 on [expr {[llength $pins] / 2}] pins: [dict size $nets] nets of their cells and neighbours routed again"
       continue
     }
     set destroyed 0
