@@ -303,16 +303,16 @@ proc unroute_changed {pins states} {
 }
 
 # Route in detail with the arguments of the detailed-routing stage. The
-# router can stop with DRT-1231 on pins of nets that the edits did not touch.
-# On that error the wires of every net on the named pins' cells, and on the
-# cells within 5 um of them, are destroyed and the router runs again. After
-# three such attempts every signal wire is destroyed and routed again from
-# the global routes. Run 26 took that last step on the first error, for one
-# pin, and its full reroute took 46 minutes and moved the worst setup path.
+# router can stop with DRT-1231 on pins of nets that the edits did not touch
+# (run 19: 19 pins over five attempts, new ones each time, when only their
+# wires were destroyed). On that error every signal wire is destroyed and the
+# router runs again from the global routes. Routing again only the nets of
+# the named cells and of their neighbours within 5 um was tried on run 26's
+# database: every attempt named new pins, and the router's violation count
+# grew by about 30,700 an attempt (30,750, 61,242, 92,697).
 proc route_detail {} {
   global route_arguments
-  set attempts 5
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     step "detailed routing, attempt $attempt"
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_arguments} message]
@@ -321,52 +321,10 @@ proc route_detail {} {
       step "detailed routing done, [drt::detailed_route_num_drvs] violations"
       return
     }
-    if {$attempt == $attempts || [string first DRT-1231 $message] < 0} {
+    if {$attempt > 1 || [string first DRT-1231 $message] < 0} {
       fail "detailed_route: $message"
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    set boxes {}
-    foreach {match pin} $pins {
-      # The database keeps the escapes of the names in the message.
-      set inst [$::block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map [list "\\" ""] [file dirname $pin]]]
-      }
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names $pin, whose cell is not in the database"
-      }
-      lappend boxes [$inst getBBox]
-    }
-    # the nets of the named cells and of every cell within 5 um of them
-    set reach [expr {5 * [$::block getDbUnitsPerMicron]}]
-    set nets [dict create]
-    foreach inst [$::block getInsts] {
-      set box [$inst getBBox]
-      set near 0
-      foreach named $boxes {
-        if {[$box xMax] >= [$named xMin] - $reach && [$box xMin] <= [$named xMax] + $reach &&
-            [$box yMax] >= [$named yMin] - $reach && [$box yMin] <= [$named yMax] + $reach} {
-          set near 1
-          break
-        }
-      }
-      if {!$near || [[$inst getMaster] isBlock]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    if {$attempt < $attempts - 1 && [dict size $nets] > 0} {
-      dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "DRT-1231 on [expr {[llength $pins] / 2}] pins: [dict size $nets] nets of their cells and neighbours routed again"
-      continue
-    }
+    set pins [llength [regexp -all -inline {Pin \S+ does not have access point} $log]]
     set destroyed 0
     foreach net [$::block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -375,7 +333,7 @@ proc route_detail {} {
         incr destroyed
       }
     }
-    puts "DRT-1231 on [expr {[llength $pins] / 2}] pins: $destroyed nets routed again from their global routes"
+    puts "DRT-1231 on $pins pins: $destroyed nets routed again from their global routes"
   }
 }
 
