@@ -940,3 +940,54 @@ the bank rows east instead was shown not to fit.
      - Their status names run 25.
      - this table
      - closed
+
+Faults found by probing run 26's sign-off database
+--------------------------------------------------
+
+These two were found by timing run 26's sign-off layout and parasitics in
+``shift`` and ``func`` at the slow corner (clock arrivals at every port
+register that sign-off's port skew check lists), not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D14
+     - In ``shift`` and ``capture`` every domain runs on ``clk_core``,
+       and the port registers sit in all four scan groups: the host
+       domain's (SPI and ``host_stop`` synchronizer first stages) in
+       group 0, the ADC capture flops in group 3, and the head and tail
+       flops of the eight chains, on the ADC and host data pins, in the
+       group of their chain. Run 26 clocks them from 3.51 ns (group 0) to
+       6.02 ns (``cap_q``, group 3) and 7.07 ns (``i_fall``) after the
+       edge at slow, with a mean of 4.83 ns, so they spread over about
+       three stagger steps against a limit of 1.2 ns (3% of 40 ns) from
+       the mean. No tree balance can meet that while the port registers
+       stay in groups 0 to 3.
+     - serious
+     - Clock every port register in the test modes from one group: a
+       group-3 stagger wrapper of its own for the host port registers (an
+       RTL change), and the chains' head and tail flops on group 3's
+       clock with a lockup latch toward their chain (a scan stitch
+       change), so that the groups' stagger stays as it is.
+     - sign-off ``clocks`` (port skew in ``shift`` and ``capture``)
+     - open
+   * - D15
+     - The falling-edge ADC capture flops (``i_fall``, ``frame_fall``)
+       come 0.8 ns after the rising-edge ones (``cap_q``) in ``func``
+       at slow. The ``clk_adc`` input pad alone gives 0.784 ns for a
+       falling output and 0.113 ns for a rising one, and the clock
+       inverter in front of the flops another 0.15 ns. Run 26 reads
+       0.802 ns of clk_adc port skew against 0.75.
+     - minor
+     - Delay the rising-edge capture flops' leaf by about half the
+       difference, or start the falling-edge flops' subtree nearer the
+       pad, so that both sit within the limit of the mean.
+     - sign-off ``clocks`` (port skew of clk_adc in ``func``)
+     - open
