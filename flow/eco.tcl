@@ -436,16 +436,11 @@ measure repaired
 # its cells on shared nets (run 23: the nco_clear fanout tree), and a delay
 # cell at a missing endpoint delays its functional paths too (run 25: 47 of
 # 291 such cells cost functional setup and came out). Each delay cell goes
-# on an input pin of the hold path whose functional setup slack can take it.
-# The pin nearest the launching register comes first: one launch often
-# fans out through buffer trees to many bits of a later group, and a cell
-# nearest the endpoint mends one branch a round. In run 27 three rounds
-# that started at the endpoint took the worst path (u_control.fine_set to
-# u_derotator.step) only from -1.271 to -0.672 ns, with no cell on it.
+# on the input pin of the hold path nearest the endpoint whose functional
+# setup slack can take it, so it delays only the paths through that pin.
 set mend_cells {}
 set test_mode [lindex $modes 1]
-set mend_rounds 6
-for {set round 1} {$round <= $mend_rounds} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   time_mode $test_mode
   set candidates [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -470,7 +465,7 @@ for {set round 1} {$round <= $mend_rounds} {incr round} {
   set unplaced 0
   dict for {end pins} $candidates {
     set found 0
-    foreach pin [concat [lreverse $pins] [list $end]] {
+    foreach pin [concat [list $end] $pins] {
       set slack [get_property [get_pins $pin] slack_max]
       if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $hold_cell_delay_ns} {
         dict set chosen $pin 1
