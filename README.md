@@ -14,65 +14,63 @@ Tcl flow under make.
 
 ![routed acq_chip](runs/routed.png)
 
-The picture is the routed design of run 25 on the outline fixed at RTL
+The picture is the routed design of run 27 on the outline fixed at RTL
 freeze (die 2,706.48 um, 7.325 mm2), with the macros placed from the data
 flow: the FFT banks in two rows on the south edge, the estimate banks facing
 each other across the equalizer, the capture memories on the west edge
 100 um clear of both estimate banks, every SRAM input driven from its pin.
-The design is **not signed off**. Release 1.0 (see the release notes)
-goes on from run 25's routed database with the misses listed below.
+The design is **not signed off**. Release 1.0 (see the release notes) was
+cut from run 25; run 27 is the newest full sign-off and closes functional
+setup at every corner, with the misses listed below.
 
 ## Targets and measured figures
 
-Run 25 is `make signoff` in a clean clone of the release candidate 3e90a61
-(build folder under `/var/cache`, `FLOW_CPUS=0-9 FLOW_THREADS=10
-SIGNOFF_CORES=10`). The make was held once and took in later commits on
-the way, and every stage ran with the content that 3e90a61 gives it; the
-run record says which commit each stage came from. Its sign-off report is
+Run 27 is `make signoff` in a clean clone (build folder under
+`/var/cache`, `FLOW_CPUS=0-9 FLOW_THREADS=10 SIGNOFF_CORES=10`). Stages 1
+to 10 ran with the content of 6a32d1e; the make was restarted twice as the
+ECO began, and the ECO, the final stages and the sign-off ran at 4ccca36
+(the run record gives the reason). Its sign-off report is
 `build/signoff/full`, with the shift workload in `build/signoff/shift` and
-the project's scripts in `build/make_signoff.log`; the Sign-off results page
-gives the figures by mode and corner. Its verdict:
+the project's scripts in `build/make.log`; the Sign-off results page gives
+the figures by mode and corner. Its verdict:
 
-    SIGNOFF FAIL acq_chip-frames (not signed off): 21 passed; failed: routing,
-    antenna, drc, lvs; open: slack, clocks, electrical
+    SIGNOFF FAIL acq_chip-frames (not signed off): 24 passed; failed: antenna;
+    open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+    levels, faults, record
 
-Routing, antennas, DRC and LVS failed only on the stale rows of run 23 in
-`signoff/pending`; each of them passes. The release commit f2ac517 differs
-from 3e90a61 only in those rows, and `signoff run signoff/acq_chip.toml
---release` on run 25's build at f2ac517 gives:
+Every one of the project's own scripts passed on run 27 (floorplan and scan
+check, scan shift simulation, stagger check at slow and fast, scan enable
+check at slow and fast, four-state reset check, each with its failing
+copy). Run 25 (3e90a61) is given where it shows what changed.
 
-    SIGNOFF FAIL acq_chip-frames (not signed off): 26 passed; failed: slack,
-    clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults Run 23 (2bfac43) is given where it shows
-what changed.
-
-| target | required | measured, run 25 | run 23 |
+| target | required | measured, run 27 | run 25 |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | -0.438 ns, 73 of 21,227 endpoints, TNS -7.18 ns, worst `u_fft3.rdata[41]` to the combiner (`u_cmul`); the flow's own extraction read -0.055 ns; placed +0.283 ns, global route -0.716 ns | -1.571 ns, 131 endpoints |
-| hold in `func` | not negative at every corner | passes at slow, typical and fast | passes |
-| hold in `shift` and `capture` | not negative at every corner | -0.819 ns slow (22 endpoints), -0.526 ns typical (26), -0.397 ns fast (33), from `u_control.nco_clear` to `u_derotator` | -0.769 ns slow (138) |
-| slew, capacitance, fanout | Liberty and SDC limits | 10 pins over slew at slow (worst `_171771_/Y` 3.54 ns against 2.51), 2 over capacitance in the test modes (`g_scan[1].u_scan_in_gate/X` 405 fF against 300), 1 clock buffer over fanout (16 against 8) | 73 slew, 37 capacitance |
-| clocks | port skew and clock slew within the specification's limits | clk_core port skew in shift and capture 1.488 ns (1.2) at the ADC capture flops; 5 clock pins over 150 ps at typical (worst 172 ps) | 1.230 ns; 227 ps |
-| routing | no violation, every net routed | passes (the detailed router ends with no violation) | 286 violations |
-| antennas | no violation | passes | 1 net |
-| DRC | no marker | passes: every rule of the kit's deck and every density rule (685 markers where bond pads meet their I/O cells lie inside the kit's pad cells and are not counted) | 2,065,923 markers (off-grid fill) |
-| LVS | clean | passes | 5 shorts |
-| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.894% on VDD (10.7 mV) and 0.870% on VSS, `shift` 0.327% and 0.306% | passes, 0.932% |
-| power | reported | 115.1 mW in `frames`, 48.4 mW in `shift` at 25 MHz (typical) | 116.0, 48.8 mW |
-| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | 2,706.48 um square (7.325 mm2), core 1,995.84 um; 48.9% placed, 53.8% routed by the specification's count | 53.9% routed |
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | passes: +0.199 ns (worst `u_fft.step[0]` to `u_fft.digit_q_two[7]`); typical +1.817, fast +2.382; the flow's own extraction after the ECO read -0.009 ns; global route -0.644 ns, detailed route extracted -0.097 ns | -0.438 ns, 73 endpoints |
+| hold in `func` | not negative at every corner | passes: +0.179 slow, +0.164 typical, +0.092 fast | passes |
+| hold in `shift` and `capture` | not negative at every corner | -0.566 ns slow (9 endpoints), -0.384 ns typical (9), -0.319 ns fast (12), from `u_control.nco_clear` and `fine_set` to `u_derotator.step` | -0.819 ns slow (22) |
+| slew, capacitance, fanout | Liberty and SDC limits | 1 pin over slew (`u_cap0` `A_DIN[1]` 0.6056 ns against 0.5952) and 1 over capacitance (`u_cap1` `A_DOUT[2]` 65.37 fF against 64) at slow; fanout passes | 10 slew, 2 capacitance, 1 fanout |
+| clocks | port skew and clock slew within the specification's limits | clk_core port skew in shift and capture 2.235 ns (1.2) at slow, from the scan groups (design review D14); 1 clock pin at 157.5 ps at typical (150); func port skew passes for every clock | 1.488 ns; 5 pins, 172 ps |
+| routing | no violation, every net routed | passes | passes |
+| antennas | no violation | 1 net (`net39644` on Metal2 at a hold buffer, ratio 300 against 200) | passes |
+| DRC | no marker | passes: every rule of the kit's deck and every density rule | passes |
+| LVS | clean | passes | passes |
+| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.773% on VDD (9.28 mV) and 0.731% on VSS, `shift` 0.304% | 0.894% |
+| power | reported | 101.6 mW in `frames`, 45.2 mW in `shift` at 25 MHz (typical) | 115.1, 48.4 mW |
+| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | 2,706.48 um square (7.325 mm2), core 1,995.84 um; 53.1% on the routed database by the specification's count (floorplan check) | 53.8% |
 | keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every item of the floorplan check passes on the routed database | passes |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 57,068 logic cells and 10,320 flip-flops at synthesis; 83,539 placed; size check passes | 83,542 placed |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 57,068 logic cells and 10,320 flip-flops at synthesis; 67,368 cells by the size check's count (buffers and ties aside), 90,373 placed by the sign-off's count; size check passes | 83,539 placed |
 | SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | the same |
-| scan chains | 8, within 2% | 1,283 to 1,284 flip-flops (0.08%), 53 lockup latches | 49 latches |
-| scan groups | each staggered shift edge clocks at most 30% of scan flops | slow: every group window apart, 25.0% per edge; fast: groups 0 to 3 overlap by up to 0.109 ns, one merged edge clocks 99.9% (stagger check fails at fast) | fails at both corners |
-| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | setup passes by 11.9 ns; hold -0.485 ns on 2,207 pins at slow, passes at fast | -0.054 ns |
+| scan chains | 8, within 2% | 1,283 to 1,284 flip-flops (0.08%), 53 lockup latches | the same |
+| scan groups | each staggered shift edge clocks at most 30% of scan flops | passes at slow and fast: windows apart (smallest gap 0.273 ns slow, 0.009 ns fast), 25.0% per edge | fails at fast |
+| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.030 ns slow, +0.914 ns fast; setup +9.68 ns | hold -0.485 ns |
 | scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the final netlist, and the broken-chain copy fails | passes |
 | cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | 727 |
 | gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 |
-| chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the gate-level runs on the synthesized and final netlists | passes |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | pass | pass |
+| chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the 24 gate-level items on the synthesized and final netlists | passes |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.2% lines, 98.6% branches; mutants 90% and 70% in control, pass | pass |
 | equivalence, `rtl`, crossings, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass |
 | four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes |
-| hand-off views | build and load | every view of `make views` loads back (views check on run 25) | passes |
+| hand-off views | build and load | built by run 27's `make signoff`; the views check was not run on them (run 25's views check passed) | passes |
 
 ## RTL freeze
 
@@ -102,47 +100,39 @@ pins.
 
 ## Status
 
-What is open, with run 25's figures (`signoff/pending` lists each item):
+What is open, with run 27's figures (`signoff/pending` lists each item):
 
-* Setup misses by 0.438 ns at slow on 73 endpoints (run 23: 1.571 ns on
-  131), mostly from the FFT's read registers to the combiner, which lies
-  east of the equalizer channel (design review D10). The flow's own
-  extraction after the ECO read -0.055 ns. Attempts: the data-flow
-  floorplan with pin registers (runs 22 and 23), the removal of rebuffer
-  chains (run 23), the capture memory gaps and the clock gates at their
-  subtrees (run 25). A second ECO round gained 0.07 ns but its reroute
-  ended with 11,607 router violations, so it is not in the flow.
-* Shift and capture hold miss by 0.82 ns at slow on 22 endpoints from
-  `acq_control` to `acq_derotator`. The ECO's delay cells at those
-  endpoints cost functional setup and came out again. From 448251d the ECO
-  puts them on the hold path's input pins that have functional setup
-  slack (probe on run 25's database: -0.928 to -0.400 ns estimated).
-* The scan groups' windows are apart at slow but overlap at fast by up to
-  0.109 ns against a step of 0.26 ns, so one fast edge clocks 99.9% of the
-  scan flops.
-* Clock port skew in the test modes (1.488 ns against 1.2) at the ADC
-  capture flops, and the slew of 5 clock pins at typical (172 ps against
-  150).
-* 10 pins over slew at slow, 2 over capacitance in the test modes and one
-  clock buffer over fanout 8. The worst slew pins are FFT read-data
-  multiplexers (`sg13g2_a221oi_1`) that drive a repeater 215 um away across
-  est0's row; the clock buffer is the root of a gate's subtree that the
-  tree builder gave 16 loads.
-* `scan_en` hold misses by 0.485 ns on 2,207 pins at slow. The delay chain
-  stopped at +0.319 ns with placement parasitics; from 4454af5 it is sized
-  cell by cell to 1.2 ns.
-* The verdict of run 25's `make signoff` also lists routing, antennas, DRC
-  and LVS as failed, only because their rows of run 23 were still in
-  `signoff/pending` ("nothing fails under the pending row"). Each passes,
-  and the rows are gone.
-* Run 26 (see the run record) showed what the next flow gives: scan enable
-  hold passes at both corners, test-mode hold misses on 4 endpoints
-  (-0.383 ns), clock slew passes, and the fast stagger windows overlap by
-  0.039 ns, but setup is -1.187 ns and the test-mode port skew 2.247 ns, so
-  its trees are not the release's.
-* The landing checks passed on a clean clone of 35aac35 with an empty
-  environment in 1,102 s on six cores (and of f893742 in 1,146 s); later
-  commits change only documents and run records.
+* Shift and capture hold miss by 0.566 ns at slow on 9 endpoints (0.319 ns
+  at fast on 12), from `u_control.nco_clear` and `fine_set` (scan group 0)
+  to `u_derotator.step` (group 3), three stagger steps apart. Their
+  endpoints lack the functional setup slack for a delay cell, and the
+  ECO's delay cells mend other branches of the same cone. Attempts: delay
+  cells at the endpoints (run 25, taken out for functional setup), on the
+  path's pins nearest the endpoint (runs 26 and 27), nearest the launching
+  register (run 28, -0.853 ns, not kept); smaller cells at the endpoint are
+  in the ECO from 0719418 (run 29, under way at this commit). The next attempt is to hang the launching
+  control flip-flops on group 3's clock in the group balance step, which
+  leaves the function and `func` timing as they are and moves the hold
+  check to their own inputs, where there is setup slack.
+* Clock port skew in the test modes, 2.235 ns against 1.2 at slow: the
+  port registers sit in all four scan groups, three stagger steps apart
+  (design review D14, with its fix, an RTL and scan stitch change). One
+  clock pin is at 157.5 ps at typical against 150.
+* Two SRAM pins just over their limits: `u_cap0` `A_DIN[1]` at 0.6056 ns
+  of slew (0.5952) and `u_cap1` `A_DOUT[2]` driving 65.37 fF (64). From
+  0719418 the ECO repairs slew and load to a 10% margin.
+* One antenna violation, `net39644` on Metal2 at a hold buffer (ratio 300
+  against 200), left after the ECO's two antenna rounds.
+* Functional setup passes at every corner from run 27 on. The causes were
+  the flow's nominal wire capacitance at both corners (sign-off scales it
+  by 1.12 at slow) and weak drivers on nets that the router took round the
+  macros; both are fixed in the flow (see the specification's Timing plan).
+* The stagger windows and the scan enable timing pass at both corners
+  (run 27), and so does every floorplan, scan and reset check.
+* The landing checks passed on a clean clone of f2bed65 with an empty
+  environment in 1,483 s on five cores shared with two runs; later commits
+  change the ECO stage, which the landing checks do not run, documents and
+  run records.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
