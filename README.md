@@ -70,7 +70,7 @@ copy). Run 25 (3e90a61) is given where it shows what changed.
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.2% lines, 98.6% branches; mutants 90% and 70% in control, pass | pass |
 | equivalence, `rtl`, crossings, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass |
 | four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes |
-| hand-off views | build and load | built by run 27's `make signoff`; the views check was not run on them (run 25's views check passed) | passes |
+| hand-off views | build and load | every view of run 27 loads back (`scripts/check_views.sh` on run 27's views folder) | passes |
 
 ## RTL freeze
 
