@@ -176,27 +176,34 @@ stagger. It passes only if the check then fails on overlapping windows.
 Note that this self-test proves little while the real layout fails in the
 same way.
 
-These figures are from ``make stagger-check`` in run 25's ``make
-signoff`` (release candidate 3e90a61) on its routed database and SPEF.
-Times are in ns after the rising edge at the ``clk_core`` pin.
+These figures are from ``make stagger-check`` in run 27's ``make
+signoff`` (stages of 6a32d1e, ECO and sign-off of 4ccca36) on its routed
+database and SPEF. Times are in ns after the rising edge at the
+``clk_core`` pin.
 
 =====  =====  =====  =====  =============  ======  =============  ======
 group  edge   flops  share  slow window    spread  fast window    spread
 =====  =====  =====  =====  =============  ======  =============  ======
-0      rise   2,568  25.0%  3.08 to 3.95   0.87    1.40 to 1.89   0.49
-1      rise   2,567  25.0%  4.04 to 4.44   0.40    1.85 to 2.07   0.23
-2      rise   2,568  25.0%  4.60 to 5.05   0.45    2.02 to 2.30   0.28
-3      rise   2,554  24.9%  5.11 to 5.61   0.50    2.19 to 2.52   0.33
-3      fall   13     0.1%   26.05 to 26.10 0.05    22.58 to 22.60 0.02
+0      rise   2,568  25.0%  3.49 to 4.11   0.62    1.56 to 1.91   0.36
+1      rise   2,567  25.0%  4.44 to 4.75   0.31    2.00 to 2.19   0.19
+2      rise   2,568  25.0%  5.03 to 5.49   0.47    2.20 to 2.51   0.31
+3      rise   2,554  24.9%  5.85 to 6.44   0.59    2.56 to 2.80   0.24
+3      fall   13     0.1%   27.32 to 27.32 0.00    23.17 to 23.17 0.00
 =====  =====  =====  =====  =============  ======  =============  ======
 
-The step of one delay cell is 0.59 ns at the slow corner and 0.26 ns at
-the fast corner. At the slow corner every window is apart, and each edge
-clocks 25.0% of the scan flops, so the check passes there. At the fast
-corner groups 0 and 1, 1 and 2, and 2 and 3 overlap by 0.045, 0.054 and
-0.109 ns, and merged they make one rising edge that clocks 99.9% of the
-scan flops, so the check fails with 3 items. With the same trees the
-windows would come apart from a step of 0.367 ns at the fast corner.
+The step of one delay cell and its trim buffers is 0.63 ns at the slow
+corner and 0.28 ns at the fast corner. Every window is apart at both
+corners, and each edge clocks at most 25.0% of the scan flops, so the check
+passes at both. The smallest gaps are 0.273 ns at slow (groups 1 and 2)
+and 0.009 ns at fast (groups 1 and 2); with the same trees the windows
+would come apart from a step of 0.359 ns (slow) and 0.266 ns (fast), so the
+fast corner has almost no margin.
+
+In run 25 (trees of 3e90a61) the fast windows of groups 0 and 1, 1 and 2,
+and 2 and 3 overlapped by 0.045, 0.054 and 0.109 ns, and merged made one
+edge that clocked 99.9% of the scan flops. The trees of 7814725 (runs 26
+and 27) narrowed the groups and added a test-mode trim ahead of each
+select, which parted them.
 
 Run 23's trees spread the groups over 1.07, 0.93, 0.57 and 0.74 ns at the
 slow corner. Run 25 moved each clock gate beside its subtree's root, which
@@ -336,44 +343,43 @@ the ``scan_en`` pad, sized from the hold slack at every scan enable pin at
 both corners with placement parasitics. Run 25 sized it with two cells to
 +0.319 ns at the slow corner (a margin of 0.60 ns was asked, but the
 sizing estimated every cell from the first one, which drives the whole
-tree). These figures are from ``make scan-enable-check`` in run 25's ``make
-signoff`` (release candidate 3e90a61) on its routed database and SPEF.
-Slack is the worst over each group's scan enable pins, in ns.
+tree). Since 4454af5 the stage adds cells one at a time until both
+corners hold 1.20 ns, since runs 23 and 25 lost 0.35 and 0.80 ns between
+the stage and sign-off. These figures are from ``make scan-enable-check``
+in run 27's ``make signoff`` on its routed database and SPEF. Slack is the
+worst over each group's scan enable pins, in ns.
 
 =======  =====  ==========  =========  ==========  =========
 group    pins   slow setup  slow hold  fast setup  fast hold
 =======  =====  ==========  =========  ==========  =========
-0        2,568  28.74       1.41       30.56       0.88
-1        2,567  29.35       0.90       30.82       0.71
-2        2,568  30.14       0.08       31.11       0.45
-3 rise   2,554  30.67       -0.49      31.34       0.24
-3 fall   13     11.86       18.98      11.86       20.07
+0        2,568  25.86       3.55       29.33       1.92
+1        2,567  26.77       2.81       29.74       1.59
+2        2,568  27.62       2.07       30.09       1.34
+3 rise   2,554  28.24       1.03       30.38       0.91
+3 fall   13     9.68        20.14      10.95       20.55
 =======  =====  ==========  =========  ==========  =========
-
-The check fails at the slow corner on 2,207 pins of group 3. From
-4454af5 the stage adds cells one at a time until both corners hold
-1.20 ns, since runs 23 and 25 lost 0.35 and 0.80 ns between the stage and
-sign-off.
 
 ==========================================  ==============  ==============
 figure                                      slow            fast
 ==========================================  ==============  ==============
-insertion, pad pin to scan enable pins      3.54 to 5.43    1.49 to 2.38
-insertion spread                            1.89            0.89
-scan enable pins with negative hold slack   2,207           0
+insertion, pad pin to scan enable pins      5.86 to 8.36    2.49 to 3.60
+insertion spread                            2.49            1.11
+scan enable pins with negative slack        0               0
 ==========================================  ==============  ==============
 
-Setup passes with at least 11.86 ns of margin. Hold passes at the fast
-corner and misses by 0.485 ns at the slow corner. For run 25's layout,
-change ``scan_en`` no earlier than 1.49 ns after the rising ``clk_core``
-edge (the check's own window at the slow corner, 1.49 to 19.86 ns). The
-typical corner has not been checked.
+Setup passes with at least 9.68 ns of margin and hold with at least
+0.914 ns, at both corners. For run 27's layout the check's own window for
+a change of ``scan_en`` is -0.03 to 17.68 ns after the rising ``clk_core``
+edge at the slow corner and 0.09 to 18.95 ns at the fast corner, which
+holds the tester's 1.0 to 8.0 ns. In run 25, sized with two cells, hold
+missed by 0.485 ns on 2,207 pins of group 3 at slow. The typical corner
+has not been checked.
 
 Chains of the latest run
 ------------------------
 
-These are run 25's chains, as its floorplan check and shift simulation
-read them from the final database. The scan data of chain N enters on
+These are run 27's chains, as its floorplan check and shift simulation
+read them from the final database (run 25's were the same). The scan data of chain N enters on
 ``adc_data[N]`` (head) and leaves on ``host_data[N]`` (tail).
 
 =====  =====  ======  ===============
@@ -406,8 +412,8 @@ group  before balance  after balance  share
 3      2,631           2,567          25.0%
 =====  ==============  =============  =====
 
-The floorplan and scan check passed every item on run 25's routed database
-(``final.odb``) in its ``make signoff``: 8 chains, each inside one group,
+The floorplan and scan check passed every item on run 27's routed database
+(``final.odb``) in its ``make signoff``, as on run 25's: 8 chains, each inside one group,
 every scan flop on exactly one chain, each group at 25.0% against the 30%
 limit, and no synchronizer first stage on a chain. The cell order of every
 chain is written to the scan chain list that the Scan chain list page
