@@ -181,15 +181,15 @@ signoff`` (stages of 6a32d1e, ECO and sign-off of 4ccca36) on its routed
 database and SPEF. Times are in ns after the rising edge at the
 ``clk_core`` pin.
 
-=====  =====  =====  =====  =============  ======  =============  ======
-group  edge   flops  share  slow window    spread  fast window    spread
-=====  =====  =====  =====  =============  ======  =============  ======
-0      rise   2,568  25.0%  3.49 to 4.11   0.62    1.56 to 1.91   0.36
-1      rise   2,567  25.0%  4.44 to 4.75   0.31    2.00 to 2.19   0.19
-2      rise   2,568  25.0%  5.03 to 5.49   0.47    2.20 to 2.51   0.31
-3      rise   2,554  24.9%  5.85 to 6.44   0.59    2.56 to 2.80   0.24
-3      fall   13     0.1%   27.32 to 27.32 0.00    23.17 to 23.17 0.00
-=====  =====  =====  =====  =============  ======  =============  ======
+=====  =====  =====  =====  ==============  ======  ==============  ======
+group  edge   flops  share  slow window     spread  fast window     spread
+=====  =====  =====  =====  ==============  ======  ==============  ======
+0      rise   2,568  25.0%  3.49 to 4.11    0.62    1.56 to 1.91    0.36
+1      rise   2,567  25.0%  4.44 to 4.75    0.31    2.00 to 2.19    0.19
+2      rise   2,568  25.0%  5.03 to 5.49    0.47    2.20 to 2.51    0.31
+3      rise   2,554  24.9%  5.85 to 6.44    0.59    2.56 to 2.80    0.24
+3      fall   13     0.1%   27.32 to 27.32  0.00    23.17 to 23.17  0.00
+=====  =====  =====  =====  ==============  ======  ==============  ======
 
 The step of one delay cell and its trim buffers is 0.63 ns at the slow
 corner and 0.28 ns at the fast corner. Every window is apart at both
