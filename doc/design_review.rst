@@ -990,4 +990,5 @@ register that sign-off's port skew check lists), not by a review.
        difference, or start the falling-edge flops' subtree nearer the
        pad, so that both sit within the limit of the mean.
      - sign-off ``clocks`` (port skew of clk_adc in ``func``)
-     - open
+     - open: run 27 passes with 0.725 ns against 0.75 at slow, with no
+       fix, so the margin is 0.025 ns
