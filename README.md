@@ -103,17 +103,20 @@ pins.
 What is open, with run 27's figures (`signoff/pending` lists each item):
 
 * Shift and capture hold miss by 0.566 ns at slow on 9 endpoints (0.319 ns
-  at fast on 12), from `u_control.nco_clear` and `fine_set` (scan group 0)
+  at fast on 12), from `u_control.nco_clear`, `fine_set` and `coarse_set`
+  (scan group 0)
   to `u_derotator.step` (group 3), three stagger steps apart. Their
   endpoints lack the functional setup slack for a delay cell, and the
   ECO's delay cells mend other branches of the same cone. Attempts: delay
   cells at the endpoints (run 25, taken out for functional setup), on the
   path's pins nearest the endpoint (runs 26 and 27), nearest the launching
   register (run 28, -0.853 ns, not kept); smaller cells at the endpoint are
-  in the ECO from 0719418 (run 29, under way at this commit). The next attempt is to hang the launching
-  control flip-flops on group 3's clock in the group balance step, which
+  in the ECO from 0719418 (run 29, under way at this commit). The next
+  attempt is to hang the three launching control flip-flops on group 3's clock in the group balance step, which
   leaves the function and `func` timing as they are and moves the hold
-  check to their own inputs, where there is setup slack.
+  check to their own inputs: on run 27's routed database their D inputs
+  have 3.85 to 4.16 ns of functional setup slack, their outputs 0.16 to
+  0.56 ns.
 * Clock port skew in the test modes, 2.235 ns against 1.2 at slow: the
   port registers sit in all four scan groups, three stagger steps apart
   (design review D14, with its fix, an RTL and scan stitch change). One
