@@ -30,13 +30,6 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set hold_delay_cell sg13g2_dlygate4sd3_1
 # delay of one hold cell at the slow corner, with margin
 set hold_cell_delay_ns 0.70
-# Smaller delay cells, each with its delay at the slow corner and margin,
-# for an endpoint whose functional setup slack is short of a whole one.
-set endpoint_hold_cells {sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.35}
-# Slew and capacitance are repaired to a margin below the limits. Run 27's
-# sign-off found an SRAM data input 1.7% over its slew limit and an SRAM
-# output 2.1% over its load limit, which the ECO's estimate had inside.
-set design_margin_pct 10
 set modes {func shift capture}
 
 # extract
@@ -410,7 +403,7 @@ if {[drive_macro_crossings $macro_crossing_buffer] > 0} {
   time_mode func
 }
 step "repairing slew and capacitance in func"
-repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
+repair_design
 measure design
 
 # The scan input gates drive their chain heads only in the test modes, and
@@ -418,7 +411,7 @@ measure design
 # 26: u_scan_in_gate outputs at 405 and 503 fF against 300).
 time_mode [lindex $modes 1]
 step "repairing slew and capacitance in [lindex $modes 1]"
-repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
+repair_design
 time_mode func
 
 # Repair functional setup, then hold at both corners.
@@ -445,14 +438,9 @@ measure repaired
 # 291 such cells cost functional setup and came out). Each delay cell goes
 # on the input pin of the hold path nearest the endpoint whose functional
 # setup slack can take it, so it delays only the paths through that pin.
-# In run 27 none of three rounds' 545 cells stood on the worst path
-# (u_control.fine_set to u_derotator.step[19]): each mended one branch of a
-# cone that fans out through buffer trees, and the endpoint lacked the slack
-# for a whole delay cell. From run 29 a smaller delay cell goes at the
-# endpoint when its slack takes one, for up to five rounds.
 set mend_cells {}
 set test_mode [lindex $modes 1]
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   time_mode $test_mode
   set candidates [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -476,25 +464,13 @@ for {set round 1} {$round <= 5} {incr round} {
   set chosen [dict create]
   set unplaced 0
   dict for {end pins} $candidates {
-    # A cell at the endpoint delays every branch of its cone at once: the
-    # largest delay cell that its functional setup slack takes goes there.
-    # Else a whole delay cell goes on the path's input pin nearest the
-    # endpoint that has the slack for it.
     set found 0
-    set slack [get_property [get_pins $end] slack_max]
-    foreach {master delay} [concat [list $hold_delay_cell $hold_cell_delay_ns] $endpoint_hold_cells] {
-      if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $delay} {
-        dict set chosen $end $master
-        set found 1
-        break
-      }
-    }
-    foreach pin $pins {
-      if {$found} break
+    foreach pin [concat [list $end] $pins] {
       set slack [get_property [get_pins $pin] slack_max]
       if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $hold_cell_delay_ns} {
-        dict set chosen $pin $hold_delay_cell
+        dict set chosen $pin 1
         set found 1
+        break
       }
     }
     if {!$found} {
@@ -502,9 +478,9 @@ for {set round 1} {$round <= 5} {incr round} {
       puts "no pin with setup slack for a hold cell on the path to $end: [llength $pins] input pins"
     }
   }
-  dict for {pin master} $chosen {
+  foreach pin [dict keys $chosen] {
     incr delay_cells
-    set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+    set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
       -buffer_name eco_path_hold_$delay_cells -net_name eco_path_hold_net_$delay_cells]
     lappend mend_cells [get_full_name $cell]
   }
