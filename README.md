@@ -110,8 +110,8 @@ What is open, with run 27's figures (`signoff/pending` lists each item):
   ECO's delay cells mend other branches of the same cone. Attempts: delay
   cells at the endpoints (run 25, taken out for functional setup), on the
   path's pins nearest the endpoint (runs 26 and 27), nearest the launching
-  register (run 28, -0.853 ns, not kept); smaller cells at the endpoint are
-  in the ECO from 0719418 (run 29, under way at this commit). The next
+  register (run 28, -0.853 ns, not kept), and smaller cells at the
+  endpoint over five rounds (run 29, -0.679 ns in the flow, not kept). The next
   attempt is to hang the three launching control flip-flops on group 3's clock in the group balance step, which
   leaves the function and `func` timing as they are and moves the hold
   check to their own inputs: on run 27's routed database their D inputs
@@ -122,8 +122,10 @@ What is open, with run 27's figures (`signoff/pending` lists each item):
   (design review D14, with its fix, an RTL and scan stitch change). One
   clock pin is at 157.5 ps at typical against 150.
 * Two SRAM pins just over their limits: `u_cap0` `A_DIN[1]` at 0.6056 ns
-  of slew (0.5952) and `u_cap1` `A_DOUT[2]` driving 65.37 fF (64). From
-  0719418 the ECO repairs slew and load to a 10% margin.
+  of slew (0.5952), driven by a test-mode hold delay cell, and `u_cap1`
+  `A_DOUT[2]` driving 65.37 fF (64). A 10% margin in the ECO's slew repair
+  did not reach them (run 29): the repair neither resizes a delay cell nor
+  buffers a macro output.
 * One antenna violation, `net39644` on Metal2 at a hold buffer (ratio 300
   against 200), left after the ECO's two antenna rounds.
 * Functional setup passes at every corner from run 27 on. The causes were
