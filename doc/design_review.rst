@@ -992,3 +992,74 @@ register that sign-off's port skew check lists), not by a review.
      - sign-off ``clocks`` (port skew of clk_adc in ``func``)
      - open: run 27 passes with 0.725 ns against 0.75 at slow, with no
        fix, so the margin is 0.025 ns
+
+Review of the late launch flip-flops
+------------------------------------
+
+The group balance step hangs the ``acq_control`` flip-flops of
+``nco_clear``, ``fine_set`` and ``coarse_set`` on group 3's clock (Scan and
+test section of the specification). The change was reviewed by a reviewer
+given only the requirements and the changed specification, who read the
+RTL and the flow, and queried run 30's stitched database (placement
+parasitics, ideal clocks, slow corner, so the hold figures are estimates).
+These cases hold: 25.0% of the scan flops per group and edge (2,568,
+2,567, 2,568 and 2,567), eight chains of 1,283 to 1,284 flops, two per
+group, each inside one group, no new lockup latch (the three flops sit in
+chain 6 among derotator flops), no synchronizer stage, reset-control flop
+or port in the three flops' input cones, capture mode (a load in group 2
+captures one step before the three flops launch), ``func`` (one mux per
+group root, the group roots balanced), and the stagger and floorplan
+checks, which find the groups from the clock trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D16
+     - With three more flops in group 3, the balance step moves 67
+       derotator flops to group 2 where it moved 64, among them
+       ``coarse[0]``, ``coarse[11]`` and ``coarse[12]``. ``coarse[0]`` is
+       the carry-in of the phase step sum, so its paths to ``step`` now
+       run one step (0.74 ns at slow) forward into the endpoints that
+       failed in run 27, with 1.45 ns of ``func`` setup slack at its
+       output.
+     - minor
+     - Exclude the derotator's ``coarse``, ``fine`` and ``step``
+       registers from the balance step's moves.
+     - test-mode hold at ``step`` (run 30: passes after its ECO)
+     - open
+   * - D17
+     - The specification said that the three flops' paths stay in group
+       3 and that their paths to groups 0 to 2 run backward. They drive
+       only the derotator, and its flops that the balance step moved to
+       group 2 take them backward.
+     - minor
+     - The Scan and test section says so.
+     - the specification
+     - closed
+   * - D18
+     - The one-step forward paths into the three flops were not listed:
+       ``det`` and ``coarse_valid`` of ``acq_autocorr`` (group 2) to
+       ``coarse_set``, and ``fine_valid`` of ``acq_xcorr`` (moved to group
+       2) to ``fine_set``; ``coarse_valid`` reaches ``coarse_set`` in
+       0.63 ns at slow, less than a step.
+     - minor
+     - The table of forward paths lists them; the hold repair at the D
+       pins covers them.
+     - the specification; the shift and capture hold stages
+     - closed
+   * - D19
+     - The hang reconnected the clock pin without the balance step's
+       guards, so a later RTL change that put one of the flops behind a
+       clock gate would lose the gate in ``func``.
+     - minor
+     - The step fails when such a flop is not in the core domain or is
+       behind a clock gate.
+     - the scan stitch stage
+     - closed

@@ -979,16 +979,18 @@ group  stagger             contents
 =====  ==================  ==========================================================
 0      none, clocks first  host domain (``acq_spi``, the host side of ``acq_regs``,
                            the ``host_stop`` synchronizer, ``acq_host_port``, the
-                           output FIFO read side), ``acq_control``,
-                           ``acq_equalizer``, the output FIFO write side, the core
-                           side of ``acq_regs``
+                           output FIFO read side), ``acq_control`` but for three
+                           flip-flops (group 3), ``acq_equalizer``, the output
+                           FIFO write side, the core side of ``acq_regs``
 1      one step            ``acq_xcorr``, ``acq_cordic``, ``acq_fft``, the core
                            reset control, the core side of the ``host_stop`` pulse
                            synchronizer
 2      two steps           ``acq_autocorr``, ``acq_capture``
 3      three steps, last   ADC domain (``acq_adc_capture``, ``acq_halfband``, the
                            ADC reset control, the input FIFO write side), the input
-                           FIFO read side, ``acq_derotator``
+                           FIFO read side, ``acq_derotator``, and the
+                           ``acq_control`` flip-flops of ``nco_clear``,
+                           ``fine_set`` and ``coarse_set``
 =====  ==================  ==========================================================
 
 The ADC and host domains have stagger wrappers of their own behind their
@@ -1002,6 +1004,17 @@ the pulse synchronizer or flip-flops behind a clock gate. In ``func`` every
 core group clock is ``clk_core`` through one mux, so the function and the
 ``func`` timing do not change.
 
+Before it balances, the same step hangs the ``acq_control`` flip-flops of
+``nco_clear``, ``fine_set`` and ``coarse_set`` on group 3's clock. Their
+paths into ``acq_derotator``'s ``step`` register ran three steps forward,
+with 0.16 to 0.56 ns of ``func`` setup slack at the flip-flops' outputs and
+too little at the endpoints for a delay cell, and missed test-mode hold by
+0.566 ns at slow in run 27. The three flip-flops drive only
+``acq_derotator``, so from group 3 their paths into it stay in group 3, or
+run backward to the derotator flip-flops that the balance step moves to
+group 2. The three steps then fall on the flip-flops' own inputs, which had
+2.51 to 4.16 ns of ``func`` setup slack before repair (run 30's placement).
+
 The scan flop's D and scan-data hold arcs hold whatever ``scan_en`` is, so in
 both test modes every functional path between groups is a hold check, not
 only the chains. A path launched in group a and captured in group b clocks
@@ -1013,10 +1026,11 @@ a later group:
 =====  ==================================================================
 steps  paths
 =====  ==================================================================
-3      ``acq_control`` to ``acq_derotator`` (``smp_index``, ``nco_clear``,
-       ``coarse_set``, ``fine_set``, ``fine_ref``, ``rep_start``,
-       ``rep_index``, ``rep_valid``, ``rep_data``), the soft reset bits of
-       the host registers to the ADC reset control
+3      ``acq_control`` to ``acq_derotator`` (``smp_index``, ``fine_ref``,
+       ``rep_start``, ``rep_index``, ``rep_valid``, ``rep_data``), the
+       logic of ``acq_control`` to its ``nco_clear``, ``fine_set`` and
+       ``coarse_set`` flip-flops, the soft reset bits of the host registers
+       to the ADC reset control
 2      ``acq_control`` to ``acq_autocorr`` (``detect_en``,
        ``det_threshold``, ``det_plateau``, ``freeze_clear``) and to
        ``acq_capture`` (``capture_en``, ``cap_rd_req``, ``cap_rd_index``),
@@ -1026,9 +1040,11 @@ steps  paths
        ``acq_xcorr`` (``search_en``, ``xc_threshold``), ``acq_equalizer``
        to the FFT read port and to CORDIC port 2, CORDIC results to
        ``acq_autocorr``, ``coarse_freq`` from ``acq_autocorr`` to
-       ``acq_derotator``, the soft reset bits to the core reset control,
-       the ``host_stop`` pulse synchronizer, and every path that the group
-       balance step turns into one from an earlier to a later group
+       ``acq_derotator``, ``det`` and ``coarse_valid`` of ``acq_autocorr``
+       to ``coarse_set``, ``fine_valid`` of ``acq_xcorr`` to ``fine_set``,
+       the soft reset bits to the core reset control, the ``host_stop``
+       pulse synchronizer, and every path that the group balance step turns
+       into one from an earlier to a later group
 =====  ==================================================================
 
 The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the

@@ -35,20 +35,23 @@ dict for {name entry} [clock_groups $block] {
   if {$d_net ne "NULL" && [string match {*sync_stage*} [$d_net getName]]} continue
   dict lappend movable $group $inst
 }
-# Control flip-flops that launch to the derotator are hung on the last
-# group. Their paths to u_derotator.step run three stagger steps forward
-# and missed test-mode hold in run 27 (-0.566 ns at slow), with 0.16 to
-# 0.56 ns of functional setup slack at their outputs and none at the
-# endpoints for a delay cell. From the last group those paths are in-group,
-# and the three steps fall on the flip-flops' own inputs, which have 3.85
-# to 4.16 ns of functional setup slack for hold cells.
+# late launch flip-flops
+# These control flip-flops drive only the derotator. From group 0 their
+# paths to u_derotator.step ran three stagger steps forward and missed
+# test-mode hold in run 27 (-0.566 ns at slow), with 0.16 to 0.56 ns of
+# functional setup slack at their outputs and too little at the endpoints
+# for a delay cell. On the last group's clock the three steps fall on their
+# own inputs instead, which have room for hold cells.
 set late_launch {u_core\.u_control\.(nco_clear|fine_set|coarse_set)\$}
 set last_group [expr {$scan_group_count - 1}]
 set hung 0
 foreach name [dict keys $group_of_flop] {
   if {![regexp $late_launch $name] || [dict get $group_of_flop $name] == $last_group} continue
+  lassign [dict get [clock_groups $block] $name] from domain tree gated
+  if {$domain ne "core" || $gated} {
+    fail "late launch flip-flop $name is in the $domain domain or behind a clock gate"
+  }
   set inst [$block findInst $name]
-  set from [dict get $group_of_flop $name]
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [dict get $root_nets $last_group]

@@ -104,19 +104,23 @@ What is open, with run 27's figures (`signoff/pending` lists each item):
 
 * Shift and capture hold miss by 0.566 ns at slow on 9 endpoints (0.319 ns
   at fast on 12), from `u_control.nco_clear`, `fine_set` and `coarse_set`
-  (scan group 0)
-  to `u_derotator.step` (group 3), three stagger steps apart. Their
+  (scan group 0) to `u_derotator.step` (group 3), three stagger steps
+  apart. Their
   endpoints lack the functional setup slack for a delay cell, and the
   ECO's delay cells mend other branches of the same cone. Attempts: delay
   cells at the endpoints (run 25, taken out for functional setup), on the
   path's pins nearest the endpoint (runs 26 and 27), nearest the launching
   register (run 28, -0.853 ns, not kept), and smaller cells at the
-  endpoint over five rounds (run 29, -0.679 ns in the flow, not kept). The next
-  attempt is to hang the three launching control flip-flops on group 3's clock in the group balance step, which
-  leaves the function and `func` timing as they are and moves the hold
-  check to their own inputs: on run 27's routed database their D inputs
-  have 3.85 to 4.16 ns of functional setup slack, their outputs 0.16 to
-  0.56 ns.
+  endpoint over five rounds (run 29, -0.679 ns in the flow, not kept). From
+  905e7cf the group balance step hangs the three launching control
+  flip-flops on group 3's clock, which leaves the function and `func`
+  timing as they are and puts the three steps on their own inputs, where
+  there is setup slack (design review D16 to D19). The flow probe of run 30
+  shows the derotator paths closed after its ECO, with only two scan-input
+  paths into chain heads left (-0.71 and -0.35 ns at slow), but its ECO's
+  reroute after DRT-1231 ended with 23,377 router violations, so it has no
+  sign-off. The commits from 905e7cf on are therefore not those of the
+  table above, which is run 27's at 4ccca36.
 * Clock port skew in the test modes, 2.235 ns against 1.2 at slow: the
   port registers sit in all four scan groups, three stagger steps apart
   (design review D14, with its fix, an RTL and scan stitch change). One
@@ -128,6 +132,11 @@ What is open, with run 27's figures (`signoff/pending` lists each item):
   buffers a macro output.
 * One antenna violation, `net39644` on Metal2 at a hold buffer (ratio 300
   against 200), left after the ECO's two antenna rounds.
+* The ECO's detailed router can stop with DRT-1231 on pins that the edits
+  did not touch, and the flow then reroutes the whole design from its
+  global routes. That reroute ended clean in run 27 (14 minutes) and with
+  23,377 violations in run 30; routing only the named pins' nets again was
+  worse (run record of run 27). It is open.
 * Functional setup passes at every corner from run 27 on. The causes were
   the flow's nominal wire capacitance at both corners (sign-off scales it
   by 1.12 at slow) and weak drivers on nets that the router took round the
