@@ -143,10 +143,9 @@ What is open, with run 27's figures (`signoff/pending` lists each item):
   macros; both are fixed in the flow (see the specification's Timing plan).
 * The stagger windows and the scan enable timing pass at both corners
   (run 27), and so does every floorplan, scan and reset check.
-* The landing checks passed on a clean clone of f2bed65 with an empty
-  environment in 1,483 s on five cores shared with two runs; later commits
-  change the ECO stage, which the landing checks do not run, documents and
-  run records.
+* The landing checks passed on a clean clone of 13f1198 with an empty
+  environment in 1,068 s on ten cores (`FLOW_CPUS=0-9 SIGNOFF_CORES=10`);
+  later commits change only documents.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
