@@ -5,6 +5,16 @@ source flow/load.tcl
 set input_odb $build_dir/10_detail_route.odb
 set before_spef $build_dir/11_eco_before.spef
 
+# The edits are routed in a process of its own, started once they are
+# written. After a detailed_route that stopped with DRT-1231, a second call
+# in the same session kept the first call's state (run 30: 23,377 violations
+# at the start and at the end of the full reroute), so a reroute gets a fresh
+# process too.
+set route_phase [info exists ::env(ECO_ROUTE_INPUT)]
+if {$route_phase} {
+  set input_odb $::env(ECO_ROUTE_INPUT)
+}
+
 # The extraction of the input runs in a process of its own, started below.
 # extract_parasitics rewrites the wires it reads and drops the router's
 # patches, and this session routes the database again and writes it.
@@ -33,9 +43,11 @@ set hold_cell_delay_ns 0.70
 set modes {func shift capture}
 
 # extract
-step "extracting the routed wires into $before_spef"
-if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
-  fail "extraction of $input_odb: $message"
+if {!$route_phase} {
+  step "extracting the routed wires into $before_spef"
+  if {[catch {exec env ECO_EXTRACT=$before_spef openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+    fail "extraction of $input_odb: $message"
+  }
 }
 
 # Pins of every signal net, to find the nets that the edits change.
@@ -305,36 +317,36 @@ proc unroute_changed {pins states} {
 # Route in detail with the arguments of the detailed-routing stage. The
 # router can stop with DRT-1231 on pins of nets that the edits did not touch
 # (run 19: 19 pins over five attempts, new ones each time, when only their
-# wires were destroyed). On that error every signal wire is destroyed and the
-# router runs again from the global routes. Routing again only the nets of
-# the named cells and of their neighbours within 5 um was tried on run 26's
-# database: every attempt named new pins, and the router's violation count
-# grew by about 30,700 an attempt (30,750, 61,242, 92,697).
+# wires were destroyed). On that error every signal wire is destroyed, and a
+# fresh process routes the database again from its global routes. Routing
+# again only the nets of the named cells and of their neighbours within 5 um
+# was tried on run 26's database: every attempt named new pins, and the
+# router's violation count grew by about 30,700 an attempt.
 proc route_detail {} {
-  global route_arguments
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    step "detailed routing, attempt $attempt"
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_arguments} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      step "detailed routing done, [drt::detailed_route_num_drvs] violations"
-      return
-    }
-    if {$attempt > 1 || [string first DRT-1231 $message] < 0} {
-      fail "detailed_route: $message"
-    }
-    set pins [llength [regexp -all -inline {Pin \S+ does not have access point} $log]]
-    set destroyed 0
-    foreach net [$::block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "DRT-1231 on $pins pins: $destroyed nets routed again from their global routes"
+  global route_arguments build_dir input_odb
+  step "detailed routing"
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    step "detailed routing done, [drt::detailed_route_num_drvs] violations"
+    return
   }
+  if {[file tail $input_odb] eq "11_eco_reroute.odb" || [string first DRT-1231 $message] < 0} {
+    fail "detailed_route: $message"
+  }
+  set pins [llength [regexp -all -inline {Pin \S+ does not have access point} $log]]
+  set destroyed 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "DRT-1231 on $pins pins: $destroyed nets to be routed again from their global routes"
+  write_db $build_dir/11_eco_reroute.odb
+  exit 3
 }
 
 proc count_antennas {} {
@@ -347,181 +359,207 @@ proc count_antennas {} {
   return $violations
 }
 
-# Take the fill out ahead of the first parasitics estimate. The new cells and
-# diodes need its sites, and it goes back once routing ends, since it holds
-# nothing but the rails.
-remove_fillers
+if {!$route_phase} {
+  # Take the fill out ahead of the first parasitics estimate. The new cells and
+  # diodes need its sites, and it goes back once routing ends, since it holds
+  # nothing but the rails.
+  remove_fillers
 
-# figures before the edits
-set spef [corner_spefs $before_spef]
-set spef_pins [net_pins]
-set results [dict create]
-foreach mode $modes {
-  time_mode $mode
-  measure before
-}
-set category [$block findMarkerCategory DRC]
-set router_before [expr {$category eq "NULL" ? "none" : [$category getMarkerCount]}]
-set antennas_before [count_antennas]
-
-set cells_before [cell_states]
-set pins_before [net_pins]
-
-# Start the incremental global router ahead of the edits. It counts the
-# routed wires as blockages, so no layer adjustment is set.
-set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
-if {![grt::have_routes]} {
-  fail "the database holds no global routes"
-}
-step "starting the incremental global router"
-global_route -start_incremental
-
-# Repair hold in the test modes, with the mode still loaded first.
-set delay_cells 0
-set test_states [cell_states]
-foreach mode [lreverse [lrange $modes 1 end]] {
-  if {$timing_mode ne $mode} {
+  # figures before the edits
+  set spef [corner_spefs $before_spef]
+  set spef_pins [net_pins]
+  set results [dict create]
+  foreach mode $modes {
     time_mode $mode
+    measure before
   }
-  step "repairing hold in $mode"
+  set category [$block findMarkerCategory DRC]
+  set router_before [expr {$category eq "NULL" ? "none" : [$category getMarkerCount]}]
+  set antennas_before [count_antennas]
+
+  set cells_before [cell_states]
+  set pins_before [net_pins]
+
+  # Start the incremental global router ahead of the edits. It counts the
+  # routed wires as blockages, so no layer adjustment is set.
+  set_routing_layers -signal Metal2-$max_routing_layer -clock Metal2-$max_routing_layer
+  if {![grt::have_routes]} {
+    fail "the database holds no global routes"
+  }
+  step "starting the incremental global router"
+  global_route -start_incremental
+
+  # Repair hold in the test modes, with the mode still loaded first.
+  set delay_cells 0
+  set test_states [cell_states]
+  foreach mode [lreverse [lrange $modes 1 end]] {
+    if {$timing_mode ne $mode} {
+      time_mode $mode
+    }
+    step "repairing hold in $mode"
+    repair_hold
+    measure repaired
+  }
+  set test_cells [new_cells $test_states]
+
+  # remove the test-mode hold cells that take functional setup margin
+  time_mode func
+  if {[remove_setup_takers $test_cells] > 0} {
+    time_mode func
+  }
+
+  # Repair slew and capacitance first. The routed wires left weak drivers on
+  # long nets (run 19: an sg13g2_o21ai_1 into 0.22 pF, 3.3 ns of slew), which
+  # no stage after global routing repaired.
+  source flow/macro_crossings.tcl
+  if {[drive_macro_crossings $macro_crossing_buffer] > 0} {
+    time_mode func
+  }
+  step "repairing slew and capacitance in func"
+  repair_design
+  measure design
+
+  # The scan input gates drive their chain heads only in the test modes, and
+  # func holds their output constant, so their load is repaired in shift (run
+  # 26: u_scan_in_gate outputs at 405 and 503 fF against 300).
+  time_mode [lindex $modes 1]
+  step "repairing slew and capacitance in [lindex $modes 1]"
+  repair_design
+  time_mode func
+
+  # Repair functional setup, then hold at both corners.
+  step "repairing setup in func"
+  keep_clock_path 1
+  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 100
+  keep_clock_path 0
+
+  # Take out rebuffer chains and buffer their nets again. The merged nets
+  # are estimated from their placement when the mode is timed again.
+  step "removing rebuffer chains"
+  source flow/buffer_chains.tcl
+  if {[remove_buffer_chains 4] > 0} {
+    time_mode func
+    repair_design
+  }
+  step "repairing hold in func"
   repair_hold
   measure repaired
-}
-set test_cells [new_cells $test_states]
 
-# remove the test-mode hold cells that take functional setup margin
-time_mode func
-if {[remove_setup_takers $test_cells] > 0} {
-  time_mode func
-}
+  # Mend the test-mode hold misses that the removal left. repair_timing puts
+  # its cells on shared nets (run 23: the nco_clear fanout tree), and a delay
+  # cell at a missing endpoint delays its functional paths too (run 25: 47 of
+  # 291 such cells cost functional setup and came out). Each delay cell goes
+  # on the input pin of the hold path nearest the endpoint whose functional
+  # setup slack can take it, so it delays only the paths through that pin.
+  set mend_cells {}
+  set test_mode [lindex $modes 1]
+  for {set round 1} {$round <= 3} {incr round} {
+    time_mode $test_mode
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string first / $end] < 0} continue
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input"} {
+          set pins [linsert $pins 0 [get_full_name $pin]]
+        }
+      }
+      # The last pin is the launching register's clock pin.
+      dict set candidates $end [lrange $pins 0 end-1]
+    }
+    measure mended
+    puts "path mend round $round: [dict size $candidates] endpoints missing hold in $test_mode"
+    if {[dict size $candidates] == 0} break
 
-# Repair slew and capacitance first. The routed wires left weak drivers on
-# long nets (run 19: an sg13g2_o21ai_1 into 0.22 pF, 3.3 ns of slew), which
-# no stage after global routing repaired.
-source flow/macro_crossings.tcl
-if {[drive_macro_crossings $macro_crossing_buffer] > 0} {
-  time_mode func
-}
-step "repairing slew and capacitance in func"
-repair_design
-measure design
-
-# The scan input gates drive their chain heads only in the test modes, and
-# func holds their output constant, so their load is repaired in shift (run
-# 26: u_scan_in_gate outputs at 405 and 503 fF against 300).
-time_mode [lindex $modes 1]
-step "repairing slew and capacitance in [lindex $modes 1]"
-repair_design
-time_mode func
-
-# Repair functional setup, then hold at both corners.
-step "repairing setup in func"
-keep_clock_path 1
-repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 100
-keep_clock_path 0
-
-# Take out rebuffer chains and buffer their nets again. The merged nets
-# are estimated from their placement when the mode is timed again.
-step "removing rebuffer chains"
-source flow/buffer_chains.tcl
-if {[remove_buffer_chains 4] > 0} {
-  time_mode func
-  repair_design
-}
-step "repairing hold in func"
-repair_hold
-measure repaired
-
-# Mend the test-mode hold misses that the removal left. repair_timing puts
-# its cells on shared nets (run 23: the nco_clear fanout tree), and a delay
-# cell at a missing endpoint delays its functional paths too (run 25: 47 of
-# 291 such cells cost functional setup and came out). Each delay cell goes
-# on the input pin of the hold path nearest the endpoint whose functional
-# setup slack can take it, so it delays only the paths through that pin.
-set mend_cells {}
-set test_mode [lindex $modes 1]
-for {set round 1} {$round <= 3} {incr round} {
-  time_mode $test_mode
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
-    set end [get_full_name [get_property $path endpoint]]
-    if {[string first / $end] < 0} continue
-    set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "input"} {
-        set pins [linsert $pins 0 [get_full_name $pin]]
+    time_mode func
+    set chosen [dict create]
+    set unplaced 0
+    dict for {end pins} $candidates {
+      set found 0
+      foreach pin [concat [list $end] $pins] {
+        set slack [get_property [get_pins $pin] slack_max]
+        if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $hold_cell_delay_ns} {
+          dict set chosen $pin 1
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        incr unplaced
+        puts "no pin with setup slack for a hold cell on the path to $end: [llength $pins] input pins"
       }
     }
-    # The last pin is the launching register's clock pin.
-    dict set candidates $end [lrange $pins 0 end-1]
+    foreach pin [dict keys $chosen] {
+      incr delay_cells
+      set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_path_hold_$delay_cells -net_name eco_path_hold_net_$delay_cells]
+      lappend mend_cells [get_full_name $cell]
+    }
+    puts "path mend round $round: [dict size $chosen] delay cells, $unplaced endpoints with no pin that has the setup slack"
+    if {[dict size $chosen] == 0} break
+  }
+  foreach mode [lrange $modes 1 end] {
+    time_mode $mode
+    measure mended
+  }
+  time_mode func
+  if {[remove_setup_takers $mend_cells] > 0} {
+    time_mode func
   }
   measure mended
-  puts "path mend round $round: [dict size $candidates] endpoints missing hold in $test_mode"
-  if {[dict size $candidates] == 0} break
 
-  time_mode func
-  set chosen [dict create]
-  set unplaced 0
-  dict for {end pins} $candidates {
-    set found 0
-    foreach pin [concat [list $end] $pins] {
-      set slack [get_property [get_pins $pin] slack_max]
-      if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $hold_cell_delay_ns} {
-        dict set chosen $pin 1
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      incr unplaced
-      puts "no pin with setup slack for a hold cell on the path to $end: [llength $pins] input pins"
+  # count the edits
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
     }
   }
-  foreach pin [dict keys $chosen] {
-    incr delay_cells
-    set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
-      -buffer_name eco_path_hold_$delay_cells -net_name eco_path_hold_net_$delay_cells]
-    lappend mend_cells [get_full_name $cell]
+  set removed 0
+  dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
   }
-  puts "path mend round $round: [dict size $chosen] delay cells, $unplaced endpoints with no pin that has the setup slack"
-  if {[dict size $chosen] == 0} break
-}
-foreach mode [lrange $modes 1 end] {
-  time_mode $mode
-  measure mended
-}
-time_mode func
-if {[remove_setup_takers $mend_cells] > 0} {
-  time_mode func
-}
-measure mended
+  puts "cells added $added, removed $removed, resized $resized"
 
-# count the edits
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-set removed 0
-dict for {name state} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "cells added $added, removed $removed, resized $resized"
+  # legalize and route the changed nets globally
+  step "legalizing new and resized cells"
+  legalize $cells_before
+  set unrouted [unroute_changed $pins_before $cells_before]
+  step "routing $unrouted changed nets globally"
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
 
-# legalize and route the changed nets globally
-step "legalizing new and resized cells"
-legalize $cells_before
-set unrouted [unroute_changed $pins_before $cells_before]
-step "routing $unrouted changed nets globally"
-global_route -end_incremental -allow_congestion -congestion_iterations 10
+  # hand the edits to the routing process
+  write_db $build_dir/11_eco_edits.odb
+  set state [open $build_dir/11_eco_state.tcl w]
+  foreach name {results antennas_before router_before added removed resized} {
+    puts $state [list set $name [set $name]]
+  }
+  close $state
+  foreach route_input {11_eco_edits.odb 11_eco_reroute.odb} {
+    step "routing $route_input in a new process"
+    set failed [catch {exec env ECO_ROUTE_INPUT=$build_dir/$route_input openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr} message options]
+    if {!$failed} {
+      step "done"
+      exit
+    }
+    set code [lindex [dict get $options -errorcode] 2]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3} {
+      fail "routing of $route_input: $message"
+    }
+  }
+  fail "routing of the edits stopped twice"
+}
+
+# routing process
+source $build_dir/11_eco_state.tcl
 
 # Repair antennas on the routed wires, and route the nets of diodes that
 # legalization moved globally again. A round that changed nothing keeps the

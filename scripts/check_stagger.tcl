@@ -191,8 +191,12 @@ if {[info exists ::env(STAGGER_STEP_NS)]} {
   }
 }
 
-# clock arrival (rise, late) at every clock pin reached
+# Clock arrival of the rising pad edge at every clock pin reached, early
+# and late. The SDC's derates apply, so a window runs from the earliest
+# arrival with the early derate to the latest with the late one, as the
+# sign-off timer sees the trees.
 set arrival [dict create]
+set early_arrival [dict create]
 set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*"] -filter "name == CLK"]
 set pins [concat $pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_dllrq*"] -filter "name == GATE_N"]]
 set pins [concat $pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == CLK"]]
@@ -202,12 +206,16 @@ foreach pin $pins {
   set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {[dict exists $sinks $key]} {
     dict set arrival $key [get_property $pin arrival_max_rise]
+    dict set early_arrival $key [get_property $pin arrival_min_rise]
   }
 }
 set unclocked 0
 dict for {key sink} $sinks {
-  if {![dict exists $arrival $key] || ![string is double -strict [dict get $arrival $key]] || abs([dict get $arrival $key]) > 1e6} {
-    incr unclocked
+  foreach times [list $arrival $early_arrival] {
+    if {![dict exists $times $key] || ![string is double -strict [dict get $times $key]] || abs([dict get $times $key]) > 1e6} {
+      incr unclocked
+      break
+    }
   }
 }
 result [expr {$unclocked == 0}] walk "every clock pin has a clock arrival ($unclocked without)"
@@ -254,16 +262,17 @@ foreach select $selects {
   }
 }
 
-# window of each group and pad edge
+# window of each group and pad edge, from early to late arrivals
 proc window {times} {
-  set sorted [lsort -real $times]
-  return [list [lindex $sorted 0] [lindex $sorted end]]
+  set early [lsort -real [lmap pair $times {lindex $pair 0}]]
+  set late [lsort -real [lmap pair $times {lindex $pair 1}]]
+  return [list [lindex $early 0] [lindex $late end]]
 }
 set rows [dict create]
 set others [dict create]
 dict for {key sink} $sinks {
   lassign $sink kind group domain edge
-  set time [dict get $arrival $key]
+  set time [list [dict get $early_arrival $key] [dict get $arrival $key]]
   if {$kind eq "scan"} {
     dict lappend rows [list $group $edge] $time
     dict lappend rows [list $group $edge $domain] $time
@@ -272,7 +281,7 @@ dict for {key sink} $sinks {
   }
 }
 say ""
-say "scan flop clock windows, arrival (rise, late) at CLK in ns after the rising clk_core pad edge"
+say "scan flop clock windows at CLK in ns after the rising clk_core pad edge, from the earliest arrival (early derate) to the latest (late derate)"
 say [format "  %-5s %-5s %-5s %6s %7s %8s %8s %7s" group edge tree flops share earliest latest spread]
 set windows {}
 foreach key [lsort [dict keys $rows]] {
@@ -318,8 +327,7 @@ foreach window $windows {
   dict for {key sink} $sinks {
     lassign $sink kind other_group domain other_edge
     if {$kind ne "scan" || ($other_group == $group && $other_edge eq $edge)} continue
-    set time [dict get $arrival $key]
-    if {$time >= $earliest && $time <= $latest} {
+    if {[dict get $early_arrival $key] <= $latest && [dict get $arrival $key] >= $earliest} {
       incr inside
     }
   }
