@@ -85,6 +85,11 @@ triggering sample is a decimated sample, so the newest input that the
 detection rule gives follows from the decimator taps in the Unit interfaces
 page, not from the undecimated stream.
 
+The core reads each word by the 15th ``clk_core`` edge after the edge that
+writes it (two synchronizer stages and the 12-cycle read spacing), and a
+symbol boundary is the 7th ``clk_core`` cycle after the read of the last
+sample of its window.
+
 Host port and records
 ---------------------
 
@@ -109,14 +114,21 @@ word       bits    field
 header     31:24   frame number, the low 8 bits of FRAME_COUNT after the
                    frame's long training was found (the first frame after
                    reset is 1)
-header     23:14   symbol index, L-SIG is 0, training symbols counted
+header     23:14   symbol index modulo 1,024, L-SIG is 0, training symbols
+                   counted
 header     13:8    tones, 52 or 56
 header     7:6     kind, 1 (legacy data) or 3 (NGV data)
 header     5:0     zero
-tone       31:24   ``csi``, the saturated combined channel power ``D[k] >> 8``
+tone       31:24   ``csi``, the saturated combined channel power ``D[k] >> 13``
 tone       23:12   ``z_q``, equalized Q in Q2.9 (1.0 = 512), saturated
 tone       11:0    ``z_i``, equalized I in Q2.9, saturated
 =========  ======  ===========================================================
+
+The pilot polarity and the midamble schedule follow the full count of
+symbols, not the header's index.
+
+With a static channel at 40 dB SNR or more, the error vector of every record
+is under −25 dB (0.056).
 
 At most 57 words (228 bytes, 4.56 µs) leave per 8 µs symbol, so the port is
 busy for at most 57% of the time and the output FIFO does not fill in normal
@@ -129,8 +141,9 @@ gain_freeze
 ends or is aborted. It is registered on ``clk_core`` and reaches its pad at
 most 24 ``clk_core`` cycles after the core reads the triggering sample from
 the input FIFO. It falls at most 250 ns after the symbol boundary that ends
-the frame, after a long-training timeout, or after ``spi_csn`` rises on the
-write that asserts a soft reset or clears the enable bit during acquisition.
+the frame, after a long-training timeout, after ``spi_csn`` rises on the
+write that asserts a soft reset or clears the enable bit during acquisition,
+or after the rising edge of a ``host_stop`` that aborts an acquisition.
 It is low while ``rst_n`` is low and in test modes.
 
 host_stop
@@ -165,9 +178,11 @@ oversamples all three inputs on ``clk_host``. A write takes effect when
 ``spi_csn`` rises after exactly 24 rising edges of ``spi_sck``. A transfer
 with any other count is ignored. On a read ``spi_miso`` is low for the first
 8 bits, shows data bit 15 after the eighth falling edge of ``spi_sck`` and one
-more bit after each later falling edge. The read returns the register's
-value at the end of the address phase. ``spi_miso`` is low between
-transfers. Addresses without a register read as 0 and ignore writes.
+more bit after each later falling edge. After the last data bit ``spi_miso``
+keeps bit 0 until it goes low 40 to 70 ns after ``spi_csn`` rises. The read
+returns the register's value at the end of the address phase. ``spi_miso`` is
+low between transfers. Addresses without a register read as 0 and ignore
+writes.
 
 ===========================================  ==========  ==========
 parameter                                    min         max
@@ -280,8 +295,8 @@ threshold or plateau write while armed        applies at once and restarts the p
 threshold or plateau write during a frame     applies when detection re-arms
 loop gain or MAX_SYMBOLS write during a       applies at a boundary
 frame
-MAX_SYMBOLS lowered below the symbols         the frame ends at the next boundary
-already received
+MAX_SYMBOLS lowered below the symbols         the frame ends at the boundary after the one at
+already received                              which the write applies
 FRAME_CONFIG write between the long training  applies at a boundary, and holds until the frame
 and the frame end                             ends
 FRAME_CONFIG write while no frame is in       discarded, so it can never reach a later frame
@@ -334,8 +349,9 @@ reset                              outcome
 ``rst_n`` during any traffic       every output goes low at once, the frame ends, an SPI
                                    transfer in progress is ignored, all registers return to
                                    their reset values
-``rst_n`` release during an SPI    a transfer whose ``spi_csn`` fell before the host domain
-transfer                           left reset counts fewer than 24 bits and is ignored
+``rst_n`` release during an SPI    not allowed; ``spi_csn`` must be high while ``rst_n`` is
+transfer                           low and until 160 ns after it rises, and a transfer begun
+                                   earlier may land
 ADC soft reset during a frame      FIFO reads stop, the frame is aborted at once
                                    (``gain_freeze`` falls within 250 ns), then both FIFO
                                    pointers clear, records already in the output FIFO leave

@@ -377,7 +377,8 @@ training is legacy data (kind 1, 52 tones). With midambles on, the symbols
 before the first NGV training index are legacy data, the symbol at that
 index is NGV training (kind 2), and after it each run of ``period`` NGV data
 symbols (kind 3, 56 tones) is followed by one NGV training symbol, the
-midamble. Training symbols give a new estimate and write no record.
+midamble. With FRAME_CONFIG[0] clear the index is ignored and every symbol is
+legacy data. Training symbols give a new estimate and write no record.
 
 The host writes FRAME_CONFIG after it has decoded NGV-SIG. For a frame with
 one spatial stream the NGV-LTF is symbol 5 (L-SIG, RL-SIG, NGV-SIG, RNGV-SIG
@@ -470,9 +471,10 @@ s the first L-STF sample, the earliest trigger is s + 16 (DET_PLATEAU of 1
 at high SNR), and the second long-training period ends at e = s + 319, which
 is 303 samples later. The cross-correlator reports ``ltf_found`` one to two
 samples after e, so the search ends at most 305 samples after the trigger.
-``acq_control`` aborts when 328 samples have passed without ``ltf_found``,
-which leaves 23 samples of margin. At an abort ``gain_freeze`` falls,
-detection re-arms and ABORT_COUNT counts it.
+If no ``ltf_found`` has come, ``acq_control`` aborts once the 327th sample
+after the triggering sample has been read, which leaves 22 samples of margin.
+At an abort ``gain_freeze`` falls, detection re-arms and ABORT_COUNT counts
+it.
 
 The measured figures below come from the unit benches and the chip bench on
 the RTL.
@@ -1059,7 +1061,7 @@ latest group clocks about 6 ns after the pad edge at the slow corner
 (run 21). A chain of ``sg13g2_dlygate4sd3_1`` cells right after the
 ``scan_en`` pad, ahead of its fanout tree, gives that delay. The shift hold
 stage sizes it from the worst hold slack over every scan enable pin at the
-slow and the fast corner, to 0.3 ns of margin at both. Setup is far from
+slow and the fast corner, to 1.20 ns of margin at both. Setup is far from
 binding, since the latest change plus the tree stays well inside the 40 ns
 period. The own scan enable check measures both on the routed layout, and
 the Test note gives the figures.

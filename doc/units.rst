@@ -187,7 +187,6 @@ acq_xcorr #(CORR_TAPS = 16)
    ``angle(Σa Xa(p1 + 64)·conj(Xa(p1)))/64`` in NCO units (CORDIC angle / 4),
    where p1 is the first peak. The second correlation is taken exactly 64
    samples after p1, also when the second peak lies 63 or 65 samples after it.
-   The unit reports ``ltf_found`` at most 80 samples after ``ltf_end``.
 
    Each 16-bit part is quantized to a 3-bit code q (level 2q + 1, so the
    levels are ±1 to ±7) after an arithmetic shift by s and saturation. The
@@ -203,7 +202,7 @@ acq_xcorr #(CORR_TAPS = 16)
    the ``m`` 32 samples after the first is below half of the first, which
    rejects the 16-periodic short training. A first peak with no accepted
    pair is replaced by its window's largest ``m`` or dropped. ``ltf_found``
-   follows ``ltf_end`` by one to two samples. Each sample is registered
+   follows ``ltf_end`` by at most two samples. Each sample is registered
    before the quantizer, and its code enters the history two cycles after
    its ``rot_valid``. CORDIC port 1 ports are
    ``cordic_req``, ``cordic_mode``, ``cordic_x``, ``cordic_y``, ``cordic_z``
@@ -250,7 +249,7 @@ acq_equalizer
    in ascending subcarrier order, pilots included: 52 tones for kind 1,
    56 for kind 3. A tone word is ``{csi[7:0], z_q[11:0], z_i[11:0]}``, with
    ``z`` in Q2.9 (1.0 = 512) saturated and ``csi`` the saturated
-   ``D[k] >> 8``. The loop measures the four pilots (±7, ±21) of symbol n,
+   ``D[k] >> 13``. The loop measures the four pilots (±7, ±21) of symbol n,
    updates ``θ``, ``ω`` and ``s`` and applies them from symbol n + 1. The
    loop does not update on a symbol whose four pilot magnitudes ``|z|`` sum
    below 1.0, as on the NGV-STF, which has no pilot power. When a new
@@ -312,10 +311,10 @@ acq_control
    ``timing_step[1:0]``, ``record_dropped`` in.
 
    States (``status_state``): 0 disabled, 1 armed, 2 detected, 3 long
-   training, 4 symbols, 5 ending. A detection without ``ltf_found`` before
-   ``smp_index − det_index`` reaches 328 is aborted and counted. With
-   ``e = ltf_end``, the replay averages T1 and T2 per point from sample
-   ``e − 131`` (``(a + b + 1) >> 1`` per part) with ``fine_ref = e`` and
+   training, 4 symbols, 5 ending. A detection without ``ltf_found`` is
+   aborted and counted once the 327th sample after the triggering sample has
+   been read. With ``e = ltf_end``, the replay averages T1 and T2 per point
+   from sample ``e − 131`` (``(a + b + 1) >> 1`` per part) with ``fine_ref = e`` and
    ``rep_index = e − 131 + 32``, the midpoint of each pair, and the first
    ``rep_valid`` comes 29 cycles after ``rep_start``, the next ones every 4
    cycles. Symbol m (L-SIG is 0)
@@ -357,9 +356,11 @@ acq_halfband (clk_adc)
    − 8·(x[m−2] + x[m−24]) + 6·(x[m] + x[m−26]) + 256) >> 9``, saturated to
    12 bits (the taps of the specification's Decimator section). The group
    delay is 13 inputs (650 ns), and only every other input is the newest
-   input of an output. The latency D\ :sub:`adc` from the
-   falling ``clk_adc`` edge that launches antenna 1's Q of x[m] to the rising
-   edge that writes the word into the FIFO is 6.5 cycles.
+   input of an output. Which input is the newest input of an output depends
+   on the cycle in which the ADC domain leaves reset, and is free. The
+   latency D\ :sub:`adc` from the falling ``clk_adc`` edge that launches
+   antenna 1's Q of x[m] to the rising edge that writes the word into the
+   FIFO is 6.5 cycles.
 
 acq_input_fifo (write side, clk_adc)
    Gray-pointer flip-flop FIFO, 48 bits, 8 deep. ``wr_valid``,
