@@ -444,7 +444,7 @@ symbol after a window advance    79 × 13.7                     1,082
 gain freeze                      FIFO read of the triggering   at most 24 cycles
                                  sample to ``gain_freeze`` at
                                  its pad
-long-training timeout            303 + 2 samples after the     328 samples
+long-training timeout            303 + 2 samples after the     327 samples
                                  triggering sample, and
                                  margin
 ===============================  ============================  ==================
@@ -469,7 +469,7 @@ training.
 The long-training timeout counts samples from the triggering sample. With
 s the first L-STF sample, the earliest trigger is s + 16 (DET_PLATEAU of 1
 at high SNR), and the second long-training period ends at e = s + 319, which
-is 303 samples later. The cross-correlator reports ``ltf_found`` one to two
+is 303 samples later. The cross-correlator reports ``ltf_found`` at most two
 samples after e, so the search ends at most 305 samples after the trigger.
 If no ``ltf_found`` has come, ``acq_control`` aborts once the 327th sample
 after the triggering sample has been read, which leaves 22 samples of margin.

@@ -160,8 +160,9 @@ select it hangs on. An odd number of inverters puts a pin on the falling
 edge of the clock pad, so the 13 falling-edge ADC capture flops form a
 window of their own. Lockup latches, non-scan flip-flops, clock gates and
 SRAM clock pins are reported but not counted. For every group it reports
-the earliest and latest clock arrival (rise, late) at the ``CLK`` pins of
-its scan flops, and it fails when:
+a window at the ``CLK`` pins of its scan flops, from the earliest arrival of
+the rising edge with the SDC's early derate to the latest with its late
+derate, as the sign-off timer sees the trees. It fails when:
 
 * any load of a group tree is not a cell it can follow or a clock pin,
 * a scan flop hangs on no group tree, or the chain list puts it in a
