@@ -367,11 +367,11 @@ acq_input_fifo (write side, clk_adc)
    ``fifo_overflow``.
 
 acq_spi, acq_regs (clk_host)
-   SPI mode 0, oversampled on ``clk_host``; registers as in the interface
-   document. The settings block crosses to the core through
-   ``acq_handshake`` (request and acknowledge, data held), the frame settings
-   through a second ``acq_handshake`` of their own, and status returns the
-   same way.
+   SPI mode 0, oversampled on ``clk_host``, and correct with two samples of
+   each ``spi_sck`` level; registers as in the interface document. The
+   settings block crosses to the core through ``acq_handshake`` (request and
+   acknowledge, data held), the frame settings through a second
+   ``acq_handshake`` of their own, and status returns the same way.
 
 acq_host_port (clk_host)
    Reads the output FIFO, sends each word as four bytes, least significant

@@ -27,6 +27,7 @@ module acq_spi (
   logic        read_flag;
   logic [15:0] shift;
   logic        load_pending;
+  logic        miso_next;
 
   // synchronize the pins
   acq_sync_bit u_sck (
@@ -85,9 +86,7 @@ module acq_spi (
       reg_addr <= {reg_addr[5:0], mosi_sync};
     end
 
-  // Read data is fetched after the eighth bit and loaded into the shift
-  // register two cycles later, one cycle before the eighth falling edge
-  // can be seen at the slowest allowed clock ratio.
+  // fetch read data after the eighth bit, then load it
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       reg_read <= 1'b0;
@@ -108,6 +107,11 @@ module acq_spi (
 
   assign reg_wdata = shift;
 
+  // Take bit 15 from the read data in the cycle that loads the shift
+  // register, because with the high level sampled only twice the eighth
+  // falling edge is seen in that cycle.
+  assign miso_next = load_pending ? reg_rdata[15] : shift[15];
+
   // change the output after falling edges of a read
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -115,7 +119,7 @@ module acq_spi (
     else if (!selected)
       spi_miso <= 1'b0;
     else if (sck_fall && read_flag && bit_count >= 5'd8 && bit_count < 5'd24)
-      spi_miso <= shift[15];
+      spi_miso <= miso_next;
 
   // commit a write when chip select rises after exactly 24 bits
   always_ff @(posedge clk or negedge rst_n)
