@@ -244,9 +244,11 @@ cleared at every frame end.
 The counters are 16 bits wide and wrap. They and SPAN_MAX live in the core,
 are cleared by ``rst_n`` and by the core soft reset, and reach the registers
 through a status transfer that the core repeats without pause. A read returns
-the values of one transfer, at most 1 µs old, never a mix of two. STATUS[3]
-is sticky until ``rst_n`` or either soft reset. STATUS[4] is sticky until
-``rst_n`` or the core soft reset.
+the values of one transfer, at most 1 µs old, never a mix of two. A core in
+reset sends no transfer, so from the first read that shows STATUS[5] set
+until the first transfer after the core leaves reset, STATUS[4:0], the
+counters and SPAN_MAX read 0. STATUS[3] is sticky until ``rst_n`` or either
+soft reset. STATUS[4] is sticky until ``rst_n`` or the core soft reset.
 
 =====  ==========================================================
 state  STATUS[2:0]

@@ -93,8 +93,9 @@ ADC domain            reset                  reset                  input FIFO w
                                                                     only
 core domain           reset                  input FIFO read side,  reset, settings to
                                              frame aborted          defaults, counters to 0
-host domain           reset, registers to    not reset              output FIFO read side
-                      their reset values                            only
+host domain           reset, registers to    not reset              output FIFO read side,
+                      their reset values                            STATUS[4:0] and the
+                                                                    counters read 0
 settings in the core  defaults, then resent  kept                   defaults, then resent
                                                                     at release
 ====================  =====================  =====================  =======================

@@ -371,7 +371,9 @@ acq_spi, acq_regs (clk_host)
    each ``spi_sck`` level; registers as in the interface document. The
    settings block crosses to the core through ``acq_handshake`` (request and
    acknowledge, data held), the frame settings through a second
-   ``acq_handshake`` of their own, and status returns the same way.
+   ``acq_handshake`` of their own, and status returns the same way. The host
+   copy of the status reads as 0 while the core is in reset and until the
+   first transfer after its release has landed.
 
 acq_host_port (clk_host)
    Reads the output FIFO, sends each word as four bytes, least significant

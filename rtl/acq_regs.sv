@@ -85,6 +85,9 @@ module acq_regs #(
   logic        core_in_reset_sync;
   logic        adc_in_reset_sync;
   logic [STATUS_WIDTH-1:0] status;
+  logic                    status_load;
+  logic                    status_valid;
+  logic [STATUS_WIDTH-1:0] status_shown;
   logic [15:0] status_word;
 
   logic        span_toggle_sync;
@@ -172,10 +175,23 @@ module acq_regs #(
     .q     (adc_in_reset_sync)
   );
 
+  // Read the status copy as 0 from the cycle that sets STATUS[5] until the
+  // first transfer after the release has landed, because a core in reset
+  // sends nothing and the copy keeps the last word sent before the reset.
+  always_ff @(posedge clk_host or negedge rst_host_n)
+    if (!rst_host_n)
+      status_valid <= 1'b0;
+    else if (!core_in_reset_sync)
+      status_valid <= 1'b0;
+    else if (status_load)
+      status_valid <= 1'b1;
+
+  assign status_shown = (status_valid && core_in_reset_sync) ? status : '0;
+
   // read data, registered on the read strobe
   assign status_word = {
     9'd0, ~adc_in_reset_sync, ~core_in_reset_sync,
-    status[51:36] != 16'd0, status[3], status[2:0]
+    status_shown[51:36] != 16'd0, status_shown[3], status_shown[2:0]
   };
 
   always_ff @(posedge clk_host or negedge rst_host_n)
@@ -193,10 +209,10 @@ module acq_regs #(
         ADDR_LOOP_KI:       reg_rdata <= loop_ki_reg;
         ADDR_FRAME_CONFIG:  reg_rdata <= {frame_config_reg[10:3], 5'd0, frame_config_reg[2:0]};
         ADDR_MAX_SYMBOLS:   reg_rdata <= {6'd0, max_symbols_reg};
-        ADDR_FRAME_COUNT:   reg_rdata <= status[19:4];
-        ADDR_ABORT_COUNT:   reg_rdata <= status[35:20];
-        ADDR_DROP_COUNT:    reg_rdata <= status[51:36];
-        ADDR_SPAN_MAX:      reg_rdata <= status[67:52];
+        ADDR_FRAME_COUNT:   reg_rdata <= status_shown[19:4];
+        ADDR_ABORT_COUNT:   reg_rdata <= status_shown[35:20];
+        ADDR_DROP_COUNT:    reg_rdata <= status_shown[51:36];
+        ADDR_SPAN_MAX:      reg_rdata <= status_shown[67:52];
         default:            reg_rdata <= 16'd0;
       endcase
 
@@ -250,7 +266,7 @@ module acq_regs #(
     .busy      (),
     .clk_d     (clk_host),
     .rst_d_n   (rst_host_n),
-    .load      (),
+    .load      (status_load),
     .data_out  (status)
   );
 

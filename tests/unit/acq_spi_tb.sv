@@ -335,7 +335,7 @@ module acq_spi_tb;
     expect_register(7'h02, 16'h005D, "STATUS shows the ADC in reset");
     write_register(7'h01, 16'h0003);
     #(500);
-    expect_register(7'h02, 16'h0020 | 16'h001D, "STATUS shows the core in reset");
+    expect_register(7'h02, 16'h0020, "STATUS shows the core in reset, status fields clear");
     check(det_threshold === 16'h4000 && loop_kp === KP_RESET, "core settings at reset values in reset");
 
     // a settings write while the core is held in reset arrives on release
