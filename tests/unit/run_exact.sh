@@ -1,5 +1,5 @@
 #!/bin/sh
-# Bit-exact and test-mode unit benches
+# Bit-exact, test-mode and register unit benches
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 RTL=$ROOT/rtl
@@ -56,6 +56,12 @@ run_bench acq_test_mode_tb "" "$RTL_DIR/acq_stagger.sv" "$RTL_DIR/acq_sram_1p_64
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 run_bench acq_handshake_tb "" "$RTL_DIR/acq_handshake.sv" "$RTL_DIR/acq_sync_bit.sv" "$RTL_DIR/acq_clock_gate.sv"
+
+run_bench acq_status_reset_tb "" "$RTL_DIR/acq_spi.sv" "$RTL_DIR/acq_regs.sv" "$RTL_DIR/acq_handshake.sv" \
+  "$RTL_DIR/acq_reset_ctrl.sv" "$RTL_DIR/acq_reset_sync.sv" "$RTL_DIR/acq_sync_bit.sv" "$RTL_DIR/acq_clock_gate.sv"
+
+run_bench acq_spi_edge_tb "" "$RTL_DIR/acq_spi.sv" "$RTL_DIR/acq_regs.sv" "$RTL_DIR/acq_handshake.sv" \
+  "$RTL_DIR/acq_reset_ctrl.sv" "$RTL_DIR/acq_reset_sync.sv" "$RTL_DIR/acq_sync_bit.sv" "$RTL_DIR/acq_clock_gate.sv"
 
 if [ $status -eq 0 ]; then
   echo "exact benches: all passed"
