@@ -1,5 +1,5 @@
 #!/bin/sh
-# Bit-exact, test-mode and register unit benches
+# Bit-exact, test-mode, register and frame unit benches
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 RTL=$ROOT/rtl
@@ -34,6 +34,25 @@ run_bench() {
   grep -q ' passed, 0 failed' "$WORK/run_$bench.log" || { echo "== $bench: FAILED"; status=1; }
 }
 
+# run a bench that run_bench has built again, with other plusargs
+rerun_bench() {
+  bench=$1
+  name=$2
+  plusargs=$3
+  if [ -n "$ONLY" ] && [ "$ONLY" != "$bench" ]; then
+    return
+  fi
+  if [ ! -x "$WORK/obj_$bench/V$bench" ]; then
+    echo "== $name: $bench was not built"
+    status=1
+    return
+  fi
+  echo "== $name: running"
+  "$WORK/obj_$bench/V$bench" $plusargs > "$WORK/run_$name.log" 2>&1
+  grep -E "FAIL|passed|model|checked" "$WORK/run_$name.log" | grep -v "so far" | tail -15
+  grep -q ' passed, 0 failed' "$WORK/run_$name.log" || { echo "== $name: FAILED"; status=1; }
+}
+
 # write the model's vectors
 echo "== writing model vectors"
 python3 model/exact.py fft --out "$WORK/fft_exact.hex" || status=1
@@ -62,6 +81,13 @@ run_bench acq_status_reset_tb "" "$RTL_DIR/acq_spi.sv" "$RTL_DIR/acq_regs.sv" "$
 
 run_bench acq_spi_edge_tb "" "$RTL_DIR/acq_spi.sv" "$RTL_DIR/acq_regs.sv" "$RTL_DIR/acq_handshake.sv" \
   "$RTL_DIR/acq_reset_ctrl.sv" "$RTL_DIR/acq_reset_sync.sv" "$RTL_DIR/acq_sync_bit.sv" "$RTL_DIR/acq_clock_gate.sv"
+
+run_bench acq_frame_loop_tb "+test=wrap" "$RTL_DIR/acq_control.sv" "$RTL_DIR/acq_control_kind.sv" \
+  "$RTL_DIR/acq_control_load.sv" "$RTL_DIR/acq_control_replay.sv" "$RTL_DIR/acq_equalizer.sv" \
+  "$RTL_DIR/acq_equalizer_cmul.sv" "$RTL_DIR/acq_equalizer_mult.sv" "$RTL_DIR/acq_equalizer_loop.sv" \
+  "$RTL_DIR/acq_recip.sv" "$RTL_DIR/acq_sram_1p_64x64.sv" \
+  "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+rerun_bench acq_frame_loop_tb acq_frame_loop_tb_late_config "+test=late_config"
 
 if [ $status -eq 0 ]; then
   echo "exact benches: all passed"
