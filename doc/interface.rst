@@ -229,10 +229,10 @@ arrived. The write must reach the core, 250 ns after ``spi_csn`` rises,
 before the next frame reaches the symbol at which the old value would end
 it.
 
-Keep DET_PLATEAU at 72 or less. The coarse offset is summed over the
-DET_PLATEAU samples after the triggering sample, and with a larger value the
-sum can reach into the long training and give a wrong offset. The register
-accepts values up to 255 and does not limit them.
+Keep DET_PLATEAU at 72 or less. The coarse offset is summed over DET_PLATEAU
+samples from the 32nd after the plateau's first sample on, and with a larger
+value the sum can reach into the long training and give a wrong offset. The
+register accepts values up to 255 and does not limit them.
 
 Registers 0x03 to 0x07 and 0x09 form the settings block. After every write
 to one of them, and whenever the core leaves reset, the whole block crosses
@@ -276,7 +276,9 @@ later one applies at that boundary or the next.
 ============================================  =================================================
 situation                                     outcome
 ============================================  =================================================
-threshold or plateau write while armed        applies at once and restarts the plateau count
+threshold or plateau write while armed        applies at once, and a changed value restarts
+                                              the plateau count, which then counts only the
+                                              samples read after the write
 threshold or plateau write during a frame     applies when detection re-arms
 loop gain or MAX_SYMBOLS write during a       applies at a boundary
 frame

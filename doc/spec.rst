@@ -342,11 +342,12 @@ Frame sequence
 After reset the receiver is disabled. Once you set the enable bit, detection
 is armed. The autocorrelator declares a detection after ``DET_PLATEAU``
 consecutive samples above the normalized threshold, sets ``gain_freeze`` and
-measures the coarse offset. The core then captures the derotated samples and
-searches the long training. When the cross-correlator finds the end of the
-second long-training period, the core applies the fine offset, replays both
-periods from the capture memories through the derotator's replay path,
-averages them and transforms the result as the kind-0 training symbol.
+measures the coarse offset, as the next section describes. The core then
+captures the derotated samples and searches the long training. When the
+cross-correlator finds the end of the second long-training period, the core
+applies the fine offset, replays both periods from the capture memories
+through the derotator's replay path, averages them and transforms the result
+as the kind-0 training symbol.
 
 From then on the core takes one 64-sample FFT window per symbol from the
 live sample stream. Symbol m (L-SIG is m = 0) has its window starting at
@@ -368,6 +369,39 @@ long-training timeout. At the end ``gain_freeze`` falls and detection
 re-arms. Except after ``rst_n`` and the core soft reset, the transform and
 equalization already started are drained, so their records are completed
 and sent. A record is never cut by a frame end.
+
+Detection and coarse offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The autocorrelator correlates each sample with the one 16 samples earlier
+over a 16-sample window, summed over both antennas (C), and normalizes C by
+the mean power of the two windows that it pairs. The power is taken over the
+32 samples before the newest one, so that it is ready when that sample
+arrives and the gain freeze budget holds. A sample is above the threshold
+when 4·|C|² is at least ``DET_THRESHOLD``/2^16 times the square of that
+32-sample power, which at the reset value 0x4000 means that |C| reaches half
+the mean window power. The Unit interfaces page gives the exact arithmetic
+under ``acq_autocorr``.
+
+Because both windows count, silence or a weak signal in either of them keeps
+the metric low. A burst that follows silence therefore crosses the threshold
+only once the lagged window holds the short training, not at the burst's
+onset, and the same holds at a burst's end.
+
+Detection is declared after ``DET_PLATEAU`` consecutive samples above the
+threshold (0 acts as 1). The coarse offset is the angle of C summed over
+``DET_PLATEAU`` samples from the 32nd after the plateau's first sample on,
+divided by 16. Both windows of every summed C then follow the plateau's
+first sample, so no summed C pairs the short training with the silence or
+the decimator's onset before it, whatever ``DET_PLATEAU`` is. The sum ends
+32 samples after the triggering sample.
+
+A write of ``DET_THRESHOLD`` or ``DET_PLATEAU`` while detection is armed
+applies at once, and a write that changes the value restarts the plateau
+count. Only the samples that the
+autocorrelator reads in or after the cycle in which the new value reaches it
+are counted, so detection comes no earlier than the ``DET_PLATEAU``-th of
+them.
 
 Symbol kinds
 ~~~~~~~~~~~~
@@ -466,10 +500,16 @@ register to the pad. The transceiver gain then settles within the short
 training.
 
 The long-training timeout counts samples from the triggering sample. With
-s the first L-STF sample, the earliest trigger is s + 16 (DET_PLATEAU of 1
-at high SNR), and the second long-training period ends at e = s + 319, which
-is 303 samples later. The cross-correlator reports ``ltf_found`` one to two
-samples after e, so the search ends at most 305 samples after the trigger.
+s the first L-STF sample, the metric stays low until the lagged window
+reaches the short training at s + 16, so the earliest trigger is s + 16
+(DET_PLATEAU of 1 at high SNR). The reference model, with a frame at 45 dB
+after exact zeros and DET_PLATEAU 1, puts the trigger at s + 17.5 for
+DET_THRESHOLD 0x0200 and at s + 20.5 for the reset value (``python3 -m pytest
+-q -s model/test_model.py -k silence``, s counted from the decimator's
+delay). The second long-training period ends at e = s + 319, which is 303
+samples after the earliest trigger. The cross-correlator reports
+``ltf_found`` one to two samples after e, so the search ends at most 305
+samples after the trigger.
 ``acq_control`` aborts when 328 samples have passed without ``ltf_found``,
 which leaves 23 samples of margin. At an abort ``gain_freeze`` falls,
 detection re-arms and ABORT_COUNT counts it.

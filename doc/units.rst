@@ -53,24 +53,40 @@ acq_autocorr
    (NCO units per sample), CORDIC port 0 request.
 
    Metric: ``C(n) = Σa Σk=0..15 ra(n−k)·conj(ra(n−k−16))``,
-   ``P(n) = Σa Σk=0..15 |ra(n−k−16)|²``. The sample is above threshold when
-   ``|C(n)|² ≥ (det_threshold/2^16)·P(n)²`` and ``P(n) > 0``. Detection is
-   declared when ``det_plateau`` consecutive samples are above threshold while
-   ``detect_en`` is high. The coarse offset is ``angle(Csum)/16`` where
-   ``Csum`` is ``C`` summed over the ``det_plateau`` samples that follow the
-   triggering sample, so ``coarse_freq`` equals the CORDIC angle of ``Csum``
-   divided by 16, sign-extended. The plateau itself is not used, because its
-   first samples still hold noise in the lagged window and bias the angle.
-   ``coarse_valid`` therefore follows ``det`` by those samples and the
-   CORDIC operation. ``gain_freeze``
-   rises at most 20 cycles after the FIFO read of the triggering sample.
-   The threshold test is made on 12-bit mantissas with the exponent of
-   ``P`` (``P`` scaled into [2^11, 2^12), ``C`` at the same scale and
-   saturated at ±4095), on ``det_threshold[15:4]`` and on the upper 12 bits
-   of the squared ``P`` mantissa. No ``det`` is reported while
-   ``gain_freeze`` is high, while a coarse measurement is in flight, or in a
-   cycle of ``freeze_clear``. ``det_index`` counts samples from reset, so it
-   equals the ``smp_index`` of the triggering sample.
+   ``P(n) = Σa Σk=1..32 |ra(n−k)|²``. ``P(n)`` is the power of the 32
+   samples before n, which are both windows of ``C(n−1)``, so it is complete
+   when sample n arrives. The sample is above threshold when
+   ``|2C(n)|² ≥ (det_threshold/2^16)·P(n)²`` and ``P(n) > 0``, which
+   normalizes ``C`` by the mean power of its two windows. Silence or a weak
+   signal in either window therefore keeps the metric low, at the start of a
+   burst as at its end. Detection is declared when ``det_plateau``
+   consecutive samples are above threshold while ``detect_en`` is high
+   (``det_plateau`` 0 acts as 1). The threshold test is made on 12-bit
+   mantissas with the exponent of ``P`` (``P`` scaled into [2^11, 2^12),
+   ``2C`` at the same scale and saturated at ±4095), on
+   ``det_threshold[15:4]`` and on the upper 12 bits of the squared ``P``
+   mantissa.
+
+   A change of ``det_threshold`` or ``det_plateau`` restarts the plateau
+   count. Only samples read (``smp_valid``) in the cycle of the change or
+   later are counted, so with a new ``det_plateau`` of N no detection comes
+   before the N-th sample read from the change on.
+
+   Coarse offset: ``Csum`` is ``C`` summed over ``det_plateau`` samples
+   (at least one) starting 32 samples after the first sample of the plateau.
+   Both windows of every summed ``C`` then hold only samples that follow the
+   plateau's first sample, so none of them pairs the burst with what came
+   before it. The sum ends 32 samples after the triggering sample, whatever
+   ``det_plateau`` is, and ``coarse_valid`` follows ``det`` by those 32
+   samples and the CORDIC operation. ``coarse_freq`` is the CORDIC angle of
+   ``Csum`` divided by 16, sign-extended, so the coarse offset is
+   ``angle(Csum)/16``.
+
+   ``gain_freeze`` rises at most 20 cycles after the FIFO read of the
+   triggering sample. No ``det`` is reported while ``gain_freeze`` is high,
+   while a coarse measurement is in flight, or in a cycle of
+   ``freeze_clear``. ``det_index`` counts samples from reset, so it equals
+   the ``smp_index`` of the triggering sample.
 
 acq_cordic
    Three ports (0 autocorr, 1 xcorr, 2 equalizer), each with ``req`` (level,

@@ -46,15 +46,23 @@ def decimate(samples20, phase=0):
     return np.array(out)
 
 
+# samples from the plateau's first sample to the first one in the coarse sum
+COARSE_GAP = 32
+
+
 def autocorr_metric(r):
-    """C(n) and P(n) summed over both antennas, as integers in float."""
+    """C(n) and P(n) summed over both antennas, as integers in float.
+
+    P(n) is the power of the 32 samples before n, both windows of C(n - 1),
+    so that it is complete when sample n arrives.
+    """
     lag = np.zeros_like(r)
     lag[:, 16:] = r[:, :-16]
     product = (r * np.conj(lag)).sum(axis=0)
-    power = (np.abs(lag) ** 2).sum(axis=0)
-    kernel = np.ones(16)
-    c = np.convolve(product, kernel)[:r.shape[1]]
-    p = np.convolve(power, kernel)[:r.shape[1]]
+    power = (np.abs(r) ** 2).sum(axis=0)
+    c = np.convolve(product, np.ones(16))[:r.shape[1]]
+    p = np.zeros(r.shape[1])
+    p[1:] = np.convolve(power, np.ones(32))[:r.shape[1] - 1]
     return c, p
 
 
@@ -66,11 +74,11 @@ def mantissa(value, lead):
 
 
 def above_threshold(c, p, det_threshold):
-    """Threshold test on 12-bit mantissas scaled by the exponent of P."""
+    """|2C|^2 against T * P^2 on 12-bit mantissas scaled by the exponent of P."""
     lead = np.frexp(np.maximum(p, 1))[1] - 1
     p_mantissa = mantissa(p, lead)
-    c_i = mantissa(c.real, lead)
-    c_q = mantissa(c.imag, lead)
+    c_i = mantissa(2 * c.real, lead)
+    c_q = mantissa(2 * c.imag, lead)
     limit = (det_threshold >> 4) * np.floor_divide(p_mantissa ** 2, 4096)
     return (c_i ** 2 + c_q ** 2 >= limit) & (p > 0)
 
@@ -78,9 +86,9 @@ def above_threshold(c, p, det_threshold):
 def detect(r, settings, armed_from=0):
     """Index of the triggering sample and the coarse offset in rad per sample.
 
-    The coarse offset comes from C summed over the det_plateau samples after
-    the triggering sample, because the plateau's own first samples still hold
-    noise in the lagged window.
+    The coarse offset comes from C summed over det_plateau samples from the
+    32nd after the plateau's first sample on, so that both windows of every
+    summed C hold only samples of the plateau and after it.
     """
     c, p = autocorr_metric(r)
     above = above_threshold(c, p, settings.det_threshold)
@@ -89,7 +97,8 @@ def detect(r, settings, armed_from=0):
     for n in range(armed_from, len(above)):
         run = run + 1 if above[n] else 0
         if run >= plateau:
-            csum = c[n + 1:n + 1 + plateau].sum()
+            first = n - plateau + 1 + COARSE_GAP
+            csum = c[first:first + plateau].sum()
             return n, np.angle(csum) / 16.0
     return None, 0.0
 

@@ -78,6 +78,45 @@ def test_detection_within_bounds():
     assert abs(result.coarse + result.fine - 2 * np.pi * -30e3 / ofdm.SAMPLE_RATE) < 2 * np.pi * 2500 / 10e6
 
 
+def silent_frame(plateau, threshold=0x4000, carrier_hz=-40e3, seed=7):
+    """A legacy frame at 45 dB after exact zeros, noise only over the frame."""
+    settings = frames.FrameSettings(standard="p", data_symbols=2, carrier_hz=carrier_hz,
+                                    snr_db=45.0)
+    rng = np.random.default_rng(seed)
+    fields = frames.frame_fields(settings, rng)
+    channel, _ = make_cases.choose_channel(settings, rng, fields)
+    placed = frames.PlacedFrame(settings, fields, channel, 2 * LEAD, frames.tone_gain(settings))
+    total = 2 * LEAD + 2 * frames.frame_length(fields) + 400
+    samples = frames.stream([placed], total, 0.0, seed + 1,
+                            frame_noise=[frames.noise_for(settings)])
+    model_settings = acq_model.Settings(det_plateau=plateau, det_threshold=threshold, timeout=328)
+    return fields, acq_model.receive(samples, make_cases.layout_of(fields), model_settings)
+
+
+# first L-STF sample after the decimator's delay
+STF_START = LEAD + (len(acq_model.DECIMATOR) - 1) / 4
+
+
+@pytest.mark.parametrize("plateau", [0, 1, 2, 3, 5, 9, 72])
+def test_detection_after_silence(plateau):
+    carrier_hz = -40e3
+    fields, result = silent_frame(plateau, carrier_hz=carrier_hz)
+    print(f"DET_PLATEAU {plateau}: trigger at s + {result.trigger - STF_START}, coarse error "
+          f"{(result.coarse / (2 * np.pi) * ofdm.SAMPLE_RATE - carrier_hz):.0f} Hz")
+    assert result.trigger - STF_START >= 16
+    assert abs(result.coarse - 2 * np.pi * carrier_hz / ofdm.SAMPLE_RATE) < 2 * np.pi * 2500 / 10e6
+    assert result.ltf_end is not None
+    checked, _ = check_decisions(fields, result)
+    assert checked > 0
+
+
+@pytest.mark.parametrize("threshold", [0x0200, 0x1000, 0x4000, 0xC000])
+def test_earliest_trigger_after_silence(threshold):
+    _, result = silent_frame(1, threshold=threshold)
+    print(f"DET_THRESHOLD 0x{threshold:04x}: trigger at s + {result.trigger - STF_START}")
+    assert result.trigger - STF_START >= 16
+
+
 def test_missing_long_training_is_not_found():
     settings = frames.FrameSettings(standard="p", data_symbols=2, drop_ltf=True)
     _, _, result = run_frame(settings)

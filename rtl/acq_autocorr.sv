@@ -29,6 +29,7 @@ module acq_autocorr (
 
   localparam int DEPTH = 33;
   localparam int LAST_STAGE = 14;
+  localparam logic [8:0] SUM_GAP = 9'd32;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -48,10 +49,6 @@ module acq_autocorr (
   logic signed [11:0] mid_q [2];
   logic signed [11:0] old_i [2];
   logic signed [11:0] old_q [2];
-  logic signed [11:0] next_mid_i [2];
-  logic signed [11:0] next_mid_q [2];
-  logic signed [11:0] next_old_i [2];
-  logic signed [11:0] next_old_q [2];
 
   logic signed [12:0] a_left;
   logic signed [12:0] a_left_u;
@@ -82,11 +79,11 @@ module acq_autocorr (
   logic signed [11:0] old_real;
   logic signed [11:0] new_other;
   logic signed [11:0] old_other;
-  logic signed [11:0] next_mid_real;
+  logic signed [11:0] next_new_real;
   logic signed [11:0] next_old_real;
-  logic signed [11:0] next_mid_imag;
+  logic signed [11:0] next_new_imag;
   logic signed [11:0] next_old_imag;
-  logic signed [29:0] mantissa_input;
+  logic signed [30:0] mantissa_input;
   logic signed [12:0] mantissa_real;
   logic signed [12:0] mantissa_imag;
   logic signed [12:0] a_right;
@@ -97,7 +94,7 @@ module acq_autocorr (
 
   logic signed [29:0] corr_i;
   logic signed [29:0] corr_q;
-  logic        [28:0] power;
+  logic        [29:0] power;
   logic        [4:0]  exponent;
   logic               power_zero;
   logic        [4:0]  power_lead;
@@ -105,8 +102,16 @@ module acq_autocorr (
   logic        [25:0] limit;
   logic               above;
 
+  logic        [15:0] threshold_seen;
+  logic        [7:0]  plateau_seen;
+  logic               setting_changed;
+  logic        [3:0]  settle;
+  logic               restart;
   logic               armed;
-  logic        [7:0]  plateau_count;
+  logic               counted;
+  logic        [8:0]  plateau_length;
+  logic        [8:0]  sum_last;
+  logic        [8:0]  plateau_count;
   logic        [8:0]  plateau_next;
   logic               trigger;
   logic        [15:0] sample_count;
@@ -145,7 +150,7 @@ module acq_autocorr (
 
   assign stage[0] = smp_valid;
 
-  // samples n, n-16, n-32 for the new products, n-15 and n-31 for the next power
+  // samples n, n-16 and n-32
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_taps
     assign new_i[antenna] = history[0][24*antenna +: 12];
     assign new_q[antenna] = history[0][24*antenna+12 +: 12];
@@ -153,10 +158,6 @@ module acq_autocorr (
     assign mid_q[antenna] = history[16][24*antenna+12 +: 12];
     assign old_i[antenna] = history[32][24*antenna +: 12];
     assign old_q[antenna] = history[32][24*antenna+12 +: 12];
-    assign next_mid_i[antenna] = history[15][24*antenna +: 12];
-    assign next_mid_q[antenna] = history[15][24*antenna+12 +: 12];
-    assign next_old_i[antenna] = history[31][24*antenna +: 12];
-    assign next_old_q[antenna] = history[31][24*antenna+12 +: 12];
   end
 
   // Decode the operand selects a cycle early, one copy per multiplier. Keep
@@ -206,34 +207,34 @@ module acq_autocorr (
   assign old_real = a_quadrature ? old_q[tap_antenna] : old_i[tap_antenna];
   assign new_other = b_quadrature ? new_i[tap_antenna] : new_q[tap_antenna];
   assign old_other = b_quadrature ? old_i[tap_antenna] : old_q[tap_antenna];
-  assign next_mid_real = next_mid_i[a_next_antenna];
-  assign next_old_real = next_old_i[a_next_antenna];
-  assign next_mid_imag = next_mid_q[b_next_antenna];
-  assign next_old_imag = next_old_q[b_next_antenna];
+  assign next_new_real = new_i[a_next_antenna];
+  assign next_old_real = old_i[a_next_antenna];
+  assign next_new_imag = new_q[b_next_antenna];
+  assign next_old_imag = old_q[b_next_antenna];
 
   // multiplier a: C real part, P mantissa, P update, C real mantissa
   assign a_left_u = ({13{a_pick_taps}} & 13'(mid_real))
                   | ({13{a_pick_mantissa}} & mantissa_real)
-                  | ({13{a_pick_next}} & 13'(next_mid_real));
+                  | ({13{a_pick_next}} & 13'(next_new_real));
   assign a_left_v = {13{a_pick_next}} & 13'(next_old_real);
   assign a_left_sub = a_pick_next;
   assign a_right_u = ({13{a_pick_taps}} & 13'(new_real))
                    | ({13{a_pick_mantissa}} & mantissa_real)
-                   | ({13{a_pick_next}} & 13'(next_mid_real));
+                   | ({13{a_pick_next}} & 13'(next_new_real));
   assign a_right_v = ({13{a_pick_taps}} & 13'(old_real))
                    | ({13{a_pick_next}} & 13'(next_old_real));
   assign a_right_sub = a_pick_taps;
 
   // multiplier b: C imaginary part, P update, threshold, C imaginary mantissa
   assign b_left_u = ({13{b_pick_taps & ~b_quadrature}} & 13'(mid_real))
-                  | ({13{b_pick_next}} & 13'(next_mid_imag))
+                  | ({13{b_pick_next}} & 13'(next_new_imag))
                   | ({13{b_pick_threshold}} & {1'b0, det_threshold[15:4]})
                   | ({13{b_pick_mantissa}} & mantissa_imag);
   assign b_left_v = ({13{b_pick_taps & b_quadrature}} & 13'(mid_real))
                   | ({13{b_pick_next}} & 13'(next_old_imag));
   assign b_left_sub = (b_pick_taps & b_quadrature) | b_pick_next;
   assign b_right_u = ({13{b_pick_taps}} & 13'(new_other))
-                   | ({13{b_pick_next}} & 13'(next_mid_imag))
+                   | ({13{b_pick_next}} & 13'(next_new_imag))
                    | ({13{b_pick_threshold}} & {1'b0, a_product[23:12]})
                    | ({13{b_pick_mantissa}} & mantissa_imag);
   assign b_right_v = ({13{b_pick_taps}} & 13'(old_other))
@@ -259,7 +260,9 @@ module acq_autocorr (
     .product (b_product)
   );
 
-  // running sums, C(n) complete at stage 9 and P(n+1) at stage 12
+  // Running sums, C(n) complete at stage 9 and P(n+1) at stage 12. P(n+1)
+  // takes in sample n and drops n-32, so P(n) is the power of the 32 samples
+  // before n and is ready before sample n arrives.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       corr_i <= '0;
@@ -271,35 +274,39 @@ module acq_autocorr (
         corr_q <= corr_q + 30'(b_product);
       end
       if (stage[10] | stage[11])
-        power <= power + 29'(a_product) + 29'(b_product);
+        power <= power + 30'(a_product) + 30'(b_product);
     end
 
   // leading one of P sets the shared exponent
   always_comb begin
     power_lead = 5'd0;
-    for (int k = 0; k < 29; k++)
+    for (int k = 0; k < 30; k++)
       if (power[k])
         power_lead = 5'(k);
   end
 
+  // Take the zero flag at stage 2, not with the exponent. The last stage reads
+  // it, and a sample 12 cycles behind reaches stage 1 before that.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       exponent <= 5'd0;
       power_zero <= 1'b1;
-    end else if (stage[1]) begin
-      exponent <= power_lead;
-      power_zero <= (power == '0);
+    end else begin
+      if (stage[1])
+        exponent <= power_lead;
+      if (stage[2])
+        power_zero <= (power == '0);
     end
 
-  // 12-bit mantissas, P in [2^11, 2^12) and C saturated at the same scale
-  function automatic logic signed [12:0] mantissa(input logic signed [29:0] value,
+  // 12-bit mantissas, P in [2^11, 2^12) and 2C saturated at the same scale
+  function automatic logic signed [12:0] mantissa(input logic signed [30:0] value,
                                                   input logic [4:0] lead);
-    logic signed [40:0] aligned;
+    logic signed [41:0] aligned;
     aligned = {value, 11'd0};
     aligned = aligned >>> lead;
-    if (aligned > 41'sd4095)
+    if (aligned > 42'sd4095)
       mantissa = 13'sd4095;
-    else if (aligned < -41'sd4095)
+    else if (aligned < -42'sd4095)
       mantissa = -13'sd4095;
     else
       mantissa = aligned[12:0];
@@ -307,16 +314,16 @@ module acq_autocorr (
 
   // Register the mantissas a cycle before the operand muxes read them, P at
   // stage 5 and C at stage 9. One shifter serves P and the real part of C.
-  assign mantissa_input = stage[5] ? {1'b0, power} : corr_i;
+  assign mantissa_input = stage[5] ? {1'b0, power} : {corr_i, 1'b0};
 
   always_ff @(posedge clk) begin
     if (stage[5] | stage[9])
       mantissa_real <= mantissa(mantissa_input, exponent);
     if (stage[9])
-      mantissa_imag <= mantissa(corr_q, exponent);
+      mantissa_imag <= mantissa({corr_q, 1'b0}, exponent);
   end
 
-  // |C|^2 against T * P^2 / 2^16 on the mantissas
+  // |2C|^2 against T * P^2 / 2^16 on the mantissas
   always_ff @(posedge clk) begin
     if (stage[12])
       limit <= b_product;
@@ -326,14 +333,38 @@ module acq_autocorr (
 
   assign above = ~power_zero & (corr_square >= limit);
 
-  // plateau count while armed
-  assign armed = detect_en & ~gain_freeze & (measure_state == IDLE);
-  assign plateau_next = {1'b0, plateau_count} + 9'd1;
-  assign trigger = stage[LAST_STAGE] & armed & above & (plateau_next >= {1'b0, det_plateau});
+  // A threshold or plateau change restarts the count. Samples read before the
+  // change may have been tested against the old values, so only those read in
+  // the cycle of the change or later are counted. Settle counts the cycles
+  // since the change, and a sample at the last stage was read 14 cycles ago.
+  assign setting_changed = (det_threshold != threshold_seen) | (det_plateau != plateau_seen);
+  assign restart = setting_changed | (settle < 4'(LAST_STAGE));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      plateau_count <= 8'd0;
+      threshold_seen <= 16'd0;
+      plateau_seen <= 8'd0;
+      settle <= 4'd15;
+    end else begin
+      threshold_seen <= det_threshold;
+      plateau_seen <= det_plateau;
+      if (setting_changed)
+        settle <= 4'd1;
+      else if (settle != 4'd15)
+        settle <= settle + 4'd1;
+    end
+
+  // plateau count while armed, then on through the coarse sum
+  assign plateau_length = (det_plateau == 8'd0) ? 9'd1 : {1'b0, det_plateau};
+  assign sum_last = plateau_length + SUM_GAP - 9'd1;
+  assign armed = detect_en & ~gain_freeze & (measure_state == IDLE);
+  assign plateau_next = plateau_count + 9'd1;
+  assign trigger = stage[LAST_STAGE] & armed & above & ~restart & (plateau_next >= plateau_length);
+  assign counted = (armed & above & ~restart & ~(trigger & freeze_clear)) | (measure_state == MEASURE);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      plateau_count <= 9'd0;
       sample_count <= 16'd0;
       det <= 1'b0;
       det_index <= 16'd0;
@@ -342,10 +373,10 @@ module acq_autocorr (
       det <= trigger & ~freeze_clear;
       if (stage[LAST_STAGE]) begin
         sample_count <= sample_count + 16'd1;
-        if ((armed && above && !trigger) || (measure_state == MEASURE && plateau_next < {1'b0, det_plateau}))
-          plateau_count <= plateau_next[7:0];
+        if (counted && plateau_count < sum_last)
+          plateau_count <= plateau_next;
         else
-          plateau_count <= 8'd0;
+          plateau_count <= 9'd0;
       end
       if (trigger)
         det_index <= sample_count;
@@ -355,19 +386,19 @@ module acq_autocorr (
         gain_freeze <= 1'b1;
     end
 
-  // C summed over the det_plateau samples after the triggering sample, then
-  // halved until it suits the CORDIC. The plateau itself is not used, because
-  // its first samples still hold noise in the lagged window and bias the angle.
+  // Sum C over the samples from position SUM_GAP of the count on, so that both
+  // windows of every summed C lie after the plateau's first sample, then halve
+  // the sum until it suits the CORDIC. Position SUM_GAP restarts the sum.
   assign sum_fits = (sum_i[37:21] == {17{sum_i[37]}}) & (sum_q[37:21] == {17{sum_q[37]}});
 
   always_ff @(posedge clk)
     if (measure_state == SCALE && !sum_fits) begin
       sum_i <= sum_i >>> 1;
       sum_q <= sum_q >>> 1;
-    end else if (stage[LAST_STAGE] && measure_state == MEASURE && plateau_count == 8'd0) begin
+    end else if (stage[LAST_STAGE] && counted && plateau_count == SUM_GAP) begin
       sum_i <= 38'(corr_i);
       sum_q <= 38'(corr_q);
-    end else if (stage[LAST_STAGE] && measure_state == MEASURE) begin
+    end else if (stage[LAST_STAGE] && counted && plateau_count > SUM_GAP) begin
       sum_i <= sum_i + 38'(corr_i);
       sum_q <= sum_q + 38'(corr_q);
     end
@@ -391,7 +422,7 @@ module acq_autocorr (
             cancelled <= 1'b0;
           end
         MEASURE:
-          if (stage[LAST_STAGE] && plateau_next >= {1'b0, det_plateau})
+          if (stage[LAST_STAGE] && plateau_count >= sum_last)
             measure_state <= SCALE;
         SCALE:
           if (sum_fits) begin

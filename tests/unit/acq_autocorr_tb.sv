@@ -4,7 +4,8 @@
 module acq_autocorr_tb;
 
   localparam real PI = 3.14159265358979323846;
-  localparam int MAX_SAMPLES = 4000;
+  localparam int MAX_SAMPLES = 16000;
+  localparam int SUM_GAP = 32;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -116,7 +117,8 @@ module acq_autocorr_tb;
     return v;
   endfunction
 
-  // kind 0 noise, 1 short training, 2 random wideband signal
+  // kind 0 noise, 1 short training, 2 random wideband signal, 3 short training
+  // with a random phase per sample, which stands in for the decimator's onset
   task automatic add_samples(input int count, input int kind, input real amplitude,
                              input real noise, input real offset_hz, input real gain_phase);
     for (int m = 0; m < count; m++) begin
@@ -132,6 +134,11 @@ module acq_autocorr_tb;
       end else if (kind == 2) begin
         si = 2.0 * gaussian();
         sq = 2.0 * gaussian();
+      end else if (kind == 3) begin
+        real turn;
+        turn = 2.0 * PI * real'($urandom_range(0, 999)) / 1000.0;
+        si = stf_i[n % 16] * $cos(turn) - stf_q[n % 16] * $sin(turn);
+        sq = stf_i[n % 16] * $sin(turn) + stf_q[n % 16] * $cos(turn);
       end
       for (int a = 0; a < 2; a++) begin
         real phase;
@@ -166,7 +173,8 @@ module acq_autocorr_tb;
     return aligned;
   endfunction
 
-  // C(n) and P(n) straight from their definitions, then both threshold tests
+  // C(n) and P(n) straight from their definitions, then both threshold tests.
+  // P(n) is the power of the 32 samples before n, tested against |2C(n)|^2.
   task automatic reference(input int first, input int last);
     for (int n = first; n < last; n++) begin
       longint ci;
@@ -195,22 +203,31 @@ module acq_autocorr_tb;
           bq = (n - k - 16 >= 0) ? longint'(sample_q[a][n-k-16]) : 0;
           ci += ai * bi + aq * bq;
           cq += aq * bi - ai * bq;
-          p += bi * bi + bq * bq;
         end
+      for (int a = 0; a < 2; a++)
+        for (int k = 1; k <= 32; k++)
+          if (n - k >= 0)
+            p += longint'(sample_i[a][n-k]) * longint'(sample_i[a][n-k])
+                 + longint'(sample_q[a][n-k]) * longint'(sample_q[a][n-k]);
       corr_i[n] = ci;
       corr_q[n] = cq;
       lead = lead_one(p);
-      mi = mantissa(ci, lead);
-      mq = mantissa(cq, lead);
+      mi = mantissa(2 * ci, lead);
+      mq = mantissa(2 * cq, lead);
       mp = mantissa(p, lead);
       square = mi * mi + mq * mq;
       limit = longint'(det_threshold[15:4]) * ((mp * mp) >>> 12);
       above[n] = (p != 0) && (square >= limit);
-      exact_left = (real'(ci) * real'(ci) + real'(cq) * real'(cq)) * 65536.0;
+      exact_left = 4.0 * (real'(ci) * real'(ci) + real'(cq) * real'(cq)) * 65536.0;
       exact_right = real'(det_threshold) * real'(p) * real'(p);
       above_exact[n] = (p != 0) && (exact_left >= exact_right);
     end
   endtask
+
+  // det_plateau with 0 acting as 1
+  function automatic int plateau_length();
+    return (det_plateau == 8'd0) ? 1 : int'(det_plateau);
+  endfunction
 
   // first sample from start that completes a plateau
   function automatic int predicted_trigger(input int start, input int last);
@@ -221,23 +238,25 @@ module acq_autocorr_tb;
         count++;
       else
         count = 0;
-      if (count >= det_plateau)
+      if (count >= plateau_length())
         return n;
     end
     return -1;
   endfunction
 
-  // coarse offset that the specification gives for a trigger at n, from the
-  // det_plateau samples after it
+  // coarse offset that the specification gives for a trigger at n, from
+  // det_plateau samples starting SUM_GAP samples after the plateau's first
   function automatic int predicted_coarse(input int n);
     longint si;
     longint sq;
     real angle;
+    int first;
     si = 0;
     sq = 0;
-    for (int k = 1; k <= det_plateau; k++) begin
-      si += corr_i[n+k];
-      sq += corr_q[n+k];
+    first = n - plateau_length() + 1 + SUM_GAP;
+    for (int k = 0; k < plateau_length(); k++) begin
+      si += corr_i[first+k];
+      sq += corr_q[first+k];
     end
     while (si >= 2097152 || si < -2097152 || sq >= 2097152 || sq < -2097152) begin
       si = si >>> 1;
@@ -331,40 +350,16 @@ module acq_autocorr_tb;
     return count;
   endfunction
 
-  // one burst: noise, short training, wideband signal, noise
-  task automatic burst(input string name, input real offset_hz, input real noise, input int expect_detect,
-                       input int tolerance);
-    int start;
-    int trigger;
+  // check one detection against the reference, from trigger on
+  task automatic expect_burst(input string name, input int trigger, input real offset_hz,
+                              input int tolerance);
     int latency;
     int expected;
     int error;
     real true_freq;
-    start = sent;
-    det_count = 0;
-    coarse_count = 0;
-    freeze_rise_cycle = -1;
-    add_samples(200, 0, 0.0, noise, 0.0, 0.0);
-    if (expect_detect != 0) begin
-      add_samples(160, 1, 100.0, noise, offset_hz, 0.7);
-      add_samples(160, 2, 100.0, noise, offset_hz, 0.7);
-    end else begin
-      add_samples(320, 0, 0.0, noise, 0.0, 0.0);
-    end
-    add_samples(200, 0, 0.0, noise, 0.0, 0.0);
-    reference(start, sent);
-    trigger = predicted_trigger(start, sent);
-    $display("%s: samples %0d to %0d, predicted trigger %0d, %0d truncated decisions differ from exact",
-             name, start, sent - 1, trigger, disagreements(start, sent));
-    run_until_sent();
-    if (expect_detect == 0) begin
-      check(trigger < 0, {name, ": reference sees no plateau"});
-      check(det_count == 0 && !gain_freeze, {name, ": no detection"});
-      return;
-    end
     check(trigger >= 0, {name, ": reference finds the plateau"});
     check(det_count == 1, $sformatf("%s: one detection, saw %0d", name, det_count));
-    check(last_det_index == trigger, $sformatf("%s: det_index %0d", name, last_det_index));
+    check(last_det_index == trigger, $sformatf("%s: det_index %0d, reference %0d", name, last_det_index, trigger));
     latency = freeze_rise_cycle - valid_cycle[trigger];
     $display("%s: gain_freeze %0d cycles after smp_valid of sample %0d", name, latency, trigger);
     $display("FIGURE freeze_latency_cycles %0d", latency);
@@ -388,6 +383,104 @@ module acq_autocorr_tb;
     check(!gain_freeze, {name, ": freeze_clear drops gain_freeze"});
   endtask
 
+  task automatic clear_outputs();
+    det_count = 0;
+    coarse_count = 0;
+    freeze_rise_cycle = -1;
+  endtask
+
+  // one burst: noise, short training, wideband signal, noise
+  task automatic burst(input string name, input real offset_hz, input real noise, input int expect_detect,
+                       input int tolerance);
+    int start;
+    int trigger;
+    start = sent;
+    clear_outputs();
+    add_samples(200, 0, 0.0, noise, 0.0, 0.0);
+    if (expect_detect != 0) begin
+      add_samples(160, 1, 100.0, noise, offset_hz, 0.7);
+      add_samples(160, 2, 100.0, noise, offset_hz, 0.7);
+    end else begin
+      add_samples(320, 0, 0.0, noise, 0.0, 0.0);
+    end
+    add_samples(200, 0, 0.0, noise, 0.0, 0.0);
+    reference(start, sent);
+    trigger = predicted_trigger(start, sent);
+    $display("%s: samples %0d to %0d, predicted trigger %0d, %0d truncated decisions differ from exact",
+             name, start, sent - 1, trigger, disagreements(start, sent));
+    run_until_sent();
+    if (expect_detect == 0) begin
+      check(trigger < 0, {name, ": reference sees no plateau"});
+      check(det_count == 0 && !gain_freeze, {name, ": no detection"});
+      return;
+    end
+    expect_burst(name, trigger, offset_hz, tolerance);
+  endtask
+
+  // Exact zeros, then a burst at high SNR whose first seven samples have a
+  // random phase, as the decimator's onset gives them. No sample may trigger
+  // before the 16th after the onset, and the coarse offset must hold at every
+  // plateau.
+  task automatic silent_burst(input string name, input int plateau, input real offset_hz);
+    int start;
+    int onset;
+    int trigger;
+    start = sent;
+    clear_outputs();
+    det_plateau = 8'(plateau);
+    add_samples(200, 0, 0.0, 0.0, 0.0, 0.0);
+    onset = sent;
+    add_samples(7, 3, 40.0, 0.5, offset_hz, 0.7);
+    add_samples(153, 1, 100.0, 0.5, offset_hz, 0.7);
+    add_samples(160, 2, 100.0, 0.5, offset_hz, 0.7);
+    add_samples(200, 0, 0.0, 0.0, 0.0, 0.0);
+    reference(start, sent);
+    trigger = predicted_trigger(start, sent);
+    $display("%s: onset at sample %0d, predicted trigger %0d", name, onset, trigger);
+    run_until_sent();
+    check(last_det_index >= onset + 16,
+          $sformatf("%s: trigger %0d samples after the onset", name, last_det_index - onset));
+    expect_burst(name, trigger, offset_hz, 100);
+    det_plateau = 8'd32;
+  endtask
+
+  // A threshold or plateau write reaches the unit ten samples into a plateau
+  // of 20. Counting starts again from the first sample read after the write.
+  task automatic write_in_plateau(input string name, input logic [15:0] threshold,
+                                  input logic [7:0] plateau);
+    int start;
+    int first;
+    int written;
+    int trigger;
+    start = sent;
+    clear_outputs();
+    det_plateau = 8'd20;
+    det_threshold = 16'h4000;
+    add_samples(200, 0, 0.0, 14.0, 0.0, 0.0);
+    add_samples(160, 1, 100.0, 14.0, 50.0e3, 0.7);
+    add_samples(160, 2, 100.0, 14.0, 50.0e3, 0.7);
+    add_samples(200, 0, 0.0, 14.0, 0.0, 0.0);
+    reference(start, sent);
+    first = predicted_trigger(start, sent) - 19;
+    while (next_sample < first + 10)
+      @(posedge clk);
+    do
+      @(negedge clk);
+    while (smp_valid);
+    det_threshold = threshold;
+    det_plateau = plateau;
+    written = next_sample;
+    reference(start, sent);
+    trigger = predicted_trigger(written, sent);
+    $display("%s: plateau from sample %0d, write before sample %0d, predicted trigger %0d",
+             name, first, written, trigger);
+    run_until_sent();
+    check(trigger >= written + int'(plateau) - 1, $sformatf("%s: reference counts from the write", name));
+    expect_burst(name, trigger, 50.0e3, 200);
+    det_plateau = 8'd32;
+    det_threshold = 16'h4000;
+  endtask
+
   initial begin
     make_stf();
     repeat (5)
@@ -403,6 +496,16 @@ module acq_autocorr_tb;
     burst("burst -180 kHz, 8 dB", -180.0e3, 140.0, 1, 1200);
     burst("burst +250 kHz, 14 dB", 250.0e3, 70.0, 1, 400);
     burst("burst -300 kHz, 20 dB", -300.0e3, 35.0, 1, 300);
+
+    silent_burst("silence, plateau 1", 1, 0.0);
+    silent_burst("silence, plateau 2", 2, 40.0e3);
+    silent_burst("silence, plateau 5", 5, -70.0e3);
+    silent_burst("silence, plateau 9", 9, 90.0e3);
+    silent_burst("silence, plateau 0", 0, -20.0e3);
+    silent_burst("silence, plateau 72", 72, 60.0e3);
+
+    write_in_plateau("plateau 20 to 40 in the plateau", 16'h4000, 8'd40);
+    write_in_plateau("threshold 0x4000 to 0x3f00 in the plateau", 16'h3F00, 8'd20);
 
     $display("long noise only, 2400 samples");
     begin
