@@ -1495,6 +1495,183 @@ module acq_tb;
     clocks_on = 1'b1;
   endtask
 
+  // acquisition runs
+
+  // EVM of 64-QAM 3/4, -25 dB (specification, Decimator)
+  localparam real EVM_64QAM = 0.056;
+
+  // records from L-SIG on that the fine offset alone decides, before the loop learns omega
+  localparam int FIRST_SYMBOLS = 3;
+
+  // records at the end of each frame that stand for the loop's settled accuracy
+  localparam int LATE_SYMBOLS = 3;
+
+  // A first record may exceed the budget only where the channel leaves the
+  // frame's last records near it too. The margin is above the rise of the
+  // reference model's first records over its last ones on the same frames.
+  localparam real FIRST_RISE = 0.02;
+
+  // one decimated sample at the FIFO read
+  localparam real SAMPLE_NS = 4.0 * ADC_PERIOD;
+
+  // the triggering sample of a case closes a run of 32 (the default DET_PLATEAU)
+  localparam int CASE_PLATEAU = 32;
+
+  real freeze_rise_time;
+
+  always @(posedge gain_freeze)
+    freeze_rise_time = $realtime;
+
+  task automatic expect_counts(input int frames_found, input int aborts);
+    expect_register(REG_FRAME_COUNT, 16'h00FF, 16'(frames_found), "FRAME_COUNT");
+    expect_register(REG_ABORT_COUNT, 16'hFFFF, 16'(aborts), "ABORT_COUNT");
+    if (freeze_rises != frame_total)
+      fail($sformatf("gain_freeze rose %0d times for %0d frames", freeze_rises, frame_total));
+  endtask
+
+  // The frame must lock on the end of the second long-training period. A lock
+  // on the end of the first puts every window 64 samples early, which the
+  // record checks catch as decision errors and EVM over the bound.
+  task automatic run_false_lock();
+    load_case("false_lock");
+    start_chip(200.0);
+    configure();
+    play_and_wait();
+    drain(2000);
+    final_checks(1'b1);
+    expect_counts(frame_total, 0);
+  endtask
+
+  // Frame f is received at DET_PLATEAU f + 1, each after exact zeros.
+  task automatic run_plateau_low();
+    load_case("plateau_low");
+    if (frame_total != 9)
+      fail($sformatf("case plateau_low has %0d frames, expected one for each DET_PLATEAU of 1 to 9", frame_total));
+    start_chip(200.0);
+    spi_write(REG_DET_PLATEAU, 16'd1);
+    configure();
+    note("DET_PLATEAU 1 for frame 0");
+    fork
+      play_and_wait();
+      begin
+        wait (playing);
+        for (int f = 1; f < frame_total; f++) begin
+          // write the next value in the zeros before frame f
+          wait_cycle(fr_start[f] - 4 * 200);
+          spi_write(REG_DET_PLATEAU, 16'(f + 1));
+          note($sformatf("DET_PLATEAU %0d for frame %0d", f + 1, f));
+        end
+      end
+    join
+    drain(2000);
+    final_checks(1'b1);
+    expect_counts(frame_total, 0);
+  endtask
+
+  // The first records of each frame of the mixed run must be as accurate
+  // as its settled ones, within the 64-QAM budget.
+  task automatic run_fine_first();
+    run_mixed();
+    expect_counts(frame_total, 0);
+
+    // compare each frame's first records with its last ones
+    for (int f = 0; f < frame_total; f++) begin
+      real late_worst;
+      string first_text;
+      if (got_records[f] < FIRST_SYMBOLS + LATE_SYMBOLS) begin
+        fail($sformatf("frame %0d: %0d records, too few to compare", f, got_records[f]));
+        continue;
+      end
+      late_worst = 0.0;
+      for (int r = got_records[f] - LATE_SYMBOLS; r < got_records[f]; r++)
+        if (record_evm[fr_first[f] + r] > late_worst)
+          late_worst = record_evm[fr_first[f] + r];
+      first_text = "";
+      for (int r = 0; r < FIRST_SYMBOLS; r++)
+        first_text = {first_text, $sformatf(" %.4f", record_evm[fr_first[f] + r])};
+      note($sformatf("frame %0d: EVM of symbols 0 to %0d%s, worst of the last %0d %.4f",
+                     f, FIRST_SYMBOLS - 1, first_text, LATE_SYMBOLS, late_worst));
+      for (int r = 0; r < FIRST_SYMBOLS; r++) begin
+        real evm;
+        evm = record_evm[fr_first[f] + r];
+        if (evm > EVM_64QAM && evm > late_worst + FIRST_RISE)
+          fail($sformatf("frame %0d record %0d: EVM %.4f, over %.3f (-25 dB) and over the last %0d records' %.4f by more than %.2f",
+                         f, r, evm, EVM_64QAM, LATE_SYMBOLS, late_worst, FIRST_RISE));
+      end
+    end
+  endtask
+
+  // Write a detection setting with spi_csn rising in sample at_sample of
+  // frame f's plateau, then check that the detection waits for count samples
+  // after the write. The value reaches the core after spi_csn rises, so the
+  // bound taken from the rise is the earliest allowed.
+  task automatic plateau_write(input int f, input logic [6:0] address, input logic [15:0] value,
+                               input int count, input int at_sample, input string name);
+    int  plateau_start;
+    real target;
+    real written;
+    real earliest;
+    real waited;
+
+    // first sample of the plateau, as the later of the two decimator phases gives it
+    plateau_start = fr_trigger[f][0] > fr_trigger[f][1] ? fr_trigger[f][0] : fr_trigger[f][1];
+    plateau_start -= 4 * (CASE_PLATEAU - 1);
+    target = pin_time(plateau_start + 4 * at_sample);
+    while ($realtime < target - 50.0 * spi_half)
+      @(posedge clk_host);
+    spi_write(address, value);
+    written = last_csn_rise;
+    note($sformatf("frame %0d: %s %04h written, spi_csn rose %.2f samples into the plateau",
+                   f, name, value, (written - pin_time(plateau_start)) / SAMPLE_NS));
+    if (gain_freeze === 1'b1) begin
+      fail($sformatf("frame %0d: gain_freeze rose before the %s write ended", f, name));
+      return;
+    end
+
+    // wait for the detection, at most 10 us
+    waited = $realtime;
+    while (gain_freeze !== 1'b1 && $realtime < waited + 10000.0)
+      @(posedge clk_core);
+    if (gain_freeze !== 1'b1) begin
+      fail($sformatf("frame %0d: no detection within 10 us of the %s write", f, name));
+      return;
+    end
+    earliest = written + real'(count - 1) * SAMPLE_NS - 2.0 * core_period;
+    if (freeze_rise_time < earliest)
+      fail($sformatf("frame %0d: gain_freeze rose %.0f ns after the %s write, %.0f ns before %0d samples from it can end",
+                     f, freeze_rise_time - written, name, earliest - freeze_rise_time, count));
+    else
+      note($sformatf("frame %0d: gain_freeze rose %.0f ns after the %s write, earliest allowed %.0f ns",
+                     f, freeze_rise_time - written, name, earliest - written));
+  endtask
+
+  task automatic run_plateau_restart();
+    load_case("restart");
+    if (frame_total != 2)
+      fail($sformatf("case restart has %0d frames, expected 2", frame_total));
+    start_chip(200.0);
+    spi_write(REG_DET_PLATEAU, 16'd20);
+    configure();
+    fork
+      play_and_wait();
+      begin
+        wait (playing);
+
+        // DET_PLATEAU 20 raised to 40 in the plateau of frame 0
+        plateau_write(0, REG_DET_PLATEAU, 16'd40, 40, 14, "DET_PLATEAU");
+        wait (!gain_freeze);
+        spi_write(REG_DET_PLATEAU, 16'd20);
+        note("DET_PLATEAU 20 for frame 1");
+
+        // DET_THRESHOLD lowered in the plateau of frame 1
+        plateau_write(1, REG_DET_THRESHOLD, 16'h3F00, 20, 12, "DET_THRESHOLD");
+      end
+    join
+    drain(2000);
+    final_checks(1'b1);
+    expect_counts(frame_total, 0);
+  endtask
+
   // watchdog
   initial begin : watchdog
     real limit;
@@ -1528,6 +1705,10 @@ module acq_tb;
       "overflow":    run_overflow();
       "shift":       run_shift();
       "registers":   run_registers();
+      "false_lock":  run_false_lock();
+      "plateau_low": run_plateau_low();
+      "fine_first":  run_fine_first();
+      "plateau_restart": run_plateau_restart();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

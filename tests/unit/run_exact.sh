@@ -1,5 +1,5 @@
 #!/bin/sh
-# Bit-exact and test-mode unit benches
+# Bit-exact and test-mode unit benches, and the acquisition runs of the chip bench
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 RTL=$ROOT/rtl
@@ -56,6 +56,54 @@ run_bench acq_test_mode_tb "" "$RTL_DIR/acq_stagger.sv" "$RTL_DIR/acq_sram_1p_64
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 run_bench acq_handshake_tb "" "$RTL_DIR/acq_handshake.sv" "$RTL_DIR/acq_sync_bit.sv" "$RTL_DIR/acq_clock_gate.sv"
+
+# build the chip bench on the RTL of the design's file list
+build_chip() {
+  echo "== acq_tb: building"
+  rm -f "$WORK/obj_acq_tb/Vacq_tb"
+  files=$(python3 -c 'import json, sys; print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in json.load(open("design.json"))["files"]))' "$RTL_DIR")
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+      --Mdir "$WORK/obj_acq_tb" --top-module acq_tb "$ROOT/tb/acq_tb.sv" $files \
+      "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+      "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+      "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+      "$ROOT/tests/unit/acq_pad_models.sv" "$CELLS/sg13g2_stdcell.v" "$CELLS/sg13g2_udp.v" > "$WORK/build_acq_tb.log" 2>&1; then
+    echo "== acq_tb: build failed, see $WORK/build_acq_tb.log"
+    return 1
+  fi
+}
+
+# run one test of the chip bench, which passes only on a last line of BENCH PASS with no BENCH FAIL
+run_chip() {
+  name=$1
+  if [ -n "$ONLY" ] && [ "$ONLY" != "acq_tb_$name" ]; then
+    return
+  fi
+  if [ ! -x "$WORK/obj_acq_tb/Vacq_tb" ]; then
+    echo "== acq_tb_$name: FAILED, no bench"
+    status=1
+    return
+  fi
+  echo "== acq_tb_$name: running"
+  timeout 300 "$WORK/obj_acq_tb/Vacq_tb" "+test=$name" +period_ns=7.3 > "$WORK/run_acq_tb_$name.log" 2>&1
+  grep -E "BENCH FAIL" "$WORK/run_acq_tb_$name.log" | head -12
+  last=$(grep -v '^- ' "$WORK/run_acq_tb_$name.log" | tail -1)
+  echo "== acq_tb_$name: $last"
+  if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$WORK/run_acq_tb_$name.log"; then
+    echo "== acq_tb_$name: FAILED"
+    status=1
+  fi
+}
+
+# acquisition runs of the chip bench, outside the sign-off's twelve runs
+if [ -z "$ONLY" ] || [ "${ONLY#acq_tb_}" != "$ONLY" ]; then
+  build_chip || status=1
+  run_chip false_lock
+  run_chip plateau_low
+  run_chip fine_first
+  run_chip plateau_restart
+fi
 
 if [ $status -eq 0 ]; then
   echo "exact benches: all passed"
