@@ -1531,7 +1531,9 @@ module acq_tb;
 
   // The frame must lock on the end of the second long-training period. A lock
   // on the end of the first puts every window 64 samples early, which the
-  // record checks catch as decision errors and EVM over the bound.
+  // record checks catch as decision errors and EVM over the bound. The case's
+  // frame meets the fault at decimator phase 1, which this run's start-up
+  // gives, so keep the start-up as it is.
   task automatic run_false_lock();
     load_case("false_lock");
     start_chip(200.0);
