@@ -109,7 +109,8 @@ word       bits    field
 header     31:24   frame number, the low 8 bits of FRAME_COUNT after the
                    frame's long training was found (the first frame after
                    reset is 1)
-header     23:14   symbol index, L-SIG is 0, training symbols counted
+header     23:14   symbol index modulo 1,024, L-SIG is 0, training symbols
+                   counted
 header     13:8    tones, 52 or 56
 header     7:6     kind, 1 (legacy data) or 3 (NGV data)
 header     5:0     zero
@@ -290,7 +291,8 @@ found
 FRAME_CONFIG write after the first NGV        the schedule resumes at the boundary in step with
 training symbol has passed                    the index, records up to the next midamble use the
                                               legacy estimate, and their tones ±27 and ±28
-                                              carry no valid data
+                                              carry no valid data. The phase loop holds on the
+                                              NGV-LTF, so tones ±1 to ±26 stay valid
 two FRAME_CONFIG writes in one symbol         the later value applies, the earlier one is lost
 settings write while a settings transfer is   the transfer in flight completes, then the block is
 in flight                                     sent again, so the latest values arrive

@@ -379,6 +379,14 @@ index is NGV training (kind 2), and after it each run of ``period`` NGV data
 symbols (kind 3, 56 tones) is followed by one NGV training symbol, the
 midamble. Training symbols give a new estimate and write no record.
 
+The symbol index in a record header has 10 bits and wraps at 1,024. The
+pilot polarity and the midamble schedule do not wrap. Symbol n carries the
+pilots of p\ :sub:`n mod 127` with n counted from L-SIG over the whole frame,
+and the schedule steps on from symbol to symbol for as long as the frame
+lasts. When frame settings apply, the schedule is worked out again from the
+symbol number, which the core holds exactly up to symbol 2,047. The longest
+PPDU that L-SIG allows, 4,095 octets at 3 Mb/s, ends with symbol 1,366.
+
 The host writes FRAME_CONFIG after it has decoded NGV-SIG. For a frame with
 one spatial stream the NGV-LTF is symbol 5 (L-SIG, RL-SIG, NGV-SIG, RNGV-SIG
 and NGV-STF are symbols 0 to 4), so the write must reach the core before the
@@ -410,6 +418,20 @@ NGV-STF (symbol 4 of an NGV frame) has no power on the pilot tones, and an
 update on it corrupts the frequency term that the NGV-LTF keeps, so NGV data
 is then decided wrongly. The reference model shows this failure with the
 hold removed.
+
+The loop does not update either when the pilots disagree, that is when the
+magnitude of their sum, each taken with its expected sign removed, is below
+half the sum of their magnitudes. Pilots that agree give a ratio near 1, and
+still above 0.7 with the half-sample timing slope that the window steps
+allow. An NGV-LTF that is taken as legacy data, because FRAME_CONFIG applied
+after it, carries L-LTF values on the pilot tones, two of which have the
+wrong sign, and gives a ratio near 0. An update on it would turn θ and ω
+away, and ω would carry the error past the next midamble. The reference
+model decides the data tones ±1 to ±26 of such a frame wrongly with this
+check removed (``test_loop_holds_on_an_ngv_ltf_taken_as_data``). The equalizer
+takes the magnitude of the sum with one more CORDIC vectoring. A data symbol
+then takes 328 cycles in the equalizer unit bench
+(``tests/unit/acq_equalizer.sh``), 26 more than without the check.
 
 The sampling clocks of the transmitter and the transceiver can differ by up
 to 40 ppm. Over 251 symbols this moves the window by 0.8 samples, which

@@ -380,7 +380,11 @@ bit-exact and test-mode unit benches         FFT bins, every derotator sine and 
                                              the bit-exact model (``model/exact.py``),
                                              stagger clocks and SRAM enables gated by
                                              ``test_mode``, handshake across a reset of
-                                             either side; a missing vector file fails
+                                             either side, the midamble schedule in step
+                                             with the symbol number over 2,100 symbols
+                                             with frame settings that apply late or after
+                                             the header index wraps; a missing vector
+                                             file fails
 survivor check (``make unit-mutants``)       each answered survivor, applied by hand to a
                                              copy of the RTL, fails its unit bench
 ===========================================  ================================================

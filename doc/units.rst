@@ -231,8 +231,9 @@ acq_fft
 acq_equalizer
    inputs: ``eq_start`` (pulse) with ``eq_pair``, ``eq_kind[1:0]``
    (0 legacy long training, 1 legacy data, 2 NGV training or midamble,
-   3 NGV data), ``eq_header[31:0]``, ``eq_symbol[9:0]`` (data symbol number
-   for the pilot polarity, SIGNAL is 0), ``frame_start`` (pulse: clear
+   3 NGV data), ``eq_header[31:0]``, ``eq_symbol[9:0]`` (pilot polarity
+   index, the symbol number from SIGNAL modulo 127, so below 127),
+   ``frame_start`` (pulse: clear
    phase, frequency and slope of the phase loop), ``loop_kp[15:0]``,
    ``loop_ki[15:0]``, FFT read port results, CORDIC port 2 results,
    ``out_ready`` (level, the output FIFO has room for a whole record).
@@ -253,7 +254,10 @@ acq_equalizer
    ``D[k] >> 8``. The loop measures the four pilots (±7, ±21) of symbol n,
    updates ``θ``, ``ω`` and ``s`` and applies them from symbol n + 1. The
    loop does not update on a symbol whose four pilot magnitudes ``|z|`` sum
-   below 1.0, as on the NGV-STF, which has no pilot power. When a new
+   below 1.0, as on the NGV-STF, which has no pilot power, nor on one whose
+   pilots disagree: the sum of the pilots with their expected signs removed,
+   vectored by the CORDIC after the fourth pilot, has less than half the
+   summed magnitudes, as on an NGV-LTF taken as legacy data. When a new
    estimate is taken (kind 0 or 2) ``θ`` and ``s`` restart from 0,
    because the estimate holds the phase and slope of its own symbol, while
    the total slope since ``frame_start``, which decides ``timing_step``, is
@@ -450,6 +454,14 @@ Symbols are numbered from the first symbol after the long training
 on, symbols before the first NGV training symbol are legacy data, that
 symbol is NGV training, and after it each run of ``period`` NGV data
 symbols is followed by one NGV training symbol (the midamble).
+
+``acq_control`` keeps three counts of the symbol. The header index is 10
+bits and wraps at 1,024. The polarity index counts modulo 127 and goes to
+the equalizer as ``eq_symbol``. The schedule steps on by one at every
+boundary and is worked out again only when frame settings apply, by
+repeated subtraction from the header index extended by a sticky bit that
+is set when the index first wraps. That takes at most 410 cycles and is
+exact up to symbol 2,047.
 
 A header word is ``{frame[7:0], symbol[9:0], tones[5:0], kind[1:0], 6'd0}``
 with ``tones`` 52 or 56 and ``kind`` 1 (legacy data) or 3 (NGV data).

@@ -25,6 +25,7 @@ class Settings:
     slope_gain: float = 0.5
     timeout: int = 400
     hold_without_pilots: bool = False   # leave the loop alone on a symbol with no pilot power
+    hold_on_disagreement: bool = False  # and on one whose pilots do not agree in phase
 
 
 def decimate(samples20, phase=0):
@@ -211,6 +212,8 @@ def receive(samples20, layout, settings=Settings(), phase=0, armed_from=0, midam
         where = [list(tones).index(k) for k in ofdm.PILOT_TONES]
         error = z[where] * pilots
         if settings.hold_without_pilots and np.abs(error).sum() < 0.25 * len(where):
+            continue
+        if settings.hold_on_disagreement and 2 * np.abs(error.sum()) < np.abs(error).sum():
             continue
         common = np.angle(error.sum())
         residual = np.angle(error * np.exp(-1j * common))

@@ -51,8 +51,9 @@ def check_decisions(fields, result):
 
 # The NGV-STF is symbol 4 and has no power on the pilot tones, so a loop that
 # updates on it corrupts the frequency term that the NGV-LTF keeps. The model
-# holds the loop on such a symbol, as the specification should state.
-HOLD = acq_model.Settings(hold_without_pilots=True)
+# holds the loop on such a symbol, and on one whose pilots disagree, as the
+# specification states.
+HOLD = acq_model.Settings(hold_without_pilots=True, hold_on_disagreement=True)
 
 
 @pytest.mark.parametrize("standard", ["p", "bd"])
@@ -96,6 +97,68 @@ def test_loop_update_on_the_ngv_stf_breaks_ngv_data():
             failed += 1
     print(f"{failed} of 6 frames decided wrongly when the loop updates on the NGV-STF")
     assert failed > 0
+
+
+def late_config_layout(fields):
+    """Layout of an NGV frame whose FRAME_CONFIG applies after the NGV-LTF.
+
+    The NGV-LTF and the NGV data up to the first midamble are taken as
+    legacy data with the long-training estimate.
+    """
+    rows = []
+    midamble_seen = False
+    for symbol, role, tones in make_cases.layout_of(fields):
+        name = next(f.name for f in fields if f.symbol == symbol)
+        midamble_seen = midamble_seen or name == "MIDAMBLE"
+        if not midamble_seen and symbol >= first_ngv_training(fields):
+            role, tones = "data", list(ofdm.LEGACY_TONES)
+        rows.append((symbol, role, tones))
+    return rows
+
+
+def first_ngv_training(fields):
+    return next(f.symbol for f in fields if f.name == "NGV-LTF")
+
+
+def wrong_after_ngv_ltf(settings, model_settings, seed):
+    """Wrong decisions on tones 1 to 26 after the NGV-LTF, and the worst EVM."""
+    rng = np.random.default_rng(seed)
+    fields = frames.frame_fields(settings, rng)
+    channel, _ = make_cases.choose_channel(settings, rng, fields)
+    placed = frames.PlacedFrame(settings, fields, channel, 2 * LEAD, frames.tone_gain(settings))
+    total = 2 * LEAD + 2 * frames.frame_length(fields) + 400
+    samples = frames.stream([placed], total, frames.noise_for(settings), seed + 1)
+    result = acq_model.receive(samples, late_config_layout(fields), model_settings)
+    by_symbol = {f.symbol: f for f in fields if f.symbol >= 0}
+    wrong = 0
+    worst = 0.0
+    for symbol, tones, z in result.symbols:
+        field = by_symbol[symbol]
+        if symbol <= first_ngv_training(fields) or field.expected is None:
+            continue
+        expected = dict(zip(field.plan, field.expected))
+        used = [n for n, k in enumerate(tones) if k in expected and expected[k][0]]
+        for n in used:
+            modulation, i_index, q_index, _ = expected[tones[n]]
+            wrong += ofdm.decide(modulation, z[n]) != (i_index, q_index)
+        points = [expected[tones[n]][3] for n in used]
+        worst = max(worst, acq_model.evm(z[used], points))
+    return wrong, worst
+
+
+def test_loop_holds_on_an_ngv_ltf_taken_as_data():
+    settings = frames.FrameSettings(standard="bd", data_symbols=12, midamble_period=4,
+                                    carrier_hz=45e3)
+    power_only = acq_model.Settings(hold_without_pilots=True)
+    broken = 0
+    for seed in range(4):
+        wrong, worst = wrong_after_ngv_ltf(settings, HOLD, seed)
+        print(f"seed {seed}: NGV-LTF taken as data, {wrong} wrong decisions, worst EVM {worst:.3f}")
+        assert wrong == 0
+        wrong, worst = wrong_after_ngv_ltf(settings, power_only, seed)
+        print(f"seed {seed}: the same without the agreement hold, {wrong} wrong, worst EVM {worst:.3f}")
+        broken += wrong > 0
+    assert broken > 0
 
 
 def test_residual_offset_across_midambles():

@@ -127,6 +127,8 @@ module acq_control (
   logic        end_at_boundary;
   logic        drained;
   logic [9:0]  symbol;
+  logic        symbol_wrapped;
+  logic [6:0]  polarity;
 
   // register the host controls
   // They come from synchronizers in another clock group, and the frame
@@ -377,6 +379,7 @@ module acq_control (
   // pairs, windows and symbol numbers
   logic [1:0]  pair_state [2];
   logic [9:0]  pair_symbol [2];
+  logic [6:0]  pair_polarity [2];
   logic [1:0]  pair_kind [2];
   logic        ltf_pair;
   logic        load_pair;
@@ -385,6 +388,7 @@ module acq_control (
   logic [15:0] window_start;
   logic [1:0]  next_kind;
   logic        kind_start;
+  logic        kind_restart;
   logic [1:0]  step_pending;
   logic [1:0]  step_next;
   logic        engine_fft;
@@ -445,6 +449,8 @@ module acq_control (
       point <= '0;
       window_start <= '0;
       symbol <= '0;
+      symbol_wrapped <= 1'b0;
+      polarity <= '0;
       load_pair <= 1'b0;
       ltf_pair <= 1'b0;
       step_pending <= '0;
@@ -453,6 +459,8 @@ module acq_control (
       if (found_now) begin
         window_start <= ltf_end + FIRST_WINDOW;
         symbol <= '0;
+        symbol_wrapped <= 1'b0;
+        polarity <= '0;
         ltf_pair <= proc_pair;
         load_pair <= ~proc_pair;
         loading <= 1'b0;
@@ -467,7 +475,13 @@ module acq_control (
         end else if (point == 6'd63) begin
           loading <= 1'b0;
           load_pair <= ~load_pair;
+          // The header index wraps at 1,024 but the pilot polarity and the
+          // midamble schedule must not, so the polarity index counts modulo
+          // 127 on its own and a sticky bit extends the index for the schedule.
           symbol <= symbol + 10'd1;
+          if (symbol == 10'd1023)
+            symbol_wrapped <= 1'b1;
+          polarity <= polarity == 7'd126 ? 7'd0 : polarity + 7'd1;
           window_start <= window_start + SYMBOL_SAMPLES + {{14{step_pending[1]}}, step_pending};
         end else begin
           point <= point + 6'd1;
@@ -493,21 +507,27 @@ module acq_control (
 
   // kind of the symbol whose window comes next, started one cycle late so
   // the new symbol number and settings are in place
+  // The schedule steps on from the last symbol and is worked out again from
+  // the index only when frame settings apply at that boundary.
   logic kind_start_delayed;
 
   assign kind_start = found_now || (frame_live && boundary);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       kind_start_delayed <= 1'b0;
-    else
+      kind_restart <= 1'b0;
+    end else begin
       kind_start_delayed <= kind_start;
+      kind_restart <= frame_live && boundary && config_pending;
+    end
 
   acq_control_kind u_kind (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (kind_start_delayed),
-    .symbol          (symbol),
+    .restart         (kind_restart),
+    .symbol          ({symbol_wrapped, symbol}),
     .midamble_enable (midamble_enable),
     .midamble_period (midamble_period),
     .ngv_first       (ngv_first),
@@ -538,6 +558,7 @@ module acq_control (
       for (int pair = 0; pair < 2; pair++) begin
         pair_state[pair] <= PAIR_FREE;
         pair_symbol[pair] <= '0;
+        pair_polarity[pair] <= '0;
         pair_kind[pair] <= '0;
       end
     end else begin
@@ -550,6 +571,7 @@ module acq_control (
         pair_state[proc_pair] <= PAIR_LOADING;
         pair_kind[proc_pair] <= 2'd0;
         pair_symbol[proc_pair] <= '0;
+        pair_polarity[proc_pair] <= '0;
       end
       if (ltf_loaded)
         pair_state[ltf_pair] <= PAIR_LOADED;
@@ -558,6 +580,7 @@ module acq_control (
       if (boundary) begin
         pair_state[load_pair] <= PAIR_LOADED;
         pair_symbol[load_pair] <= symbol;
+        pair_polarity[load_pair] <= polarity;
         pair_kind[load_pair] <= next_kind;
       end
       if (fft_start)
@@ -592,7 +615,7 @@ module acq_control (
         eq_start <= 1'b1;
         eq_pair <= proc_pair;
         eq_kind <= pair_kind[proc_pair];
-        eq_symbol <= pair_symbol[proc_pair];
+        eq_symbol <= {3'd0, pair_polarity[proc_pair]};
         eq_header <= {frame_number, pair_symbol[proc_pair],
                       pair_kind[proc_pair][1] ? 6'd56 : 6'd52, pair_kind[proc_pair], 6'd0};
       end else if (engine_eq && eq_done) begin

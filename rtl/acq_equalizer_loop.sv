@@ -5,7 +5,10 @@ module acq_equalizer_loop (
   input  logic               frame_start,
   input  logic               start,
   input  logic               training,
+  // The polarity index is below 127, so its upper bits are zero.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]         symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]        loop_kp,
   input  logic [15:0]        loop_ki,
   input  logic               pilot_valid,
@@ -62,14 +65,18 @@ module acq_equalizer_loop (
   logic signed [19:0] slope_rate;
   logic signed [19:0] slope_base;
   logic [1:0]         pending;
-  logic [9:0]         symbol_held;
-  logic [7:0]         symbol_sum;
   logic [6:0]         polarity_index;
   logic               polarity;
   logic [3:0]         negative;
   logic [23:0]        pilot_store;
   logic               captured;
   logic [2:0]         next_pilot;
+  logic signed [14:0] pilot_i;
+  logic signed [14:0] pilot_q;
+  logic signed [14:0] resultant_i;
+  logic signed [14:0] resultant_q;
+  logic [13:0]        resultant;
+  logic               disagree;
   logic [1:0]         pilot;
   logic signed [15:0] error;
   logic               measured;
@@ -116,18 +123,15 @@ module acq_equalizer_loop (
     return sum + carry;
   endfunction
 
-  // Polarity of this symbol. Hold the symbol number at the start and look up
-  // its polarity in the next cycle, which keeps the table off the path from
-  // the start inputs. No pilot is measured that early.
+  // Polarity of this symbol. Hold the polarity index at the start and look
+  // it up in the next cycle, which keeps the table off the path from the
+  // start inputs. No pilot is measured that early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      symbol_held <= 10'd0;
+      polarity_index <= 7'd0;
     else if (start)
-      symbol_held <= symbol;
+      polarity_index <= symbol[6:0];
   end
-
-  assign symbol_sum = 8'(symbol_held[6:0]) + 8'(symbol_held[9:7]);
-  assign polarity_index = (symbol_sum >= 8'd127) ? 7'(symbol_sum - 8'd127) : symbol_sum[6:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -164,6 +168,33 @@ module acq_equalizer_loop (
       magnitude_held <= cordic_x_out[20:9];
     end
   end
+
+  // Sum the pilots with their expected signs taken out. Pilots that agree
+  // give a resultant near the sum of their magnitudes. An NGV-LTF taken as
+  // data has two pilots of the wrong sign and gives a resultant near zero.
+  assign pilot_i = negative[pilot] ? -15'(signed'(pilot_store[11:0])) : 15'(signed'(pilot_store[11:0]));
+  assign pilot_q = negative[pilot] ? -15'(signed'(pilot_store[23:12])) : 15'(signed'(pilot_store[23:12]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resultant_i <= 15'sd0;
+      resultant_q <= 15'sd0;
+      resultant <= 14'd0;
+    end else if (state == IDLE) begin
+      resultant_i <= 15'sd0;
+      resultant_q <= 15'sd0;
+    end else if (state == MEASURE && cordic_req && cordic_done) begin
+      if (next_pilot[2]) begin
+        resultant <= cordic_x_out[22:9];
+      end else begin
+        resultant_i <= resultant_i + pilot_i;
+        resultant_q <= resultant_q + pilot_q;
+      end
+    end
+  end
+
+  // Hold the loop when the resultant is below half the summed magnitudes.
+  assign disagree = {resultant, 1'b0} < {1'b0, pilot_power};
 
   // Weight the error by -3, -1, 1 or 3 as e and 2e terms, each negated
   // term entering as its complement plus one, so that the tilt sum takes a
@@ -239,7 +270,10 @@ module acq_equalizer_loop (
   always_comb begin
     cordic_x = 24'h004000;
     cordic_y = 24'd0;
-    if (state == MEASURE) begin
+    if (state == MEASURE && next_pilot[2]) begin
+      cordic_x = {resultant_i[14], resultant_i, 8'd0};
+      cordic_y = {resultant_q[14], resultant_q, 8'd0};
+    end else if (state == MEASURE) begin
       cordic_x = {{4{pilot_store[11]}}, pilot_store[11:0], 8'd0};
       cordic_y = {{4{pilot_store[23]}}, pilot_store[23:12], 8'd0};
     end
@@ -306,16 +340,20 @@ module acq_equalizer_loop (
             if (cordic_done) begin
               cordic_req <= 1'b0;
               captured <= pilot_valid;
-              measured <= 1'b1;
+              measured <= !next_pilot[2];
               next_pilot <= next_pilot + 3'd1;
             end
-          end else if (next_pilot[2] && !measured) begin
+          end else if (next_pilot == 3'd5) begin
             // Hold the loop when the four pilot magnitudes sum below 1.0, as
-            // on the NGV-STF, which has no pilot power.
-            if (mul_free && pilot_power < 14'd256)
+            // on the NGV-STF, which has no pilot power, or when the pilots
+            // disagree.
+            if (mul_free && (pilot_power < 14'd256 || disagree))
               state <= ADJUST;
             else if (mul_free)
               state <= MULTIPLY;
+          end else if (next_pilot[2] && !measured) begin
+            // measure the resultant
+            cordic_req <= 1'b1;
           end else if (captured) begin
             cordic_req <= 1'b1;
           end

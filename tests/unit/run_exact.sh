@@ -57,6 +57,8 @@ run_bench acq_test_mode_tb "" "$RTL_DIR/acq_stagger.sv" "$RTL_DIR/acq_sram_1p_64
 
 run_bench acq_handshake_tb "" "$RTL_DIR/acq_handshake.sv" "$RTL_DIR/acq_sync_bit.sv" "$RTL_DIR/acq_clock_gate.sv"
 
+run_bench acq_control_kind_tb "" "$RTL_DIR/acq_control_kind.sv"
+
 if [ $status -eq 0 ]; then
   echo "exact benches: all passed"
 else
