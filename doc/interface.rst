@@ -309,7 +309,8 @@ found
 FRAME_CONFIG write after the first NGV        the schedule resumes at the boundary in step with
 training symbol has passed                    the index, records up to the next midamble use the
                                               legacy estimate, and their tones ±27 and ±28
-                                              carry no valid data
+                                              carry no valid data. The phase loop holds on the
+                                              NGV-LTF, so tones ±1 to ±26 stay valid
 two FRAME_CONFIG writes in one symbol         the later value applies, the earlier one is lost
 settings write while a settings transfer is   the transfer in flight completes, then the block is
 in flight                                     sent again, so the latest values arrive
