@@ -52,11 +52,13 @@ proc add_scan_enable_delay {} {
       lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  set name scan_enable_delay_$delay_count
-  insert_buffer -buffer_cell $scan_enable_delay_cell -load_pins $loads -buffer_name $name -net_name ${name}_net
+  set name scan_enable_delay_${delay_count}_
+  insert_buffer -buffer_cell $scan_enable_delay_cell -load_pins $loads -buffer_name $name -net_name ${name}net
 
   # The new cell and net carry a number after the names given, so the cell
-  # is found by its prefix and the net taken from its output.
+  # is found by its prefix and the net taken from its output. The prefix
+  # ends in an underscore, since cell 1 with the number 3 appended would
+  # otherwise match the prefix of cell 13.
   set cells [get_cells -quiet "${name}*"]
   if {[llength $cells] != 1} {
     fail "expected one delay cell ${name}* after insert_buffer, found [llength $cells]"
