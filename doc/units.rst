@@ -184,17 +184,25 @@ acq_xcorr #(CORR_TAPS = 16)
    ``search_en`` is high it finds the largest ``m`` above ``xc_threshold``
    and accepts it as the end of the second period when the largest ``m``
    64 ± 1 samples earlier is at least half of it. ``fine_freq`` is
-   ``angle(Σa Xa(p1 + 64)·conj(Xa(p1)))/64`` in NCO units (CORDIC angle / 4),
-   where p1 is the first peak. The second correlation is taken exactly 64
-   samples after p1, also when the second peak lies 63 or 65 samples after it.
-   The unit reports ``ltf_found`` at most 80 samples after ``ltf_end``.
+   ``angle(F)/64`` in NCO units (CORDIC angle / 4), with
+   ``F = Σa Σn=p1..p1+63 ca(n)·conj(ca(n − 64))`` on the fine levels defined
+   below and p1 the first peak. F comes from the same 64 samples also when
+   the second peak lies 63 or 65 samples after p1. The unit reports
+   ``ltf_found`` at most 80 samples after ``ltf_end``.
 
-   Each 16-bit part is quantized to a 3-bit code q (level 2q + 1, so the
-   levels are ±1 to ±7) after an arithmetic shift by s and saturation. The
-   shift follows a leaky average L of the four ones' complement magnitudes
-   (``L ← L − L/16 + Σ|part|``, 21 bits) as ``s = max(0, msb(L) − 7)``,
-   taken from the samples before the current one. The reference is the sign
+   Each 16-bit part is quantized to a 5-bit code c after an arithmetic shift
+   by s and saturation to −16 to 15. The shift follows a leaky average L of
+   the four ones' complement magnitudes (``L ← L − L/16 + Σ|part|``,
+   21 bits) as ``s = max(0, msb(L) − 9)``, taken from the samples before the
+   current one. The fine level of sample n on antenna a is
+   ``ca(n) = (2ci + 1) + j(2cq + 1)`` from the codes of its I and Q parts,
+   so each part lies in ±1 to ±31. The correlator takes the top three bits of each code, q = c >> 2
+   (arithmetic), with the level 2q + 1 (±1 to ±7). The reference is the sign
    of each part of the 64-sample L-LTF period (zero counts as positive).
+   The unit adds the lag products ``Σa ca(n)·conj(ca(n − 64))`` of every
+   sample from the 65th after reset on into two wrapping 19-bit sums, and F
+   is the difference of the sums taken before the products of p1 + 64 and
+   before those of p1.
    ``Xa`` is kept in half levels (10 bits), so ``m`` is 20 bits and a sample
    is above threshold when ``m ≥ xc_threshold·16``; 0x0600 to 0x0800 suits
    the unit bench at 15 to 40 dB. The first peak is the largest ``m`` above

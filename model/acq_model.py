@@ -94,17 +94,44 @@ def detect(r, settings, armed_from=0):
     return None, 0.0
 
 
-QUANT_LEVELS = 2
+# cross-correlator quantizer: 5-bit codes, of which the correlator takes the top 3
+CODE_BITS = 5
+LEVEL_SHIFT = 9
+ROT_SCALE = 8
 
 
-def quantize(x, levels=None):
-    """I and Q rounded to a few levels of their rms, the cross-correlator's input."""
-    levels = QUANT_LEVELS if levels is None else levels
-    if levels == 1:
-        return np.sign(x.real) + 1j * np.sign(x.imag)
-    scale = np.sqrt(np.mean(np.abs(x) ** 2) / 2) / levels + 1e-12
-    return (np.clip(np.round(x.real / scale), -2 * levels, 2 * levels)
-            + 1j * np.clip(np.round(x.imag / scale), -2 * levels, 2 * levels))
+def derotator_samples(rot):
+    """Parts as the derotator delivers them, round(8 r) saturated to 16 bits."""
+    parts = [np.clip(np.round(ROT_SCALE * rot.real), -32768, 32767),
+             np.clip(np.round(ROT_SCALE * rot.imag), -32768, 32767)]
+    return parts[0].astype(np.int64), parts[1].astype(np.int64)
+
+
+def quantize(rot):
+    """Codes of each part, as the cross-correlator's quantizer gives them.
+
+    The shift follows a leaky average L of the four parts' ones' complement
+    magnitudes (L <- L - L/16 + sum), taken from the samples before the
+    current one, as max(0, msb(L) - 9). Returns the 5-bit codes as an integer
+    array (2 antennas, 2 parts I and Q, samples).
+    """
+    real, imag = derotator_samples(rot)
+    parts = np.stack([real[0], imag[0], real[1], imag[1]], axis=1).tolist()
+    top = (1 << (CODE_BITS - 1)) - 1
+    codes = np.zeros((len(parts), 4), dtype=np.int64)
+    level = 0
+    shift = 0
+    for n, sample in enumerate(parts):
+        codes[n] = [min(max(v >> shift, -top - 1), top) for v in sample]
+        level = level - (level >> 4) + sum((v if v >= 0 else ~v) & 0x7FFF for v in sample)
+        shift = max(0, level.bit_length() - 1 - LEVEL_SHIFT)
+    return codes.T.reshape(2, 2, -1)
+
+
+def levels(codes, bits=CODE_BITS):
+    """Complex level 2q + 1 of each part's code, or of its top bits."""
+    q = codes >> (CODE_BITS - bits)
+    return (2 * q[:, 0] + 1) + 1j * (2 * q[:, 1] + 1)
 
 
 def ltf_period():
@@ -112,10 +139,17 @@ def ltf_period():
     return np.fft.ifft(ofdm.tone_map_to_bins(ofdm.ltf_values())) * ofdm.FFT_SIZE
 
 
+def ltf_signs():
+    """Sign of each part of the L-LTF period, zero as positive."""
+    period = ltf_period()
+    return np.where(period.real < -1e-9, -1, 1) + 1j * np.where(period.imag < -1e-9, -1, 1)
+
+
 def cross_correlate(rot, start, stop):
-    """m(n) and X_a(n) over [start, stop) on quantized samples."""
-    reference = np.conj(quantize(ltf_period()))
-    q = quantize(rot)
+    """m(n), X_a(n) and the codes over [start, stop), X_a on the 3-bit codes."""
+    reference = np.conj(ltf_signs())
+    codes = quantize(rot)
+    q = levels(codes, 3)
     x = np.zeros((2, rot.shape[1]), dtype=complex)
     for antenna in range(2):
         # index n is the last sample of the 64-sample window
@@ -126,7 +160,15 @@ def cross_correlate(rot, start, stop):
     perfect = energy * (np.abs(reference) ** 2).sum()
     m[:start] = 0
     m[stop:] = 0
-    return m, x, perfect
+    return m, x, perfect, codes
+
+
+def lag_sum(codes, first):
+    """Sum over both antennas of each 5-bit level times the conjugate of the
+    level 64 samples earlier, over the 64 samples from first."""
+    q = levels(codes)
+    span = np.arange(first, first + 64)
+    return (q[:, span] * np.conj(q[:, span - 64])).sum()
 
 
 @dataclass
@@ -159,7 +201,7 @@ def receive(samples20, layout, settings=Settings(), phase=0, armed_from=0, midam
 
     # find the end of the second long-training period
     stop = min(trigger + settings.timeout, r.shape[1])
-    m, x, perfect = cross_correlate(rot, trigger, stop)
+    m, x, perfect, codes = cross_correlate(rot, trigger, stop)
     order = np.argsort(m)[::-1]
     ltf_end = None
     for peak in order[:8]:
@@ -172,9 +214,9 @@ def receive(samples20, layout, settings=Settings(), phase=0, armed_from=0, midam
     if ltf_end is None:
         return result
     result.ltf_end = ltf_end
-    # fine offset from X exactly 64 samples after the first peak
+    # fine offset from the codes of the first peak and the 63 samples after it
     first = ltf_end - 65 + int(np.argmax(m[ltf_end - 65:ltf_end - 62]))
-    fine = np.angle((x[:, first + 64] * np.conj(x[:, first])).sum()) / 64.0
+    fine = np.angle(lag_sum(codes, first)) / 64.0
     result.fine = fine
     rot = rot * np.exp(-1j * fine * (n - ltf_end))
 

@@ -38,7 +38,7 @@ module acq_xcorr #(
 
   // quantizer
   logic        code_valid;
-  logic [11:0] code;
+  logic [19:0] code;
   logic [15:0] code_index;
 
   acq_xcorr_quant u_quant (
@@ -94,6 +94,7 @@ module acq_xcorr #(
 
   // history and tap products
   logic [6*CORR_TAPS-1:0] taps;
+  logic [19:0]            lagged;
   logic                   part_valid;
   logic                   part_first;
   logic                   part_last;
@@ -111,7 +112,8 @@ module acq_xcorr #(
     .insert    (code_valid),
     .rotate    (compute),
     .code      (code),
-    .taps      (taps)
+    .taps      (taps),
+    .lagged    (lagged)
   );
 
   acq_xcorr_products #(
@@ -133,6 +135,81 @@ module acq_xcorr #(
     .odd_re     (odd_re),
     .odd_im     (odd_im)
   );
+
+  // Lag products for the fine offset: each code times the conjugate of the
+  // code 64 samples earlier, summed over both antennas into running sums
+  // that wrap. Their difference between two samples is the sum over the
+  // samples in between, which needs 19 bits. The products start once the
+  // history holds 64 samples, so the sums never take an unwritten entry.
+  logic [19:0]        lag_code;
+  logic               lag_busy;
+  logic [2:0]         lag_step;
+  logic signed [5:0]  lag_now;
+  logic signed [5:0]  lag_past;
+  logic signed [11:0] lag_product;
+  logic               lag_product_valid;
+  logic               lag_product_im;
+  logic               lag_product_negate;
+  logic [18:0]        lag_re;
+  logic [18:0]        lag_im;
+  logic [37:0]        compute_lag;
+
+  always_ff @(posedge clk)
+    if (code_valid)
+      lag_code <= lagged;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lag_busy <= 1'b0;
+      lag_step <= '0;
+    end else if (code_valid) begin
+      lag_busy <= filled[6];
+      lag_step <= '0;
+    end else if (lag_busy) begin
+      lag_busy <= lag_step != 3'd7;
+      lag_step <= lag_step + 3'd1;
+    end
+
+  // per antenna (i,i) and (q,q) into re, then (q,i) and minus (i,q) into im
+  logic [1:0] now_part;
+  logic [1:0] past_part;
+
+  assign now_part = {lag_step[2], lag_step[1] ^ lag_step[0]};
+  assign past_part = {lag_step[2], lag_step[0]};
+  assign lag_now = {code[5*now_part +: 5], 1'b1};
+  assign lag_past = {lag_code[5*past_part +: 5], 1'b1};
+
+  always_ff @(posedge clk)
+    if (lag_busy)
+      lag_product <= lag_now * lag_past;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lag_product_valid <= 1'b0;
+      lag_product_im <= 1'b0;
+      lag_product_negate <= 1'b0;
+    end else begin
+      lag_product_valid <= lag_busy;
+      lag_product_im <= lag_step[1];
+      lag_product_negate <= lag_step[1] & lag_step[0];
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lag_re <= '0;
+      lag_im <= '0;
+    end else if (lag_product_valid) begin
+      if (lag_product_im)
+        lag_im <= lag_im + (lag_product_negate ? -19'(lag_product) : 19'(lag_product));
+      else
+        lag_re <= lag_re + 19'(lag_product);
+    end
+
+  // Take the running sums with each sample before its own products, so the
+  // difference between the first peak and the pair spans p1 to p1 + 63.
+  always_ff @(posedge clk)
+    if (code_valid)
+      compute_lag <= {lag_im, lag_re};
 
   // accumulate both antennas
   logic signed [9:0] acc0_re;
@@ -159,7 +236,7 @@ module acq_xcorr #(
 
   // hold the finished correlation of one sample
   logic        result_valid;
-  logic [39:0] result;
+  logic [77:0] result;
   logic [15:0] result_index;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -170,34 +247,28 @@ module acq_xcorr #(
 
   always_ff @(posedge clk)
     if (part_valid && part_last) begin
-      result <= {sum1_im, sum1_re, sum0_im, sum0_re};
+      result <= {compute_lag, sum1_im, sum1_re, sum0_im, sum0_re};
       result_index <= compute_index;
     end
 
-  // shared multiplier: four squares per sample, eight products for the offset
-  logic              fine_busy;
-  logic              fine_issue;
-  logic [2:0]        fine_step;
+  // multiplier: four squares per sample
   logic              square_busy;
   logic [1:0]        square_step;
   logic signed [9:0] operand_a;
   logic signed [9:0] operand_b;
   logic signed [19:0] product;
 
-  logic [39:0] best_x;
-  logic [39:0] cand_x;
-  logic [39:0] pair_x;
+  logic [77:0] best_x;
+  logic [77:0] cand_x;
+  logic [77:0] pair_x;
 
   logic              square_busy_next;
   logic [1:0]        square_step_next;
-  logic              fine_busy_next;
-  logic [2:0]        fine_step_next;
-  logic              fine_issued_next;
 
   always_comb begin
     square_busy_next = square_busy;
     square_step_next = square_step;
-    if (result_valid && !fine_busy) begin
+    if (result_valid) begin
       square_busy_next = 1'b1;
       square_step_next = '0;
     end else if (square_busy) begin
@@ -215,47 +286,11 @@ module acq_xcorr #(
       square_step <= square_step_next;
     end
 
-  // Offset products, pair times conj(best): re from steps 0 to 3 and im
-  // from steps 4 to 7, in the order (i,i) (q,q) per antenna, then (q,i) and
-  // minus (i,q).
-  logic [1:0] fine_antenna;
-  logic [9:0] fine_a;
-  logic [9:0] fine_b;
-
-  assign fine_antenna = {1'b0, fine_step_next[1]};
-
-  always_comb begin
-    case ({fine_step_next[2], fine_step_next[0]})
-      2'b00: begin
-        fine_a = pair_x[20*fine_antenna +: 10];
-        fine_b = best_x[20*fine_antenna +: 10];
-      end
-      2'b01: begin
-        fine_a = pair_x[20*fine_antenna+10 +: 10];
-        fine_b = best_x[20*fine_antenna+10 +: 10];
-      end
-      2'b10: begin
-        fine_a = pair_x[20*fine_antenna+10 +: 10];
-        fine_b = best_x[20*fine_antenna +: 10];
-      end
-      default: begin
-        fine_a = pair_x[20*fine_antenna +: 10];
-        fine_b = best_x[20*fine_antenna+10 +: 10];
-      end
-    endcase
-  end
-
-  // Register the operands from the next step. The data they are taken from
-  // is already stable in the cycle before its first use, so the registers
-  // hold what the next step selects and the selects stay off the multiplier.
+  // Register the operands of the next step, so that the select stays off
+  // the multiplier.
   always_ff @(posedge clk) begin
-    if (fine_busy_next) begin
-      operand_a <= fine_a;
-      operand_b <= fine_b;
-    end else begin
-      operand_a <= result[10*square_step_next +: 10];
-      operand_b <= result[10*square_step_next +: 10];
-    end
+    operand_a <= result[10*square_step_next +: 10];
+    operand_b <= result[10*square_step_next +: 10];
   end
 
   acq_xcorr_multiply u_multiply (
@@ -269,31 +304,16 @@ module acq_xcorr #(
   logic [1:0] square_track;
   logic [1:0] square_first_track;
   logic [1:0] square_last_track;
-  logic [1:0] fine_track;
-  logic [1:0] fine_first_track;
-  logic [1:0] fine_last_track;
-  logic [1:0] fine_im_track;
-  logic [1:0] fine_negate_track;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       square_track <= '0;
       square_first_track <= '0;
       square_last_track <= '0;
-      fine_track <= '0;
-      fine_first_track <= '0;
-      fine_last_track <= '0;
-      fine_im_track <= '0;
-      fine_negate_track <= '0;
     end else begin
       square_track <= {square_track[0], square_busy};
       square_first_track <= {square_first_track[0], square_step == 2'd0};
       square_last_track <= {square_last_track[0], square_step == 2'd3};
-      fine_track <= {fine_track[0], fine_issue};
-      fine_first_track <= {fine_first_track[0], fine_step[1:0] == 2'd0};
-      fine_last_track <= {fine_last_track[0], fine_step == 3'd7};
-      fine_im_track <= {fine_im_track[0], fine_step[2]};
-      fine_negate_track <= {fine_negate_track[0], fine_step[2] & fine_step[0]};
     end
 
   // metric of one sample
@@ -450,70 +470,29 @@ module acq_xcorr #(
     else if (accept)
       ltf_end <= cand_index;
 
-  // fine offset products, one a cycle, then wait for the CORDIC
-  logic fine_issued;
-
-  assign fine_issue = fine_busy && !fine_issued;
-
-  always_comb begin
-    fine_busy_next = fine_busy;
-    fine_step_next = fine_step;
-    fine_issued_next = fine_issued;
-    if (accept && search_en) begin
-      fine_busy_next = 1'b1;
-      fine_step_next = '0;
-      fine_issued_next = 1'b0;
-    end else if (fine_issue) begin
-      fine_step_next = fine_step + 3'd1;
-      fine_issued_next = fine_step == 3'd7;
-    end else if (cordic_req && cordic_done) begin
-      fine_busy_next = 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      fine_busy <= 1'b0;
-      fine_step <= '0;
-      fine_issued <= 1'b0;
-    end else begin
-      fine_busy <= fine_busy_next;
-      fine_step <= fine_step_next;
-      fine_issued <= fine_issued_next;
-    end
-
-  logic signed [21:0] fine_re;
-  logic signed [21:0] fine_im;
-  logic [21:0]        fine_term;
-  logic [21:0]        fine_negate;
-  logic signed [21:0] fine_sum;
-
-  // Subtract a product as its complement plus a carry input, so that the
-  // negation adds no carry chain of its own in front of the accumulator.
-  assign fine_negate = {22{fine_negate_track[1]}};
-  assign fine_term = 22'(product) ^ fine_negate;
-  assign fine_sum = (fine_first_track[1] ? 22'sd0 : (fine_im_track[1] ? fine_im : fine_re)) + fine_term + 22'(fine_negate_track[1]);
+  // The offset is the angle of the lag products summed from the first peak
+  // to the sample before the pair.
+  logic [18:0] fine_re;
+  logic [18:0] fine_im;
 
   always_ff @(posedge clk)
-    if (fine_track[1]) begin
-      if (fine_im_track[1])
-        fine_im <= fine_sum;
-      else
-        fine_re <= fine_sum;
+    if (accept && search_en) begin
+      fine_re <= pair_x[58:40] - best_x[58:40];
+      fine_im <= pair_x[77:59] - best_x[77:59];
     end
 
-  // vector the offset product on the CORDIC
+  // vector the offset on the CORDIC
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       cordic_req <= 1'b0;
-    else if (fine_track[1] && fine_last_track[1])
+    else if (accept && search_en)
       cordic_req <= 1'b1;
     else if (cordic_done)
       cordic_req <= 1'b0;
 
   assign cordic_mode = 1'b0;
-  assign cordic_x = 24'(fine_re);
-  assign cordic_y = 24'(fine_im);
+  assign cordic_x = 24'(signed'(fine_re));
+  assign cordic_y = 24'(signed'(fine_im));
   assign cordic_z = '0;
 
   // The angle spans 2 pi in 2^16 and the lag is 64 samples, so the offset

@@ -6,14 +6,15 @@ module acq_xcorr_history #(
   input  logic              test_mode,
   input  logic              insert,
   input  logic              rotate,
-  input  logic [11:0]       code,
-  output logic [6*TAPS-1:0] taps
+  input  logic [19:0]       code,
+  output logic [6*TAPS-1:0] taps,
+  output logic [19:0]       lagged
 );
 
   localparam int CYCLES = (128 + TAPS - 1) / TAPS;
   localparam int ENTRIES = (CYCLES + 1) * TAPS + 2;
 
-  logic [5:0] ring [ENTRIES];
+  logic [9:0] ring [ENTRIES];
   logic       clk_ring;
 
   // The history only moves in the insert and compute cycles of a sample,
@@ -35,16 +36,21 @@ module acq_xcorr_history #(
     for (int entry = 2; entry < ENTRIES; entry++)
       ring[entry] <= ring[(entry + TAPS) % ENTRIES];
     if (insert) begin
-      ring[0] <= code[5:0];
-      ring[1] <= code[11:6];
+      ring[0] <= code[9:0];
+      ring[1] <= code[19:10];
     end else begin
       ring[0] <= ring[TAPS];
       ring[1] <= ring[TAPS + 1];
     end
   end
 
+  // the taps take the top three bits of each part's code
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    assign taps[6*tap +: 6] = ring[tap];
+    assign taps[6*tap +: 6] = {ring[tap][9:7], ring[tap][4:2]};
   end
+
+  // In the insert cycle of sample n, sample n-k sits at entry 2k + TAPS,
+  // which for k = 64 is below ENTRIES because CYCLES * TAPS >= 128.
+  assign lagged = {ring[129 + TAPS], ring[128 + TAPS]};
 
 endmodule

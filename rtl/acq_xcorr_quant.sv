@@ -5,7 +5,7 @@ module acq_xcorr_quant (
   input  logic        valid,
   input  logic [63:0] data,
   output logic        code_valid,
-  output logic [11:0] code
+  output logic [19:0] code
 );
 
   logic        sample_valid;
@@ -14,7 +14,7 @@ module acq_xcorr_quant (
   logic [3:0]  shift;
   logic [16:0] magnitude;
   logic [16:0] magnitude_next;
-  logic [11:0] code_next;
+  logic [19:0] code_next;
   logic [4:0]  leading;
 
   // register the sample beside the quantizer
@@ -37,9 +37,9 @@ module acq_xcorr_quant (
 
     assign component = sample[16*part +: 16];
     assign scaled = component >>> shift;
-    assign high = ~scaled[15] & (|scaled[14:2]);
-    assign low = scaled[15] & ~(&scaled[14:2]);
-    assign code_next[3*part +: 3] = high ? 3'b011 : (low ? 3'b100 : scaled[2:0]);
+    assign high = ~scaled[15] & (|scaled[14:4]);
+    assign low = scaled[15] & ~(&scaled[14:4]);
+    assign code_next[5*part +: 5] = high ? 5'b01111 : (low ? 5'b10000 : scaled[4:0]);
   end
 
   // sum of magnitudes, ones' complement is close enough for the level
@@ -78,13 +78,15 @@ module acq_xcorr_quant (
         leading = 5'(bit_index);
   end
 
-  // Step is about 0.4 to 0.8 of the rms of one component, near the best
-  // uniform step for eight levels on a Gaussian signal.
+  // The level is about 51 times the rms of one component, so the step is
+  // 0.05 to 0.1 of the rms and the 32 levels reach 0.8 to 1.6 times it. The
+  // top three bits of a code are the coarser code that the correlator uses,
+  // and the two below it serve the fine offset.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       shift <= '0;
-    else if (leading > 5'd7)
-      shift <= 4'(leading - 5'd7);
+    else if (leading > 5'd9)
+      shift <= 4'(leading - 5'd9);
     else
       shift <= '0;
 

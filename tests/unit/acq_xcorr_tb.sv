@@ -210,11 +210,14 @@ module acq_xcorr_tb;
   // reference quantizer and correlation, written from the unit description
   int          model_level = 0;
   int          model_shift = 0;
-  int          history_i [2][64];
-  int          history_q [2][64];
+  int          model_samples = 0;
+  int          history_i [2][65];
+  int          history_q [2][65];
   int          expected_re [2];
   int          expected_im [2];
-  logic [39:0] expected_word [logic [15:0]];
+  logic [18:0] lag_re = '0;
+  logic [18:0] lag_im = '0;
+  logic [77:0] expected_word [logic [15:0]];
   int          compared = 0;
   int          mismatches = 0;
   bit          ltf_neg_i [64];
@@ -223,10 +226,10 @@ module acq_xcorr_tb;
   function automatic int quantize(input int value, input int shift);
     int scaled;
     scaled = value >>> shift;
-    if (scaled > 3)
-      scaled = 3;
-    if (scaled < -4)
-      scaled = -4;
+    if (scaled > 15)
+      scaled = 15;
+    if (scaled < -16)
+      scaled = -16;
     return scaled;
   endfunction
 
@@ -238,7 +241,7 @@ module acq_xcorr_tb;
     int packed_result;
     magnitude = 0;
     for (int antenna = 1; antenna >= 0; antenna--) begin
-      for (int k = 63; k > 0; k--) begin
+      for (int k = 64; k > 0; k--) begin
         history_i[antenna][k] = history_i[antenna][k-1];
         history_q[antenna][k] = history_q[antenna][k-1];
       end
@@ -255,7 +258,7 @@ module acq_xcorr_tb;
     for (int b = 0; b < 21; b++)
       if (model_level[b])
         leading = b;
-    model_shift = leading > 7 ? leading - 7 : 0;
+    model_shift = leading > 9 ? leading - 9 : 0;
 
     // correlation against the conjugated reference, in half levels
     packed_result = 0;
@@ -267,8 +270,8 @@ module acq_xcorr_tb;
         int vq;
         int ci;
         int cq;
-        vi = 2 * history_i[antenna][k] + 1;
-        vq = 2 * history_q[antenna][k] + 1;
+        vi = 2 * (history_i[antenna][k] >>> 2) + 1;
+        vq = 2 * (history_q[antenna][k] >>> 2) + 1;
         ci = ltf_neg_i[63 - k] ? -1 : 1;
         cq = ltf_neg_q[63 - k] ? -1 : 1;
         re += (vi * ci + vq * cq) / 2;
@@ -277,7 +280,24 @@ module acq_xcorr_tb;
       expected_re[antenna] = re;
       expected_im[antenna] = im;
     end
-    expected_word[index] = {10'(expected_im[1]), 10'(expected_re[1]), 10'(expected_im[0]), 10'(expected_re[0])};
+    expected_word[index] = {lag_im, lag_re, 10'(expected_im[1]), 10'(expected_re[1]), 10'(expected_im[0]), 10'(expected_re[0])};
+
+    // lag sums, each level times the conjugate of the level 64 samples
+    // earlier, once 64 samples have gone before
+    if (model_samples >= 64)
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        int ni;
+        int nq;
+        int pi;
+        int pq;
+        ni = 2 * history_i[antenna][0] + 1;
+        nq = 2 * history_q[antenna][0] + 1;
+        pi = 2 * history_i[antenna][64] + 1;
+        pq = 2 * history_q[antenna][64] + 1;
+        lag_re = lag_re + 19'(ni * pi + nq * pq);
+        lag_im = lag_im + 19'(nq * pi - ni * pq);
+      end
+    model_samples++;
   endtask
 
   always @(posedge clk)
@@ -319,23 +339,18 @@ module acq_xcorr_tb;
   always @(posedge clk) begin
     if (cordic_req && cordic_done)
     begin
-      logic [39:0] w1;
-      logic [39:0] w2;
+      logic [77:0] w1;
+      logic [77:0] w2;
+      logic [18:0] re_bits;
+      logic [18:0] im_bits;
       int re;
       int im;
       w1 = expected_word[dut.best_index];
       w2 = expected_word[16'(dut.best_index + 16'd64)];
-      re = 0;
-      im = 0;
-      for (int a = 0; a < 2; a++) begin
-        int r1, i1, r2, i2;
-        r1 = int'(signed'(w1[20*a +: 10]));
-        i1 = int'(signed'(w1[20*a+10 +: 10]));
-        r2 = int'(signed'(w2[20*a +: 10]));
-        i2 = int'(signed'(w2[20*a+10 +: 10]));
-        re += r2 * r1 + i2 * i1;
-        im += i2 * r1 - r2 * i1;
-      end
+      re_bits = w2[58:40] - w1[58:40];
+      im_bits = w2[77:59] - w1[77:59];
+      re = int'(signed'(re_bits));
+      im = int'(signed'(im_bits));
       model_fine = int'($floor($atan2(real'(im), real'(re)) / PI * 32768.0 / 4.0 + 0.5));
       model_match = re == int'(signed'(cordic_x)) && im == int'(signed'(cordic_y));
     end

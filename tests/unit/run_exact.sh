@@ -49,6 +49,10 @@ run_bench acq_derotator_sincos_tb "+sincos_vectors=$WORK/sincos_exact.hex" "$RTL
 
 run_bench acq_xcorr_products_tb "+xcorr_vectors=$WORK/xcorr_exact.hex" "$RTL_DIR/acq_xcorr_products.sv"
 
+run_bench acq_xcorr_tb "" -GCORR_TAPS=12 "$RTL_DIR/acq_xcorr.sv" "$RTL_DIR/acq_xcorr_quant.sv" \
+  "$RTL_DIR/acq_xcorr_history.sv" "$RTL_DIR/acq_xcorr_products.sv" "$RTL_DIR/acq_xcorr_multiply.sv" \
+  "$RTL_DIR/acq_clock_gate.sv"
+
 run_bench acq_test_mode_tb "" "$RTL_DIR/acq_stagger.sv" "$RTL_DIR/acq_sram_1p_64x64.sv" \
   "$RTL_DIR/acq_sram_1p_256x32.sv" "$RTL_DIR/acq_sram_2p_256x32.sv" \
   "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
