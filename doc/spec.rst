@@ -1026,15 +1026,19 @@ through a mux selected by ``test_mode``. In test modes ``gain_freeze``,
 
 Each group is one subtree of the clock, rooted at an ``acq_stagger`` wrapper
 that adds the group's index times one step of delay in test modes. A step is
-one ``sg13g2_dlygate4sd3_1`` (``STAGGER_STEP`` = 1 in ``acq_core``), 0.24 to
-0.29 ns at the fast corner and 0.54 to 0.66 ns at the slow corner, so group 3
-clocks about 0.8 ns (fast) to 1.8 ns (slow) after group 0. Each shift edge
-therefore clocks one group, never more than 30% of the scan flops. The step
-must exceed one group's own clock spread, so that the edges stay apart at
-both corners. The stagger check measures each group's clock window on the
-routed layout, and the Test note gives the figures. No chain crosses a
-group. Where a chain passes from one clock tree to another
-inside a group, a lockup latch (``sg13g2_dllrq_1``) is inserted.
+three ``sg13g2_dlygate4sd3_1`` cells (``STAGGER_STEP`` = 3 in ``acq_core``),
+about 0.8 ns at the fast corner and 1.8 ns at the slow corner, so group 3
+clocks about 2.4 ns (fast) to 5.4 ns (slow) after group 0. Each shift edge
+therefore clocks one group, never more than 30% of the scan flops. A group's
+window runs from its earliest clock arrival with the 5% early derate to its
+latest with the 5% late derate, so the step must exceed one group's own
+clock spread plus a tenth of its arrival time. With the trees of run 31, one
+cell a step leaves the windows overlapping by up to 0.24 ns at the fast
+corner, and two cells leave groups 1 and 2 about 0.02 ns short. The stagger
+check measures each group's clock window on the routed layout, and the Test
+note gives the figures. No chain crosses a group. Where a chain passes from
+one clock tree to another inside a group, a lockup latch
+(``sg13g2_dllrq_1``) is inserted.
 
 The group of each unit is set by its clock connection in ``acq_core``:
 

@@ -6,12 +6,12 @@
 # clock together. Buffers in front of a select's delayed input trim each tree
 # in the test modes alone. The functional clocks never pass these buffers.
 #
-# A tree's place is its mean scan flop arrival less its group's steps, in
-# steps of its corner. The root buffers that level the groups at the slow
-# corner shrink more towards the fast corner than the wires of the trees do,
-# so no trim can level the trees at both corners. The core trees are
-# therefore levelled at the fast corner, whose step of 0.26 ns leaves far less
-# room than 0.60 ns. The ADC and host trees are then levelled with the core
+# A tree's place is its mean scan flop arrival less the delay cells of its
+# select, in delay cells of its corner. The root buffers that level the
+# groups at the slow corner shrink more towards the fast corner than the
+# wires of the trees do, so no trim can level the trees at both corners. The
+# core trees are therefore levelled at the fast corner, whose delay cell of
+# 0.26 ns leaves far less room than 0.60 ns. The ADC and host trees are then levelled with the core
 # tree of their group at both corners alike, since they share its window.
 set trim_buffer $clock_delay_buffer
 set trim_limit 24
@@ -74,17 +74,20 @@ proc corner_means {pins} {
   return $means
 }
 
-# weighted place of a tree, in steps
-proc tree_place {means group weights} {
+# Weighted place of a tree, in steps of one delay cell, less the delay
+# cells of its own select.
+proc tree_place {means select weights} {
+  set stages [dict get $::select_stages [$select getName]]
   set place 0.0
   dict for {corner weight} $weights {
     set step [dict get $::steps $corner]
-    set place [expr {$place + $weight * ([dict get $means $corner] - $group * $step) / $step}]
+    set place [expr {$place + $weight * ([dict get $means $corner] - $stages * $step) / $step}]
   }
   return $place
 }
 
 set trees {}
+set select_stages [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {u_stagger_g([0-9]+)_([a-z]+)\.u_select$} [$inst getName] -> group domain]} {
     set pins [tree_flop_pins $inst]
@@ -92,6 +95,15 @@ foreach inst [$block getInsts] {
       fail "stagger trim: no scan flop behind [$inst getName]"
     }
     lappend trees [list $group $domain $inst $pins]
+
+    # count the delay cells in front of the select
+    set stages 0
+    set driver [[[$inst findITerm A1] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_dlygate} [[[$driver getInst] getMaster] getName]]} {
+      incr stages
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    dict set select_stages [$inst getName] $stages
   }
 }
 if {[llength $trees] != $scan_group_count + 2} {
@@ -131,7 +143,7 @@ set trim_each 0.0
 proc trim_tree {tree target weights} {
   global trim_buffer trim_limit trim_each scan_group_count
   lassign $tree group domain inst pins
-  set place [tree_place [corner_means $pins] $group $weights]
+  set place [tree_place [corner_means $pins] $inst $weights]
   set input [get_pins [$inst getName]/A1]
   set added 0
   set margin [expr {$group == $scan_group_count - 1 ? 0.0 : 0.5}]
@@ -145,7 +157,7 @@ proc trim_tree {tree target weights} {
     set input [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $nets -filter "direction==output"]]]/A]
     incr added
     set before $place
-    set place [tree_place [corner_means $pins] $group $weights]
+    set place [tree_place [corner_means $pins] $inst $weights]
     if {$place <= $before} {
       fail "stagger trim: a buffer in front of [$inst getName] did not delay its tree"
     }
@@ -155,7 +167,7 @@ proc trim_tree {tree target weights} {
   }
   set means [corner_means $pins]
   puts [format "stagger trim: group %d %-4s %2d buffers, mean %.3f ns slow, %.3f ns fast, place %.3f of %.3f steps" \
-    $group $domain $added [dict get $means slow] [dict get $means fast] [tree_place $means $group $weights] $target]
+    $group $domain $added [dict get $means slow] [dict get $means fast] [tree_place $means $inst $weights] $target]
   return $place
 }
 
@@ -168,14 +180,14 @@ foreach tree $trees {
   set means [corner_means $pins]
   puts [format "stagger trim: group %d %-4s %5d flops, mean %.3f ns slow, %.3f ns fast before the trim" \
     $group $domain [llength $pins] [dict get $means slow] [dict get $means fast]]
-  set latest [expr {max($latest, [tree_place $means $group $fast_only])}]
+  set latest [expr {max($latest, [tree_place $means $inst $fast_only])}]
 }
 set core_trees [dict create]
 set behind {}
 foreach tree $trees {
   lassign $tree group domain inst pins
   if {$domain eq "core"} {
-    lappend behind [list [tree_place [corner_means $pins] $group $fast_only] $tree]
+    lappend behind [list [tree_place [corner_means $pins] $inst $fast_only] $tree]
     dict set core_trees $group $tree
   }
 }
@@ -197,7 +209,7 @@ foreach tree $trees {
     fail "stagger trim: group $group has no core tree"
   }
   set core [dict get $core_trees $group]
-  set target [tree_place [corner_means [lindex $core 3]] $group $both]
+  set target [tree_place [corner_means [lindex $core 3]] [lindex $core 2] $both]
   set place [trim_tree $tree $target $both]
   if {$place - $target > 0.25} {
     puts [format "stagger trim: group %d %s tree stays %.3f steps after the core tree" $group $domain [expr {$place - $target}]]

@@ -29,7 +29,7 @@ module acq_core #(
 
   // One delay cell per stagger step keeps the hold repair of the backward
   // paths between groups small; it still exceeds a group's clock spread.
-  localparam int STAGGER_STEP = 1;
+  localparam int STAGGER_STEP = 3;
 
   logic clk_adc_root;
   logic clk_host_root;
