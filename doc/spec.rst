@@ -343,10 +343,16 @@ After reset the receiver is disabled. Once you set the enable bit, detection
 is armed. The autocorrelator declares a detection after ``DET_PLATEAU``
 consecutive samples above the normalized threshold, sets ``gain_freeze`` and
 measures the coarse offset. The core then captures the derotated samples and
-searches the long training. When the cross-correlator finds the end of the
-second long-training period, the core applies the fine offset, replays both
-periods from the capture memories through the derotator's replay path,
-averages them and transforms the result as the kind-0 training symbol.
+searches the long training. The cross-correlator looks for two peaks of its
+metric 64 samples apart, the ends of T1 and T2, and the window of the first
+peak must match the whole long-training period. The guard interval GI2
+repeats the second half of the period, so its end gives a partial peak 64
+samples before the end of T1. Its window matches only in its newest half,
+and the whole-period test keeps the pair of GI2 and T1 out. When the
+cross-correlator finds the end of the second long-training period, the core
+applies the fine offset, replays both periods from the capture memories
+through the derotator's replay path, averages them and transforms the result
+as the kind-0 training symbol.
 
 From then on the core takes one 64-sample FFT window per symbol from the
 live sample stream. Symbol m (L-SIG is m = 0) has its window starting at

@@ -183,7 +183,8 @@ acq_xcorr #(CORR_TAPS = 16)
    ``m(n) = |X0(n)|² + |X1(n)|²`` on the quantized correlations. While
    ``search_en`` is high it finds the largest ``m`` above ``xc_threshold``
    and accepts it as the end of the second period when the largest ``m``
-   64 ± 1 samples earlier is at least half of it. ``fine_freq`` is
+   64 ± 1 samples earlier is at least half of it and its window matches the
+   whole period. ``fine_freq`` is
    ``angle(Σa Xa(p1 + 64)·conj(Xa(p1)))/64`` in NCO units (CORDIC angle / 4),
    where p1 is the first peak. The second correlation is taken exactly 64
    samples after p1, also when the second peak lies 63 or 65 samples after it.
@@ -199,10 +200,21 @@ acq_xcorr #(CORR_TAPS = 16)
    is above threshold when ``m ≥ xc_threshold·16``; 0x0600 to 0x0800 suits
    the unit bench at 15 to 40 dB. The first peak is the largest ``m`` above
    threshold, the second the largest in the window 63 to 65 samples later;
-   the pair is accepted when the first is at least half of the second and
-   the ``m`` 32 samples after the first is below half of the first, which
-   rejects the 16-periodic short training. A first peak with no accepted
-   pair is replaced by its window's largest ``m`` or dropped. ``ltf_found``
+   the pair is accepted when the first is at least half of the second, the
+   ``m`` 32 samples after the first is below half of the first, which
+   rejects the 16-periodic short training, and the first peak's window
+   matches the whole period. The window matches the whole period when the
+   magnitude of ``X`` over all 64 lags is at least the magnitude N over its
+   newest lags alone plus ``floor(N/2)``. Each magnitude is the sum of the
+   ones' complement magnitudes of the four 10-bit parts. The newest lags are
+   those of the first ``round(64 / CORR_TAPS)`` cycles, 30 at 12 taps and 32
+   at 16. A full period gives about twice the magnitude of its newest lags.
+   The partial peak at the end of GI2, whose window holds the second half of
+   the period behind the end of the short training, gives about the same, so
+   the test rejects it as a first peak, also where multipath, the short
+   training and the quantization raise it above half of the T1 peak. A first
+   peak with no accepted pair is replaced by its window's largest ``m`` or
+   dropped. ``ltf_found``
    follows ``ltf_end`` by one to two samples. Each sample is registered
    before the quantizer, and its code enters the history two cycles after
    its ``rot_valid``. CORDIC port 1 ports are

@@ -107,26 +107,46 @@ def quantize(x, levels=None):
             + 1j * np.clip(np.round(x.imag / scale), -2 * levels, 2 * levels))
 
 
+# lags of the window's newest part, the first five cycles of the chip's 12 taps
+NEWEST_LAGS = 30
+
+
 def ltf_period():
     """One 64-sample period of the L-LTF in the time domain."""
     return np.fft.ifft(ofdm.tone_map_to_bins(ofdm.ltf_values())) * ofdm.FFT_SIZE
 
 
 def cross_correlate(rot, start, stop):
-    """m(n) and X_a(n) over [start, stop) on quantized samples."""
+    """m(n), X_a(n) and X_a over the newest lags alone, over [start, stop) on quantized samples."""
     reference = np.conj(quantize(ltf_period()))
+    newest_reference = reference.copy()
+    newest_reference[:64 - NEWEST_LAGS] = 0
     q = quantize(rot)
     x = np.zeros((2, rot.shape[1]), dtype=complex)
+    newest = np.zeros((2, rot.shape[1]), dtype=complex)
     for antenna in range(2):
         # index n is the last sample of the 64-sample window
         x[antenna, 63:] = np.convolve(q[antenna], reference[::-1])[63:rot.shape[1]]
+        newest[antenna, 63:] = np.convolve(q[antenna], newest_reference[::-1])[63:rot.shape[1]]
     m = (np.abs(x) ** 2).sum(axis=0)
     energy = np.zeros(rot.shape[1])
     energy[63:] = np.convolve((np.abs(q) ** 2).sum(axis=0), np.ones(64))[63:rot.shape[1]]
     perfect = energy * (np.abs(reference) ** 2).sum()
     m[:start] = 0
     m[stop:] = 0
-    return m, x, perfect
+    return m, x, newest, perfect
+
+
+def full_period(x, newest, n):
+    """Whether the window ending at n matches in its older part as well as its newest.
+
+    A full period gives about twice the magnitude of its newest lags. The
+    partial peak at the end of GI2 gives about the same. The magnitude is
+    the sum of |re| + |im| over both antennas.
+    """
+    def magnitude(z):
+        return (np.abs(z.real) + np.abs(z.imag)).sum()
+    return magnitude(x[:, n]) >= 1.5 * magnitude(newest[:, n])
 
 
 @dataclass
@@ -159,21 +179,20 @@ def receive(samples20, layout, settings=Settings(), phase=0, armed_from=0, midam
 
     # find the end of the second long-training period
     stop = min(trigger + settings.timeout, r.shape[1])
-    m, x, perfect = cross_correlate(rot, trigger, stop)
+    m, x, newest, perfect = cross_correlate(rot, trigger, stop)
     order = np.argsort(m)[::-1]
     ltf_end = None
     for peak in order[:8]:
         if m[peak] < settings.xc_fraction * perfect[peak]:
             break
-        earlier = m[peak - 65:peak - 62].max()
-        if earlier >= m[peak] / 2:
+        first = peak - 65 + int(np.argmax(m[peak - 65:peak - 62]))
+        if m[first] >= m[peak] / 2 and full_period(x, newest, first):
             ltf_end = int(peak)
             break
     if ltf_end is None:
         return result
     result.ltf_end = ltf_end
     # fine offset from X exactly 64 samples after the first peak
-    first = ltf_end - 65 + int(np.argmax(m[ltf_end - 65:ltf_end - 62]))
     fine = np.angle((x[:, first + 64] * np.conj(x[:, first])).sum()) / 64.0
     result.fine = fine
     rot = rot * np.exp(-1j * fine * (n - ltf_end))

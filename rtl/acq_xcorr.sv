@@ -31,6 +31,7 @@ module acq_xcorr #(
   localparam int CYCLES = (128 + CORR_TAPS - 1) / CORR_TAPS;
   localparam int HALF_TAPS = (CORR_TAPS + 1) / 2;
   localparam int SUM_WIDTH = 4 + $clog2(HALF_TAPS);
+  localparam int SPLIT = (64 + CORR_TAPS / 2) / CORR_TAPS;
 
   if (CORR_TAPS < 12 || CORR_TAPS > 32) begin : g_taps_check
     $error("CORR_TAPS must be 12 to 32");
@@ -173,6 +174,47 @@ module acq_xcorr #(
       result <= {sum1_im, sum1_re, sum0_im, sum0_re};
       result_index <= compute_index;
     end
+
+  // Sum the magnitudes of the newest lags after the first SPLIT cycles, and
+  // of the whole window at result_valid. The two never fall in one cycle at
+  // the 12-cycle sample pace, so they share the adders.
+  logic        part_split;
+  logic [39:0] magnitude_parts;
+  logic [11:0] magnitude;
+  logic [11:0] newest_sum;
+  logic [12:0] newest_limit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      part_split <= 1'b0;
+    else
+      part_split <= compute && cycle == 4'(SPLIT);
+
+  assign magnitude_parts = result_valid ? result : {acc1_im, acc1_re, acc0_im, acc0_re};
+
+  // add the ones' complement magnitudes of the four parts
+  always_comb begin
+    magnitude = '0;
+    for (int part = 0; part < 4; part++)
+      magnitude = magnitude + 12'(magnitude_parts[10*part+8 -: 9] ^ {9{magnitude_parts[10*part+9]}});
+  end
+
+  always_ff @(posedge clk)
+    if (part_valid && part_split)
+      newest_sum <= magnitude;
+
+  // A full period matches in both parts of the window, so its magnitude is
+  // about twice that of the newest lags. The partial peak at the end of GI2
+  // matches in the newest lags only.
+  logic full_window;
+
+  assign newest_limit = {1'b0, newest_sum} + 13'(newest_sum[11:1]);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      full_window <= 1'b0;
+    else if (result_valid)
+      full_window <= {1'b0, magnitude} >= newest_limit;
 
   // shared multiplier: four squares per sample, eight products for the offset
   logic              fine_busy;
@@ -328,6 +370,8 @@ module acq_xcorr #(
   logic [15:0] distance;
 
   logic        best_valid;
+  logic        best_full;
+  logic        cand_full;
   logic [19:0] best_m;
   logic [15:0] best_index;
   logic        cand_valid;
@@ -376,7 +420,9 @@ module acq_xcorr #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       best_valid <= 1'b0;
+      best_full <= 1'b0;
       cand_valid <= 1'b0;
+      cand_full <= 1'b0;
       decide_end <= 1'b0;
     end else if (!search_en) begin
       best_valid <= 1'b0;
@@ -385,16 +431,20 @@ module acq_xcorr #(
     end else if (step_update) begin
       decide_end <= at_end;
       if (in_window) begin
-        if (above && (!cand_valid || above_cand))
+        if (above && (!cand_valid || above_cand)) begin
           cand_valid <= 1'b1;
+          cand_full <= full_window;
+        end
       end else if (above && (!best_valid || above_best)) begin
         best_valid <= 1'b1;
+        best_full <= full_window;
         cand_valid <= 1'b0;
       end else if (past_end) begin
         best_valid <= 1'b0;
       end
     end else if (step_decide && decide_end && !accept) begin
       best_valid <= cand_valid;
+      best_full <= cand_full;
       cand_valid <= 1'b0;
     end
 
@@ -426,9 +476,10 @@ module acq_xcorr #(
       best_x <= cand_x;
     end
 
-  // third step: accept when the first peak is at least half of the second
-  // and the metric halfway between them is below half of the first
-  assign accept = step_decide && decide_end && cand_valid
+  // third step: accept when the first peak spans a full period, is at least
+  // half of the second, and the metric halfway between them is below half of
+  // the first
+  assign accept = step_decide && decide_end && cand_valid && best_full
                   && {best_m, 1'b0} >= {1'b0, cand_m}
                   && {middle_m, 1'b0} < {1'b0, best_m};
 
