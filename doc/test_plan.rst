@@ -359,7 +359,8 @@ floorplan and scan target check              utilization as defined in the speci
                                              macro in a copy and must see the check fail
 stagger check                                in ``shift`` at slow and fast, every scan flop
 (``scripts/check_stagger.tcl``)              on a group tree, no two group clock windows
-                                             overlap, at most 30% of the scan flops per
+                                             overlap (from the earliest arrival with the
+                                             early derate to the latest with the late), at most 30% of the scan flops per
                                              group, its self-test removes the stagger in
                                              the session and must see the check fail
 scan enable check                            with ``scan_en`` changing 1.0 to 8.0 ns after
@@ -383,8 +384,24 @@ bit-exact and test-mode unit benches         FFT bins, every derotator sine and 
                                              either side, the midamble schedule in step
                                              with the symbol number over 2,100 symbols
                                              with frame settings that apply late or after
-                                             the header index wraps; a missing vector
+                                             the header index wraps, the autocorrelator
+                                             after exact zeros at DET_PLATEAU 0 to 72 and
+                                             across threshold and plateau writes, the
+                                             cross-correlator's fine offset, STATUS and
+                                             the counters under the core soft reset, SPI
+                                             reads at the minimum ``spi_sck`` timing, the
+                                             control and equalizer past 1,024 symbols and
+                                             with a late FRAME_CONFIG; a missing vector
                                              file fails
+acquisition runs of the chip bench           ``false_lock`` (echoes that lift the partial
+(``make unit-exact``)                        peak at the end of GI2), ``plateau_low``
+                                             (DET_PLATEAU 1 to 9 after exact zeros),
+                                             ``fine_first`` (first records within −25 dB
+                                             and near the frame's last ones),
+                                             ``plateau_restart`` (no detection before the
+                                             count restarted by a write can end); built
+                                             by the unit script, since the sign-off bench
+                                             takes at most 12 runs
 survivor check (``make unit-mutants``)       each answered survivor, applied by hand to a
                                              copy of the RTL, fails its unit bench
 ===========================================  ================================================

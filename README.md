@@ -80,17 +80,23 @@ cells, and the nine SRAMs take 0.498 mm2 (run 14). The function group
 (lock, design, bench, coverage and mutants) passed on it. After freeze an
 RTL change needs a reason from a report, a review or a failing test.
 
-One RTL change came after freeze. The half-band decimator was redesigned
-(commit 780bc5e), because its 15 taps gave 19.9 dB of rejection and a DC
-gain of 0.92 against the 32 dB and the gain of exactly 1 that the
-Decimator section of the specification derives. The 27 taps in units of
-1/512 give 34.5 dB and a DC gain of 1. Synthesis grows by 1,723 logic
-cells and 432 flip-flops to 57,068 and 10,320 (1.029 mm2). The function
-group passes on it (run 23's sign-off). The bench's worst EVM rises in
-several runs (`test=frames` 0.039 to 0.055, `test=residual` 0.069 to
-0.133 against its bound of 0.160), from a common phase error of up to
-0.06 rad on the first symbols after the long training. The reference
-model shows no such rise, and the cause is not yet known.
+The RTL changes after freeze, each with the failing test that is its
+reason:
+
+| change | commit | test that failed before and passes after |
+|---|---|---|
+| half-band decimator of 27 taps (19.9 dB of rejection and a DC gain of 0.92 against the Decimator section's 32 dB and 1) | 780bc5e | the model's decimator tests |
+| pilot polarity and midamble schedule follow the full symbol count past 1,024 | 51c6c86 | `acq_frame_loop_tb +test=wrap`, `acq_control_kind_tb` |
+| phase loop holds on a symbol whose pilots disagree with their expected signs (FRAME_CONFIG that applies after the NGV-LTF) | 51c6c86 | `acq_frame_loop_tb +test=late_config` |
+| pair rule: the first peak's window must match the whole long-training period (false lock on the end of T1) | e76dd2c | `acq_tb +test=false_lock` |
+| detection metric normalized by both windows, coarse offset summed from 32 samples after the plateau's start, plateau count restarted by a changed threshold or plateau | 3d04460 | `acq_tb +test=plateau_low`, `acq_tb +test=plateau_restart`, `acq_autocorr_tb` |
+| fine offset from 5-bit codes and lag-64 products (phase error on the first symbols after the long training) | b6c19b1 | `acq_tb +test=fine_first`, `acq_xcorr_tb` |
+| STATUS and the counters read their reset values while the core soft reset is held | 0c0f626 | `acq_status_reset_tb` |
+| `spi_miso` takes bit 15 from the read data in the load cycle (SPI read at the minimum `spi_sck` timing) | 9faad97 | `acq_spi_edge_tb` |
+| stagger step of three delay cells (the stagger check with the sign-off derates) | 89b459a | `make stagger-check` on run 31 |
+
+The `acq_tb` runs above are built by `tests/unit/run_exact.sh` from the
+chip testbench, because the sign-off bench takes at most 12 runs.
 
 Driving every SRAM input from a register at its pin needed no RTL change:
 the RTL already registers the write data, write enables and the estimate
