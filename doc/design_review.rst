@@ -1063,3 +1063,117 @@ checks, which find the groups from the clock trees.
        behind a clock gate.
      - the scan stitch stage
      - closed
+
+Review of the design repairs and the three-cell stagger step
+------------------------------------------------------------
+
+The repairs made after freeze (detection and coarse offset, the pair rule,
+the cross-correlator's quantizer and fine offset, the symbol count past
+1,024, the phase loop's hold, STATUS during the core soft reset, the SPI read
+timing) and the stagger step of three delay cells were reviewed by a
+reviewer given only the requirements and the changed specification, Chip
+interface and Unit interfaces. The reviewer worked cases by hand on the
+documents' numbers and with a scratch model of the cross-correlator's front
+end from the acq_xcorr entry (standard L-STF and L-LTF, two antennas, 4 to 8
+taps of exponential multipath, no decimator response, ideal derotation).
+
+These cases hold: the first crossing of the detection threshold at s + 16
+(0x0200) and s + 20 (reset value), both windows of every summed C after s,
+``coarse_set`` at about s + 161 at the defaults, ahead of the first replayed
+sample at s + 188; GI2 rejected by the whole-period test at 12 and 16 taps at
+9 dB and above; the fine offset's 64 products valid lag-64 pairs for a first
+peak from s + 224 to s + 256, and its 19-bit sums (largest part 246,016) safe;
+1,366 symbols for a 4,095-octet PSDU at 3 Mb/s, the schedule's recount of at
+most 410 cycles before the next ``eq_start``; the loop's hold on the L-LTF
+pilot values (sum 0) and its pass at a half-sample slope (0.73), 750 of 1,082
+cycles; STATUS[5] set before the first read after a soft reset; two clean
+samples of each ``spi_sck`` level for an SPI read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D20
+     - A step of three delay cells needs about 2.4 ns of added delay at
+       the fast corner and 5.4 ns at the slow corner on a single-cycle
+       path from group 0 to group 3, and a path with less ``func`` setup
+       slack keeps a test-mode hold miss. The Scan and test section still
+       priced a step at one cell.
+     - serious
+     - The section gives the three-cell figures and says such a path keeps
+       a miss. Regrouping so that no single-cycle path runs more than one
+       step forward (``acq_control`` beside the derotator) would remove
+       the cost, and is not made.
+     - test-mode hold in the sign-off (run 33)
+     - open
+   * - D21
+     - ``X`` of the cross-correlator reaches ±896 in levels, over its 10
+       bits.
+     - not a fault
+     - ``X`` is kept in half levels, so a part reaches at most
+       64 × 7 = 448 and fits its 10 bits.
+     - the cross-correlator unit bench
+     - closed
+   * - D22
+     - A changed DET_THRESHOLD or DET_PLATEAU that reaches the core late in
+       a short training (s + 130 at DET_PLATEAU 32) restarts the count, so
+       the coarse offset's sum runs into GI2 and T1 and ``coarse_set``
+       comes after the first replayed sample: the frame is lost.
+     - moderate
+     - The When requests meet row says so. A write that applies only when
+       no plateau is in progress would avoid it, and is not made.
+     - the Chip interface
+     - open
+   * - D23
+     - The Resets section says the core arms with the reset values as soon
+       as the enable bit reaches it, while the Registers table names state
+       0 "waiting for settings after a reset".
+     - moderate
+     - One behaviour, stated in both pages.
+     - none yet
+     - open
+   * - D24
+     - DET_THRESHOLD's four low bits do not take part in the test, so 0x0001
+       to 0x000F act as 0.
+     - minor
+     - State it in the register table.
+     - none yet
+     - open
+   * - D25
+     - The plateau restart counts samples "read after the write", and the
+       specification counts from when the value reaches the core, up to
+       250 ns (about 2.5 samples) later.
+     - minor
+     - Count from the value's arrival in both pages.
+     - none yet
+     - open
+   * - D26
+     - The whole-period test's newest lags are ``round(64 / CORR_TAPS)``
+       cycles, 28 to 36 lags from 12 to 32 taps; at 24 taps a T1 peak
+       gives only 1.78 against 1.5, and at 28 taps the GI2 peak 1.14.
+     - minor
+     - Exactly 32 lags, or a factor by tap count. The chip's 12 taps (30
+       lags) are not affected.
+     - the cross-correlator unit bench at 12 and 16 taps
+     - open
+   * - D27
+     - The measured table gave 301 to 302 cycles for a data symbol in the
+       equalizer; the loop's hold makes it 328. SPAN_MAX was missing from
+       what reads 0 during the core soft reset in the Resets table.
+     - minor
+     - Both corrected.
+     - the specification
+     - closed
+   * - D28
+     - The ``scan_en`` delay chain was sized for about 6 ns (run 21).
+     - minor
+     - The chain is sized by measurement; the text gives about 10 ns with
+       three cells a step (run 32's probe).
+     - the scan enable check
+     - closed

@@ -295,7 +295,9 @@ situation                                     outcome
 ============================================  =================================================
 threshold or plateau write while armed        applies at once, and a changed value restarts
                                               the plateau count, which then counts only the
-                                              samples read after the write
+                                              samples read after the write; a restart late
+                                              in a short training can move the coarse offset's
+                                              sum past it and lose that frame
 threshold or plateau write during a frame     applies when detection re-arms
 loop gain or MAX_SYMBOLS write during a       applies at a boundary
 frame

@@ -94,8 +94,9 @@ ADC domain            reset                  reset                  input FIFO w
 core domain           reset                  input FIFO read side,  reset, settings to
                                              frame aborted          defaults, counters to 0
 host domain           reset, registers to    not reset              output FIFO read side,
-                      their reset values                            STATUS[4:0] and the
-                                                                    counters read 0
+                      their reset values                            STATUS[4:0], the
+                                                                    counters and SPAN_MAX
+                                                                    read 0
 settings in the core  defaults, then resent  kept                   defaults, then resent
                                                                     at release
 ====================  =====================  =====================  =======================
@@ -384,8 +385,8 @@ over a 16-sample window, summed over both antennas (C), and normalizes C by
 the mean power of the two windows that it pairs. The power is taken over the
 32 samples before the newest one, so that it is ready when that sample
 arrives and the gain freeze budget holds. A sample is above the threshold
-when 4·|C|² is at least ``DET_THRESHOLD``/2^16 times the square of that
-32-sample power, which at the reset value 0x4000 means that |C| reaches half
+when ``4·|C|²`` is at least ``DET_THRESHOLD``/2^16 times the square of that
+32-sample power, which at the reset value 0x4000 means that ``|C|`` reaches half
 the mean window power. The Unit interfaces page gives the exact arithmetic
 under ``acq_autocorr``.
 
@@ -552,9 +553,9 @@ figure                                    measured             commit
 FFT, ``start`` to ``done``                422 cycles           56dba5a
 equalizer, ``eq_start`` to ``eq_done``,   177 to 178 cycles    504274b
 training symbol
-equalizer, ``eq_start`` to ``eq_done``,   301 to 302 cycles    504274b
+equalizer, ``eq_start`` to ``eq_done``,   328 cycles           51c6c86
 data symbol
-``symbol_cycles`` in ``test=frames``      727                  504274b
+``symbol_cycles`` in ``test=frames``      753                  4a8922c
 ``freeze_cycles`` in ``test=frames``      18                   a4e4f32
 ========================================  ===================  =======
 
@@ -1128,8 +1129,8 @@ input, which carries no ``func`` path.
 The tester changes ``scan_en`` 1.0 to 8.0 ns after a rising edge of the
 test clock. Its new value must not reach a scan enable pin before the edge
 that the old value still controls has clocked that flip-flop, and the
-latest group clocks about 6 ns after the pad edge at the slow corner
-(run 21). A chain of ``sg13g2_dlygate4sd3_1`` cells right after the
+latest group clocks about 10 ns after the pad edge at the slow corner
+with three delay cells a step (run 32's probe). A chain of ``sg13g2_dlygate4sd3_1`` cells right after the
 ``scan_en`` pad, ahead of its fanout tree, gives that delay. The shift hold
 stage sizes it from the worst hold slack over every scan enable pin at the
 slow and the fast corner, to 1.20 ns of margin at both. Setup is far from
@@ -1143,9 +1144,11 @@ the table (soft reset bits, ``host_stop``) are bounded by 7.30 ns in
 ``func`` and not timed for setup to a capture edge, so delay cells on them
 cost no ``func`` setup. The others are single-cycle paths in ``func`` and
 must keep their ``func`` setup slack after the repair. Three steps need up
-to about 0.8 ns of added delay at the fast corner on a short path, and the
-delay cells that give it take about 1.8 ns at the slow corner. The repair must not reduce ``func`` setup slack
-or IR margin, and the run records show both before and after.
+to about 2.4 ns of added delay at the fast corner on a short path, and the
+delay cells that give it take about 5.4 ns at the slow corner, so a single-cycle
+path from group 0 to group 3 with less ``func`` setup slack than that keeps a
+test-mode hold miss. The repair must not reduce ``func`` setup slack or IR
+margin, and the run records show both before and after.
 
 SRAM enables are held off in test modes by the wrappers. The shift timing
 at the pins is given in the Chip interface page, and the Test note lists the
