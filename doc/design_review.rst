@@ -1177,3 +1177,13 @@ samples of each ``spi_sck`` level for an SPI read.
        three cells a step (run 32's probe).
      - the scan enable check
      - closed
+   * - D29
+     - The documents do not say whether MAX_SYMBOLS is compared with the
+       full symbol count or the header index. At a full count of 1,100, a
+       write of 100 ends the frame at about 1,101 by the first reading and
+       at 1,124 by the second, which is what the RTL does (it compares
+       with the 10-bit index).
+     - minor
+     - State the comparison with the header index in the register table.
+     - none yet
+     - open
