@@ -766,12 +766,24 @@ module acq_tb;
     #(real'(SPI_AFTER_RESET_CYCLES) * host_period + 1.0);
   endtask
 
+  // While the core soft reset is held, STATUS shows only bit 5 and the
+  // counters and SPAN_MAX read 0 (Chip interface, Registers).
+  task automatic expect_core_reset_reads();
+    expect_register(REG_STATUS, 16'h007F, 16'h0020, "STATUS in core soft reset");
+    expect_register(REG_FRAME_COUNT, 16'hFFFF, 16'h0000, "FRAME_COUNT in core soft reset");
+    expect_register(REG_ABORT_COUNT, 16'hFFFF, 16'h0000, "ABORT_COUNT in core soft reset");
+    expect_register(REG_DROP_COUNT, 16'hFFFF, 16'h0000, "DROP_COUNT in core soft reset");
+    expect_register(REG_SPAN_MAX, 16'hFFFF, 16'h0000, "SPAN_MAX in core soft reset");
+  endtask
+
   task automatic soft_reset(input logic [15:0] bits, input logic [15:0] control);
     mark_lost($realtime, $realtime + 16000.0);
 
     // allow the cut from the start of the write until the reset has acted
     reset_window = 1'b1;
     spi_write(REG_CONTROL, control | bits);
+    if ((bits & CONTROL_CORE_RESET) != 16'd0)
+      expect_core_reset_reads();
     spi_write(REG_CONTROL, control);
     reset_window = 1'b0;
     if ((bits & CONTROL_CORE_RESET) != 16'd0)
@@ -995,11 +1007,47 @@ module acq_tb;
       fail($sformatf("gain_freeze rose %0d times for %0d frames", freeze_rises, frame_total));
   endtask
 
+  // Frame 0 gets two FRAME_CONFIG writes. The first asks for a midamble every
+  // 16 symbols, and the second brings the case's period of 4 at the boundary
+  // that ends the first NGV training symbol. The schedule is then worked out
+  // again from the index, so the records keep the case's kinds and tone
+  // counts (Chip interface, When requests meet).
   task automatic run_residual();
+    int  first;
+    real earliest;
+    real latest;
     load_case("residual");
+    if (!fr_config[0][0] || fr_config[0][2:1] != 2'd0)
+      fail("residual frame 0 is not set for a midamble every 4 symbols");
+    first = int'(fr_config[0][15:8]);
+    config_rule[0] = 0;
     start_chip(200.0);
     configure();
-    play_and_wait();
+    fork
+      play_and_wait();
+      begin
+        wait (playing);
+
+        // period 16 once the frame is in its symbols
+        while ($realtime < window_end_time(0, 0) + BOUNDARY_LAG_MAX_NS)
+          @(posedge clk_host);
+        spi_write(REG_FRAME_CONFIG, {fr_config[0][15:3], 2'd2, 1'b1});
+        note($sformatf("FRAME_CONFIG %04h for frame 0", {fr_config[0][15:3], 2'd2, 1'b1}));
+        if (last_csn_rise > window_end_time(0, first - 1) - SETTINGS_ARRIVAL_NS)
+          fail("first FRAME_CONFIG of frame 0 written too late");
+
+        // the case's period, applied at the boundary after symbol first
+        earliest = window_end_time(0, first - 1) + BOUNDARY_LAG_MAX_NS;
+        latest = window_end_time(0, first) - SETTINGS_ARRIVAL_NS;
+        while ($realtime < (earliest + latest) / 2.0 - 50.0 * spi_half)
+          @(posedge clk_host);
+        spi_write(REG_FRAME_CONFIG, 16'(fr_config[0]));
+        note($sformatf("FRAME_CONFIG %04h for frame 0 after symbol %0d", fr_config[0], first));
+        if (last_csn_rise < earliest || last_csn_rise > latest)
+          fail($sformatf("second FRAME_CONFIG of frame 0: spi_csn rose at %.0f ns, allowed %.0f to %.0f ns",
+                         last_csn_rise, earliest, latest));
+      end
+    join
     drain(2000);
     final_checks(1'b1);
   endtask
@@ -1361,7 +1409,7 @@ module acq_tb;
     expect_register(REG_CONTROL, 16'hFFFF, 16'h0000, "CONTROL after writing its empty bits");
     spi_write(REG_CONTROL, CONTROL_CORE_RESET);
     wait_host(20);
-    expect_register(REG_STATUS, 16'h0060, 16'h0020, "STATUS in core soft reset");
+    expect_register(REG_STATUS, 16'h007F, 16'h0020, "STATUS in core soft reset");
     spi_write(REG_CONTROL, CONTROL_ADC_RESET);
     wait_host(20);
     expect_register(REG_STATUS, 16'h0060, 16'h0040, "STATUS in ADC soft reset");
