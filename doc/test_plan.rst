@@ -42,7 +42,10 @@ run                     content                                                 
                         frame at 60 dB SNR held to an EVM allowance of 0.013
 ``test=residual``       residual offset across eight midambles, EVM after each     R2, M5, case 5
                         midamble within the bound of the others, then two
-                        frames from transmitters with offsets of opposite sign
+                        frames from transmitters with offsets of opposite sign.
+                        The first frame takes FRAME_CONFIG with a period of 16,
+                        then its own period of 4 at the boundary after its
+                        NGV-LTF, and every record keeps its kind and tone count
 ``test=drift``          a long 802.11p frame (60 data symbols at 120 ppm, 0.59     case 3, C6
                         samples of drift), then a long 802.11bd frame at
                         −120 ppm with a midamble every 16 symbols, set with
@@ -58,7 +61,9 @@ run                     content                                                 
 ``test=resets``         an ADC soft reset, a core soft reset and ``rst_n`` at its  R8, case 4, C11
                         minimum length, each alone in the middle of a frame,
                         an SPI access in the first cycle after ``rst_n``, and
-                        frames received after each reset
+                        frames received after each reset. While the core soft
+                        reset is held, STATUS reads only bit 5 and the counters
+                        and SPAN_MAX read 0
 ``test=reset_sweep``    random traffic and register writes as a random start       R8, case 4
                         state, ``rst_n`` at its minimum length at each of 14
                         core-cycle offsets over one FIFO transfer, soft resets

@@ -1028,7 +1028,7 @@ module acq_tb;
       begin
         wait (playing);
 
-        // period 16 once the frame is in its symbols
+        // ask for period 16 once the frame is in its symbols
         while ($realtime < window_end_time(0, 0) + BOUNDARY_LAG_MAX_NS)
           @(posedge clk_host);
         spi_write(REG_FRAME_CONFIG, {fr_config[0][15:3], 2'd2, 1'b1});
@@ -1036,7 +1036,7 @@ module acq_tb;
         if (last_csn_rise > window_end_time(0, first - 1) - SETTINGS_ARRIVAL_NS)
           fail("first FRAME_CONFIG of frame 0 written too late");
 
-        // the case's period, applied at the boundary after symbol first
+        // apply the case's period at the boundary after symbol first
         earliest = window_end_time(0, first - 1) + BOUNDARY_LAG_MAX_NS;
         latest = window_end_time(0, first) - SETTINGS_ARRIVAL_NS;
         while ($realtime < (earliest + latest) / 2.0 - 50.0 * spi_half)
