@@ -430,7 +430,9 @@ if {!$route_phase} {
   # Repair functional setup, then hold at both corners.
   step "repairing setup in func"
   keep_clock_path 1
-  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 100
+  # Buffer removal merges nets, and run 33's incremental global router
+  # stopped on one such merge (GRT-0013, a net not in its structures).
+  repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 100 -skip_buffer_removal
   keep_clock_path 0
 
   # Take out rebuffer chains and buffer their nets again. The merged nets
