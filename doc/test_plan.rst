@@ -361,7 +361,10 @@ floorplan and scan target check              utilization as defined in the speci
                                              orientations R0 or MX, 8 chains within 2%,
                                              group shares at most 30%, routing layers
                                              Metal1 to TopMetal2, its self-test rotates one
-                                             macro in a copy and must see the check fail
+                                             macro in a copy and must see the check fail;
+                                             a miss that signoff/pending lists under
+                                             ``floorplan-ITEM`` is reported open, and such
+                                             a row with nothing failing under it fails
 stagger check                                in ``shift`` at slow and fast, every scan flop
 (``scripts/check_stagger.tcl``)              on a group tree, no two group clock windows
                                              overlap (from the earliest arrival with the

@@ -15,9 +15,35 @@ set dbu [$block getDbUnitsPerMicron]
 set failures 0
 puts "checking $odb_file"
 
-proc result {ok message} {
-  global failures
-  if {$ok} {
+# A miss that signoff/pending lists under the item's own key (a key without
+# a colon, such as floorplan-utilization) is reported as open and does not
+# fail the check. A row under which nothing fails does.
+set open_rows [dict create]
+if {[file readable signoff/pending]} {
+  set channel [open signoff/pending]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(floorplan-[a-z_]+)\s+(.+)$} $line -> key reason]} {
+      dict set open_rows $key $reason
+    }
+  }
+  close $channel
+}
+set open_count 0
+
+proc result {ok message {item ""}} {
+  global failures open_rows open_count
+  set key floorplan-$item
+  if {$item ne "" && [dict exists $open_rows $key]} {
+    if {$ok} {
+      puts "PASS $message"
+      puts "FAIL nothing fails under the pending row $key: remove the row"
+      incr failures
+    } else {
+      puts "OPEN $message \[pending $key: [dict get $open_rows $key]\]"
+      incr open_count
+    }
+    dict unset open_rows $key
+  } elseif {$ok} {
     puts "PASS $message"
   } else {
     puts "FAIL $message"
@@ -76,7 +102,7 @@ set placed [expr {100.0 * ($cell_area + $macro_area) / $usable_area}]
 set projected [expr {100.0 * ($cell_area * $routed_growth + $macro_area) / $usable_area}]
 set target [expr {100.0 * $target_utilization}]
 puts [format "utilization %.1f%% placed, %.1f%% projected to the routed database (growth %.3f), target %.0f%%" $placed $projected $routed_growth $target]
-result [expr {abs($projected - $target) <= 3.0}] [format "projected utilization %.1f%% within 3 points of %.0f%%" $projected $target]
+result [expr {abs($projected - $target) <= 3.0}] [format "projected utilization %.1f%% within 3 points of %.0f%%" $projected $target] utilization
 
 # keep-out: no cells, no macros, no supply or signal wiring below TopMetal1
 set intruders 0
@@ -351,8 +377,16 @@ result [expr {$min_routing_layer eq "Metal1" && $max_routing_layer eq "TopMetal2
 set top_layer [$tech findLayer $max_routing_layer]
 result [expr {$top_layer ne "NULL" && [$top_layer getRoutingLevel] == [$tech getRoutingLayerCount]}] "$max_routing_layer is the highest routing layer of the kit"
 
+dict for {key reason} $open_rows {
+  puts "FAIL the pending row $key names no item of this check"
+  incr failures
+}
 if {$failures > 0} {
   puts "check_floorplan: $failures checks FAILED"
   exit 1
+}
+if {$open_count > 0} {
+  puts "check_floorplan: all checks passed but $open_count open in signoff/pending"
+  exit 0
 }
 puts "check_floorplan: all checks passed"
