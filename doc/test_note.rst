@@ -177,28 +177,30 @@ stagger. It passes only if the check then fails on overlapping windows.
 Note that this self-test proves little while the real layout fails in the
 same way.
 
-These figures are from ``make stagger-check`` in run 27's ``make
-signoff`` (stages of 6a32d1e, ECO and sign-off of 4ccca36) on its routed
+These figures are from ``make stagger-check`` in run 33's ``make
+signoff`` (stages of 4a8922c, ECO and sign-off of 0ca5591) on its routed
 database and SPEF. Times are in ns after the rising edge at the
-``clk_core`` pin.
+``clk_core`` pin, each window from the earliest arrival with the early
+derate to the latest with the late derate.
 
 =====  =====  =====  =====  ==============  ======  ==============  ======
 group  edge   flops  share  slow window     spread  fast window     spread
 =====  =====  =====  =====  ==============  ======  ==============  ======
-0      rise   2,568  25.0%  3.49 to 4.11    0.62    1.56 to 1.91    0.36
-1      rise   2,567  25.0%  4.44 to 4.75    0.31    2.00 to 2.19    0.19
-2      rise   2,568  25.0%  5.03 to 5.49    0.47    2.20 to 2.51    0.31
-3      rise   2,554  24.9%  5.85 to 6.44    0.59    2.56 to 2.80    0.24
-3      fall   13     0.1%   27.32 to 27.32  0.00    23.17 to 23.17  0.00
+0      rise   2,778  25.0%  2.89 to 3.95    1.05    1.27 to 1.86    0.59
+1      rise   2,777  25.0%  4.90 to 5.84    0.94    2.16 to 2.67    0.51
+2      rise   2,778  25.0%  6.24 to 7.50    1.26    2.75 to 3.45    0.69
+3      rise   2,764  24.9%  8.19 to 9.82    1.63    3.57 to 4.31    0.74
+3      fall   13     0.1%   29.79 to 30.99  1.20    24.17 to 24.70  0.53
 =====  =====  =====  =====  ==============  ======  ==============  ======
 
-The step of one delay cell and its trim buffers is 0.63 ns at the slow
-corner and 0.28 ns at the fast corner. Every window is apart at both
-corners, and each edge clocks at most 25.0% of the scan flops, so the check
-passes at both. The smallest gaps are 0.273 ns at slow (groups 1 and 2)
-and 0.009 ns at fast (groups 1 and 2); with the same trees the windows
-would come apart from a step of 0.359 ns (slow) and 0.266 ns (fast), so the
-fast corner has almost no margin.
+A step is three delay cells, 0.600 ns each at the slow corner and 0.261 ns
+at the fast corner. Every window is apart at both corners, and each edge
+clocks at most 25.0% of the scan flops, so the check passes at both. The
+smallest gaps are 0.398 ns at slow (groups 1 and 2) and 0.085 ns at fast
+(groups 1 and 2); with the same trees the windows would come apart from a
+step of 0.202 ns a cell at slow and 0.176 ns at fast. On run 31's layout,
+with one cell a step, the same check failed at both corners (overlaps of up
+to 0.239 ns at fast).
 
 In run 25 (trees of 3e90a61) the fast windows of groups 0 and 1, 1 and 2,
 and 2 and 3 overlapped by 0.045, 0.054 and 0.109 ns, and merged made one
