@@ -197,8 +197,8 @@ A step is three delay cells, 0.600 ns each at the slow corner and 0.261 ns
 at the fast corner. Every window is apart at both corners, and each edge
 clocks at most 25.0% of the scan flops, so the check passes at both. The
 smallest gaps are 0.398 ns at slow (groups 1 and 2) and 0.085 ns at fast
-(groups 1 and 2); with the same trees the windows would come apart from a
-step of 0.202 ns a cell at slow and 0.176 ns at fast. On run 31's layout,
+(groups 1 and 2), so a group step could be that much shorter with the same
+trees. On run 31's layout,
 with one cell a step, the same check failed at both corners (overlaps of up
 to 0.239 ns at fast).
 
