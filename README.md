@@ -14,63 +14,73 @@ Tcl flow under make.
 
 ![routed acq_chip](runs/routed.png)
 
-The picture is the routed design of run 27 on the outline fixed at RTL
+The picture is the routed design of run 33 on the outline fixed at RTL
 freeze (die 2,706.48 um, 7.325 mm2), with the macros placed from the data
 flow: the FFT banks in two rows on the south edge, the estimate banks facing
 each other across the equalizer, the capture memories on the west edge
 100 um clear of both estimate banks, every SRAM input driven from its pin.
 The design is **not signed off**. Release 1.0 (see the release notes) was
-cut from run 25; run 27 is the newest full sign-off and closes functional
-setup at every corner, with the misses listed below.
+cut from run 25. Run 33 is the newest full sign-off: the first layout of the
+design repairs listed under RTL freeze and of the three-cell stagger step,
+laid out once.
 
 ## Targets and measured figures
 
-Run 27 is `make signoff` in a clean clone (build folder under
-`/var/cache`, `FLOW_CPUS=0-9 FLOW_THREADS=10 SIGNOFF_CORES=10`). Stages 1
-to 10 ran with the content of 6a32d1e; the make was restarted twice as the
-ECO began, and the ECO, the final stages and the sign-off ran at 4ccca36
-(the run record gives the reason). Its sign-off report is
-`build/signoff/full`, with the shift workload in `build/signoff/shift` and
-the project's scripts in `build/make.log`; the Sign-off results page gives
-the figures by mode and corner. Its verdict:
+Run 33 is `make signoff` in a clean clone (build folder under
+`/var/cache`). Stages 1 to 10 ran at 4a8922c with `FLOW_CPUS=0-9
+FLOW_THREADS=10`. The first ECO stopped with GRT-0013, and the make was
+started again from the ECO at 0ca5591 with `FLOW_CPUS=0-13 FLOW_THREADS=14
+SIGNOFF_CORES=14`; the sign-off ran at 5dc6d98, whose changes after 0ca5591
+are the testbench, the documents, the pending list and the floorplan
+check's reading of it. Its sign-off report is `build/signoff/full`, with
+the shift workload in `build/signoff/shift` and the project's scripts in
+`build/make2.log`; the Sign-off results page gives the figures by mode and
+corner. Its verdict:
 
-    SIGNOFF FAIL acq_chip-frames (not signed off): 24 passed; failed: antenna;
-    open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
-    levels, faults, record
+    SIGNOFF FAIL acq_chip-frames (not signed off): 26 passed; failed: slack,
+    clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every one of the project's own scripts passed on run 27 (floorplan and scan
-check, scan shift simulation, stagger check at slow and fast, scan enable
-check at slow and fast, four-state reset check, each with its failing
-copy). Run 25 (3e90a61) is given where it shows what changed.
+Slack and clocks failed on items that the pending list did not hold at the
+run (functional setup at slow, the `func` port skew of clk_adc, and the test
+modes' port skew of clk_core at fast) besides the listed test-mode hold and
+port skew; `signoff/pending` now lists every failing item with its run 33
+figure.
 
-| target | required | measured, run 27 | run 25 |
+Every one of the project's own scripts passed on run 33 (scan shift
+simulation, stagger check at slow and fast, scan enable check at slow and
+fast, four-state reset check, each with its failing copy), except the
+floorplan check's utilization, which it reports as open under its pending
+row. Run 27 (6a32d1e and 4ccca36, the RTL before the repairs and one delay
+cell a stagger step) is given where it shows what changed.
+
+| target | required | measured, run 33 | run 27 |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | passes: +0.199 ns (worst `u_fft.step[0]` to `u_fft.digit_q_two[7]`); typical +1.817, fast +2.382; the flow's own extraction after the ECO read -0.009 ns; global route -0.644 ns, detailed route extracted -0.097 ns | -0.438 ns, 73 endpoints |
-| hold in `func` | not negative at every corner | passes: +0.179 slow, +0.164 typical, +0.092 fast | passes |
-| hold in `shift` and `capture` | not negative at every corner | -0.566 ns slow (9 endpoints), -0.384 ns typical (9), -0.319 ns fast (12), from `u_control.nco_clear` and `fine_set` to `u_derotator.step` | -0.819 ns slow (22) |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 pin over slew (`u_cap0` `A_DIN[1]` 0.6056 ns against 0.5952) and 1 over capacitance (`u_cap1` `A_DOUT[2]` 65.37 fF against 64) at slow; fanout passes | 10 slew, 2 capacitance, 1 fanout |
-| clocks | port skew and clock slew within the specification's limits | clk_core port skew in shift and capture 2.235 ns (1.2) at slow, from the scan groups (design review D14); 1 clock pin at 157.5 ps at typical (150); func port skew passes for every clock | 1.488 ns; 5 pins, 172 ps |
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | **fails**: -0.184 ns on 2 of 22,901 endpoints (`u_cordic.z[13]` to `z[14]`); typical +1.929, fast +2.403; the flow's own extraction after the ECO read -0.280 ns, global route -0.664 ns, detailed route extracted -0.091 ns | +0.199 ns |
+| hold in `func` | not negative at every corner | passes: +0.278 slow, +0.165 typical, +0.059 fast | passes |
+| hold in `shift` and `capture` | not negative at every corner | **fails**: -5.475 ns slow (503 endpoints), -3.103 ns typical (512), -1.996 ns fast (528); paths from earlier scan groups to later ones, such as `adc_data[10]` to `u_adc_capture.cap_q[10]` and `u_control.fine_ref` to `u_derotator`, that need up to 5.4 ns of delay at slow with three cells a step (design review D20) | -0.566 ns slow (9) |
+| slew, capacitance, fanout | Liberty and SDC limits | passes in every mode and corner | 1 slew and 1 capacitance pin over |
+| clocks | port skew and clock slew within the specification's limits | **fails**: clk_core port skew in shift and capture 4.226 ns slow, 2.649 typical, 1.717 fast (1.2), from the scan groups (design review D14); clk_adc port skew in `func` 0.767 ns at slow (0.75, design review D15); clock slew passes | 2.235 ns slow; 1 clock pin at 157.5 ps |
 | routing | no violation, every net routed | passes | passes |
-| antennas | no violation | 1 net (`net39644` on Metal2 at a hold buffer, ratio 300 against 200) | passes |
-| DRC | no marker | passes: every rule of the kit's deck and every density rule | passes |
+| antennas | no violation | passes | 1 net |
+| DRC | no marker | passes: every rule of the kit's deck and every density rule (the bond pads' Pad.fR markers against the kit's I/O cells are noted and not counted by the sign-off) | passes |
 | LVS | clean | passes | passes |
-| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.773% on VDD (9.28 mV) and 0.731% on VSS, `shift` 0.304% | 0.894% |
-| power | reported | 101.6 mW in `frames`, 45.2 mW in `shift` at 25 MHz (typical) | 115.1, 48.4 mW |
-| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | 2,706.48 um square (7.325 mm2), core 1,995.84 um; 53.1% on the routed database by the specification's count (floorplan check) | 53.8% |
-| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every item of the floorplan check passes on the routed database | passes |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 57,068 logic cells and 10,320 flip-flops at synthesis; 67,368 cells by the size check's count (buffers and ties aside), 90,373 placed by the sign-off's count; size check passes | 83,539 placed |
+| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.87% on VDD (10.4 mV) and 0.81% on VSS, `shift` 0.331% on VDD (3.97 mV) | 0.773%, 0.304% |
+| power | reported | 114.5 mW in `frames`, 48.7 mW in `shift` at 25 MHz (typical) | 101.6, 45.2 mW |
+| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | die 2,706.48 um square (7.325 mm2), core 1,995.84 um; **misses** utilization: 56.7% on the routed database by the specification's count (floorplan check, open in `signoff/pending`) | 53.1% |
+| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every other item of the floorplan check passes on the routed database | passes |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 59,314 logic cells and 11,160 flip-flops at synthesis; size check passes | 57,068 and 10,320 |
 | SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | the same |
-| scan chains | 8, within 2% | 1,283 to 1,284 flip-flops (0.08%), 53 lockup latches | the same |
-| scan groups | each staggered shift edge clocks at most 30% of scan flops | passes at slow and fast: windows apart (smallest gap 0.273 ns slow, 0.009 ns fast), 25.0% per edge | fails at fast |
-| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.030 ns slow, +0.914 ns fast; setup +9.68 ns | hold -0.485 ns |
+| scan chains | 8, within 2% | 1,387 to 1,389 flip-flops (0.14%) | 1,283 to 1,284 |
+| scan groups | each staggered shift edge clocks at most 30% of scan flops, windows from early-derated to late-derated arrival | passes at slow and fast: windows apart (smallest gap 0.398 ns slow, 0.085 ns fast), 25.0% per edge | fails at both corners with the derated check (run 31, same trees) |
+| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.537 ns slow, +1.088 ns fast; setup +9.03 ns | passes |
 | scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the final netlist, and the broken-chain copy fails | passes |
-| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 727 | 727 |
+| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 753 | 727 |
 | gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 |
 | chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the 24 gate-level items on the synthesized and final netlists | passes |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.2% lines, 98.6% branches; mutants 90% and 70% in control, pass | pass |
+| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants 86.7% overall and 70% in control (the bar), pass | pass |
 | equivalence, `rtl`, crossings, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass |
 | four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes |
-| hand-off views | build and load | every view of run 27 loads back (`scripts/check_views.sh` on run 27's views folder) | passes |
+| hand-off views | build and load | every view of run 33 loads back (`scripts/check_views.sh` on run 33's views folder) | passes |
 
 ## RTL freeze
 
@@ -106,52 +116,49 @@ pins.
 
 ## Status
 
-What is open, with run 27's figures (`signoff/pending` lists each item):
+What is open, with run 33's figures (`signoff/pending` lists each item
+under the sign-off item that misses):
 
-* Shift and capture hold miss by 0.566 ns at slow on 9 endpoints (0.319 ns
-  at fast on 12), from `u_control.nco_clear`, `fine_set` and `coarse_set`
-  (scan group 0) to `u_derotator.step` (group 3), three stagger steps
-  apart. Their
-  endpoints lack the functional setup slack for a delay cell, and the
-  ECO's delay cells mend other branches of the same cone. Attempts: delay
-  cells at the endpoints (run 25, taken out for functional setup), on the
-  path's pins nearest the endpoint (runs 26 and 27), nearest the launching
-  register (run 28, -0.853 ns, not kept), and smaller cells at the
-  endpoint over five rounds (run 29, -0.679 ns in the flow, not kept). From
-  905e7cf the group balance step hangs the three launching control
-  flip-flops on group 3's clock, which leaves the function and `func`
-  timing as they are and puts the three steps on their own inputs, where
-  there is setup slack (design review D16 to D19). The flow probe of run 30
-  shows the derotator paths closed after its ECO, with only two scan-input
-  paths into chain heads left (-0.71 and -0.35 ns at slow), but its ECO's
-  reroute after DRT-1231 ended with 23,377 router violations, so it has no
-  sign-off. The commits from 905e7cf on are therefore not those of the
-  table above, which is run 27's at 4ccca36.
-* Clock port skew in the test modes, 2.235 ns against 1.2 at slow: the
-  port registers sit in all four scan groups, three stagger steps apart
-  (design review D14, with its fix, an RTL and scan stitch change). One
-  clock pin is at 157.5 ps at typical against 150.
-* Two SRAM pins just over their limits: `u_cap0` `A_DIN[1]` at 0.6056 ns
-  of slew (0.5952), driven by a test-mode hold delay cell, and `u_cap1`
-  `A_DOUT[2]` driving 65.37 fF (64). A 10% margin in the ECO's slew repair
-  did not reach them (run 29): the repair neither resizes a delay cell nor
-  buffers a macro output.
-* One antenna violation, `net39644` on Metal2 at a hold buffer (ratio 300
-  against 200), left after the ECO's two antenna rounds.
-* The ECO's detailed router can stop with DRT-1231 on pins that the edits
-  did not touch, and the flow then reroutes the whole design from its
-  global routes. That reroute ended clean in run 27 (14 minutes) and with
-  23,377 violations in run 30; routing only the named pins' nets again was
-  worse (run record of run 27). It is open.
-* Functional setup passes at every corner from run 27 on. The causes were
-  the flow's nominal wire capacitance at both corners (sign-off scales it
-  by 1.12 at slow) and weak drivers on nets that the router took round the
-  macros; both are fixed in the flow (see the specification's Timing plan).
-* The stagger windows and the scan enable timing pass at both corners
-  (run 27), and so does every floorplan, scan and reset check.
-* The landing checks passed on a clean clone of 13f1198 with an empty
-  environment in 1,068 s on ten cores (`FLOW_CPUS=0-9 SIGNOFF_CORES=10`);
-  later commits change only documents.
+* Functional setup misses by 0.184 ns at slow on 2 endpoints in the
+  CORDIC's angle register (`u_cordic.z[13]` to `z[14]`). Run 27 passed by
+  0.199 ns; run 33's ECO placed about 1,950 test-mode hold delay cells on
+  pins with setup slack, and the routed result lost the margin.
+* Shift and capture hold miss by 5.475 ns at slow (503 endpoints) and
+  1.996 ns at fast (528). With three delay cells a stagger step a
+  single-cycle path from group 0 to group 3 needs up to 5.4 ns of added
+  delay at slow, and the paths from the control unit into the derotator,
+  and from the ADC pins into the capture registers of the last group, keep
+  too little functional setup slack for it (design review D20). The ECO's
+  path mending adds one delay cell a round in three rounds (835, 727 and
+  613 endpoints missing). Regrouping so that no single-cycle path runs more
+  than one step forward would remove the cost, and is not made.
+* Clock port skew in the test modes, 4.226 ns against 1.2 at slow: the port
+  registers sit in all four scan groups, now three cells a step apart
+  (design review D14, with its fix, an RTL and scan stitch change). The
+  `func` port skew of clk_adc is 0.767 ns against 0.75 at slow (D15): the
+  falling-edge capture registers behind the pad's slow fall.
+* Core utilization is 56.7% on the routed database against 53% within 3
+  points. The design repairs added 0.06 mm2 of standard cells at synthesis,
+  most of it the two extra code bits of the cross-correlator's history, and
+  the three-cell stagger 4,075 test-mode hold buffers, on the die that the
+  specification's die goal fixes.
+* The stagger windows pass at both corners with the derated check (run
+  33), and so do the scan enable timing, the scan shift simulation and the
+  four-state reset check. One delay cell a step failed the same check on
+  run 31 at both corners.
+* The ECO's detailed router still meets DRT-1231 on pins that the edits did
+  not touch (7 pins in run 33, 3 in run 31). The ECO now routes in fresh
+  processes, and the full reroute after the error ended clean in both runs
+  (611 s and 940 s); run 30's reroute in the same process had ended with
+  23,377 violations.
+* The control mutants pass at exactly the bar (14 of 20, 70%); the six
+  survivors in control change nothing at the pins or only the timing of
+  the long-training end by a sample, by a reading of the RTL recorded in
+  the run record of run 33.
+* The landing checks passed on a clean clone of 5dc6d98 with an empty
+  environment in 1,619 s on five cores shared with run 33's sign-off
+  (`FLOW_CPUS=10-14 SIGNOFF_CORES=5`); later commits change only
+  documents and records.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
