@@ -155,10 +155,9 @@ under the sign-off item that misses):
   survivors in control change nothing at the pins or only the timing of
   the long-training end by a sample, by a reading of the RTL recorded in
   the run record of run 33.
-* The landing checks passed on a clean clone of 5dc6d98 with an empty
-  environment in 1,619 s on five cores shared with run 33's sign-off
-  (`FLOW_CPUS=10-14 SIGNOFF_CORES=5`); later commits change only
-  documents and records.
+* The landing checks passed on a clean clone of 7a591cf with an empty
+  environment in 1,230 s on ten cores (`FLOW_CPUS=0-9 SIGNOFF_CORES=10`);
+  later commits change only records.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
