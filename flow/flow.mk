@@ -85,7 +85,7 @@ $(FLOW_DIR)/6_1_global_place.inputs: $(FLOW_DIR)/5_scan_replace.odb flow/global_
 $(FLOW_DIR)/6_1_global_place.odb: $(FLOW_DIR)/6_1_global_place.inputs
 	$(call run_stage,6_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_DIR)/6_2_scan_stitch.inputs: $(FLOW_DIR)/6_1_global_place.odb flow/scan_stitch.tcl flow/sram_registers.tcl flow/group_balance.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/6_2_scan_stitch.inputs: $(FLOW_DIR)/6_1_global_place.odb flow/scan_stitch.tcl flow/sram_registers.tcl flow/group_balance.tcl flow/group_assign.py $(FLOW_COMMON) FORCE
 	$(input_stamp)
 $(FLOW_DIR)/6_2_scan_stitch.odb: $(FLOW_DIR)/6_2_scan_stitch.inputs
 	$(call run_stage,6_2_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)

@@ -1,13 +1,16 @@
 # Scan group balance
 
 # Two chains go in each group, so equal chains need equal groups, which whole
-# units cannot give. Core flip-flops at the boundary between two neighbouring
-# groups therefore move from one group clock net to the other. Every core group
-# clock is clk_core through one mux in func mode, so function and func timing
-# stay the same. Only the shift stagger of the moved flip-flops changes.
+# units cannot give. Core flip-flops therefore move from one group clock net
+# to another. Every core group clock is clk_core through one mux in func
+# mode, so function and func timing stay the same, and only the shift
+# stagger of the moved flip-flops changes. A link whose capturing flip-flop
+# clocks in a later group than its launching one needs hold delay for each
+# step between them, and that delay lands on func paths too. The moves are
+# chosen by group_assign.py to leave as few such steps as it can find.
 # ADC and host flip-flops, synchronizer stages, the reset controllers, the
-# pulse synchronizer and flip-flops behind a clock gate, inverter or delay cell
-# never move.
+# pulse synchronizer and flip-flops behind a clock gate, inverter or delay
+# cell never move.
 
 # group root nets
 set root_nets [dict create]
@@ -20,57 +23,92 @@ if {[dict size $root_nets] != $scan_group_count} {
   fail "found [dict size $root_nets] core stagger groups, expected $scan_group_count"
 }
 
-# scan flip-flops by group and the movable ones
-set group_of_flop [dict create]
-set movable [dict create]
+# Walk every group tree to its clocked pins: flip-flops, SRAM clocks and
+# latches. A flip-flop may move when it sits on a core tree with no gate,
+# inverter or delay cell in front of it.
+set sinks_file $build_dir/group_assign_sinks.txt
+set sinks [open $sinks_file w]
+puts $sinks "# instance pin group movable"
 set counts [lrepeat $scan_group_count 0]
-dict for {name entry} [clock_groups $block] {
-  lassign $entry group domain tree gated
-  set inst [$block findInst $name]
-  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
-  dict set group_of_flop $name $group
-  lset counts $group [expr {[lindex $counts $group] + 1}]
-  if {$domain ne "core" || $gated || [regexp {sync_stage|u_reset_|_pulse\.} $name]} continue
-  set d_net [[$inst findITerm D] getNet]
-  if {$d_net ne "NULL" && [string match {*sync_stage*} [$d_net getName]]} continue
-  dict lappend movable $group $inst
-}
-# late launch flip-flops
-# These control flip-flops drive only the derotator. From group 0 their
-# paths to u_derotator.step ran three stagger steps forward and missed
-# test-mode hold in run 27 (-0.566 ns at slow), with 0.16 to 0.56 ns of
-# functional setup slack at their outputs and too little at the endpoints
-# for a delay cell. On the last group's clock the three steps fall on their
-# own inputs instead, which have room for hold cells.
-set late_launch {u_core\.u_control\.(nco_clear|fine_set|coarse_set)\$}
-set last_group [expr {$scan_group_count - 1}]
-set hung 0
-foreach name [dict keys $group_of_flop] {
-  if {![regexp $late_launch $name] || [dict get $group_of_flop $name] == $last_group} continue
-  lassign [dict get [clock_groups $block] $name] from domain tree gated
-  if {$domain ne "core" || $gated} {
-    fail "late launch flip-flop $name is in the $domain domain or behind a clock gate"
+set movable_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {(^|\.)u_stagger_g([0-9])_([a-z]+)\.u_select$} [$inst getName] -> prefix group domain]} continue
+  set pending [list [[$inst findITerm X] getNet] 0]
+  while {[llength $pending] > 0} {
+    lassign $pending net gated
+    set pending [lrange $pending 2 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set name [$load getName]
+      set master_name [[$load getMaster] getName]
+      set pin_name [[$iterm getMTerm] getName]
+      set pass [clock_pass_pins $master_name]
+      if {[llength $pass] == 2 && $pin_name eq [lindex $pass 0]} {
+        lappend pending [[$load findITerm [lindex $pass 1]] getNet] [expr {$gated || ![regexp {^sg13g2_(buf|clkbuf)_} $master_name]}]
+        continue
+      }
+      set can_move 0
+      if {[regexp {^sg13g2_sdf} $master_name] && $pin_name eq "CLK"} {
+        lset counts $group [expr {[lindex $counts $group] + 1}]
+        set d_net [[$load findITerm D] getNet]
+        if {$domain eq "core" && !$gated && ![regexp {sync_stage|u_reset_|_pulse\.} $name]
+            && !($d_net ne "NULL" && [string match {*sync_stage*} [$d_net getName]])} {
+          set can_move 1
+          incr movable_count
+        }
+      }
+      puts $sinks "[string map {\\ {}} $name] $pin_name $group $can_move"
+    }
   }
-  set inst [$block findInst $name]
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [dict get $root_nets $last_group]
-  dict set group_of_flop $name $last_group
-  lset counts $from [expr {[lindex $counts $from] - 1}]
-  lset counts $last_group [expr {[lindex $counts $last_group] + 1}]
-  if {[dict exists $movable $from]} {
-    dict set movable $from [lsearch -all -inline -not -exact [dict get $movable $from] $inst]
-  }
-  incr hung
-  puts "late launch flip-flop $name hung on group $last_group"
 }
-if {$hung != 3} {
-  fail "expected 3 late launch flip-flops, hung $hung"
-}
-
+close $sinks
 set total [::tcl::mathop::+ {*}$counts]
-puts "group sizes before balance: $counts"
+puts "group sizes before balance: $counts, $movable_count movable"
 
+# choose the moves
+set netlist_file $build_dir/group_assign.v
+set moves_file $build_dir/group_assign_moves.txt
+write_verilog $netlist_file
+if {[info exists ::env(PYTHON_EXE)] && $::env(PYTHON_EXE) ne ""} {
+  set python $::env(PYTHON_EXE)
+} else {
+  set python python3
+}
+if {[catch {exec $python flow/group_assign.py $netlist_file $sinks_file $moves_file >@ stdout 2>@ stderr} message]} {
+  fail "group_assign.py: $message"
+}
+
+# reconnect the moved flip-flops to their new group's root net
+set moves {}
+set moves_in [open $moves_file r]
+while {[gets $moves_in line] >= 0} {
+  if {[string match "#*" $line]} {
+    puts "group assign summary: [string range $line 2 end]"
+    continue
+  }
+  if {[llength $line] != 3} {
+    fail "unparsed line in $moves_file: $line"
+  }
+  lassign $line name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "group assign names $name, which is not in the design"
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne [dict get $root_nets $from]} {
+    fail "$name is not on the group $from root net"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [dict get $root_nets $to]
+  lset counts $from [expr {[lindex $counts $from] - 1}]
+  lset counts $to [expr {[lindex $counts $to] + 1}]
+  lappend moves [list $from $to [unit_of $name]]
+}
+close $moves_in
+puts "group sizes after balance: $counts"
+
+# moved flip-flops by unit
 proc unit_of {name} {
   set parts [split [string map {\\ {}} $name] .]
   if {[lindex $parts 0] eq "u_core" && [llength $parts] > 2} {
@@ -78,73 +116,6 @@ proc unit_of {name} {
   }
   return [lindex $parts 0]
 }
-
-# Walk the boundaries from group 0 to group 3, and at each one move the
-# difference to the cumulative share, taking the movable flip-flops of the
-# giving group that lie nearest to any flip-flop of the receiving group.
-set moves {}
-for {set boundary 0} {$boundary < $scan_group_count - 1} {incr boundary} {
-  set below [::tcl::mathop::+ {*}[lrange $counts 0 $boundary]]
-  set surplus [expr {$below - round($total * ($boundary + 1) / double($scan_group_count))}]
-  if {$surplus == 0} continue
-  if {$surplus > 0} {
-    set from $boundary
-    set to [expr {$boundary + 1}]
-  } else {
-    set from [expr {$boundary + 1}]
-    set to $boundary
-  }
-  set wanted [expr {abs($surplus)}]
-
-  # receiving group's flip-flops on a 20 um grid
-  set occupied [dict create]
-  dict for {name group} $group_of_flop {
-    if {$group != $to} continue
-    lassign [centre [$block findInst $name]] x y
-    dict set occupied [expr {int($x / 20.0)}],[expr {int($y / 20.0)}] 1
-  }
-  set cells {}
-  foreach key [dict keys $occupied] {
-    lappend cells {*}[split $key ,]
-  }
-
-  # rank the giving group's movable flip-flops by distance to that grid
-  set ranked {}
-  foreach inst [dict get $movable $from] {
-    lassign [centre $inst] x y
-    set column [expr {int($x / 20.0)}]
-    set row [expr {int($y / 20.0)}]
-    set nearest 1.0e9
-    foreach {cell_column cell_row} $cells {
-      set distance [expr {abs($cell_column - $column) + abs($cell_row - $row)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    lappend ranked [list $nearest $inst]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  if {[llength $ranked] < $wanted} {
-    fail "group $from has [llength $ranked] movable flip-flops, $wanted must move to group $to"
-  }
-
-  # reconnect their clock pins to the receiving group's root net
-  foreach item [lrange $ranked 0 [expr {$wanted - 1}]] {
-    set inst [lindex $item 1]
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [dict get $root_nets $to]
-    dict set group_of_flop [$inst getName] $to
-    lappend moves [list $from $to [unit_of [$inst getName]]]
-  }
-  dict set movable $from [lrange [lmap item $ranked {lindex $item 1}] $wanted end]
-  lset counts $from [expr {[lindex $counts $from] - $wanted}]
-  lset counts $to [expr {[lindex $counts $to] + $wanted}]
-  puts "moved $wanted core flip-flops from group $from to group $to"
-}
-puts "group sizes after balance: $counts"
-
-# moved flip-flops by unit
 set move_counts [dict create]
 foreach move $moves {
   dict incr move_counts [join $move " "]

@@ -233,6 +233,38 @@ proc place_beside {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# The chain heads and tails sit in every group, so on their own they would
+# put the test-mode pin registers up to four steps apart. A latch on the port
+# clock at each end gives the pins one edge near the middle of the stagger.
+# It is open while that clock is low, like the lockup latches, so it adds no
+# shift cycle.
+set port_select [$block findInst u_core.u_stagger_port.u_select]
+if {$port_select eq "NULL"} {
+  fail "no port clock select u_core.u_stagger_port.u_select"
+}
+set port_clock_net [[$port_select findITerm X] getNet]
+if {$port_clock_net eq "NULL"} {
+  fail "the port clock select drives no net"
+}
+set port_tree [$port_clock_net getName]
+proc port_latch {block name d_net beside} {
+  global latch_master tie_high port_clock_net latch_count
+  set latch [odb::dbInst_create $block $latch_master $name]
+  set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
+  set tie_net [new_net $block "${name}_reset"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $d_net
+  [$latch findITerm GATE_N] connect $port_clock_net
+  set q_net [new_net $block "${name}_q"]
+  [$latch findITerm Q] connect $q_net
+  lassign [centre $beside] x y
+  place_beside $latch $x $y
+  place_beside $tie $x $y
+  incr latch_count
+  return $q_net
+}
+
 # stitch
 set report [open $build_dir/scan_chains.txt w]
 puts $report "# chain group length lockups head tail"
@@ -243,6 +275,12 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   set previous_tree ""
   set lines {}
   set lockups 0
+
+  # latch the head beside the scan-in gate
+  set head_name scan_lockup_head_$chain
+  set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst]]
+  lappend lines "lockup $head_name [string map {\\ {}} $port_tree]"
+  incr lockups
   foreach inst $ordered {
     set tree [dict get $tree_of [$inst getName]]
 
@@ -283,8 +321,13 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
     set previous_inst $inst
   }
 
-  # Join the tail to the scan-out multiplexer in place of its tie.
+  # Latch the tail beside the scan-out multiplexer, and join it there in
+  # place of the multiplexer's tie.
   set mux_pin [scan_out_pin $block $chain $test_mode_net]
+  set tail_name scan_lockup_tail_$chain
+  set previous_net [port_latch $block $tail_name $previous_net [$mux_pin getInst]]
+  lappend lines "lockup $tail_name [string map {\\ {}} $port_tree]"
+  incr lockups
   set tie_net [$mux_pin getNet]
   $mux_pin disconnect
   $mux_pin connect $previous_net

@@ -106,8 +106,9 @@ foreach inst [$block getInsts] {
     dict set select_stages [$inst getName] $stages
   }
 }
-if {[llength $trees] != $scan_group_count + 2} {
-  fail "stagger trim: found [llength $trees] group trees, expected [expr {$scan_group_count + 2}]"
+# four core trees, two ADC trees and the host tree
+if {[llength $trees] != $scan_group_count + 3} {
+  fail "stagger trim: found [llength $trees] group trees, expected [expr {$scan_group_count + 3}]"
 }
 
 # step of one delay cell at each corner

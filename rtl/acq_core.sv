@@ -27,8 +27,8 @@ module acq_core #(
   logic host_start_func;
   logic [7:0] host_data_func;
 
-  // One delay cell per stagger step keeps the hold repair of the backward
-  // paths between groups small; it still exceeds a group's clock spread.
+  // Three delay cells a step keep the groups' shift edges apart at both
+  // corners, since a group's clock spread is close to three cells.
   localparam int STAGGER_STEP = 3;
 
   logic clk_adc_root;
@@ -37,7 +37,9 @@ module acq_core #(
   logic clk_core_g1;
   logic clk_core_g2;
   logic clk_core_g3;
-  logic clk_host_g0;
+  logic clk_core_port;
+  logic clk_host_g1;
+  logic clk_adc_g1;
   logic clk_adc_g3;
 
   // domain clocks, all on the core clock pad in test modes
@@ -56,12 +58,6 @@ module acq_core #(
   );
 
   // scan groups, numbered against the data flow
-  acq_stagger #(.STAGES(0)) u_stagger_g0_host (
-    .clk_in    (clk_host_root),
-    .test_mode (test_mode),
-    .clk_out   (clk_host_g0)
-  );
-
   acq_stagger #(.STAGES(0)) u_stagger_g0_core (
     .clk_in    (clk_core),
     .test_mode (test_mode),
@@ -92,6 +88,28 @@ module acq_core #(
     .clk_out   (clk_adc_g3)
   );
 
+  // Registers on the test-mode pin paths (ADC input registers, host domain,
+  // chain head and tail latches) clock near the mean of all groups, so that
+  // the tester sees one edge for them. The flow hangs the chain latches on
+  // clk_core_port, which the RTL itself leaves unloaded.
+  acq_stagger #(.STAGES(STAGGER_STEP)) u_stagger_g1_host (
+    .clk_in    (clk_host_root),
+    .test_mode (test_mode),
+    .clk_out   (clk_host_g1)
+  );
+
+  acq_stagger #(.STAGES(STAGGER_STEP)) u_stagger_g1_adc (
+    .clk_in    (clk_adc_root),
+    .test_mode (test_mode),
+    .clk_out   (clk_adc_g1)
+  );
+
+  acq_stagger #(.STAGES((3 * STAGGER_STEP) / 2)) u_stagger_port (
+    .clk_in    (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (clk_core_port)
+  );
+
   // resets: the pin reset on each clock, soft resets from the registers
   logic rst_host_n;
   logic rst_core_n;
@@ -102,14 +120,14 @@ module acq_core #(
   logic core_reset_adc;
 
   acq_reset_sync u_reset_host (
-    .clk       (clk_host_g0),
+    .clk       (clk_host_g1),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_host_n)
   );
 
   acq_reset_ctrl u_reset_core (
-    .clk        (clk_core_g1),
+    .clk        (clk_core_g3),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .soft_reset (core_soft_reset),
@@ -138,6 +156,7 @@ module acq_core #(
 
   acq_adc_capture u_adc_capture (
     .clk         (clk_adc_g3),
+    .clk_port    (clk_adc_g1),
     .rst_n       (rst_adc_n),
     .adc_data    (adc_data),
     .adc_frame   (adc_frame),
@@ -240,7 +259,7 @@ module acq_core #(
   logic [19:0] coarse_freq;
 
   acq_autocorr u_autocorr (
-    .clk           (clk_core_g2),
+    .clk           (clk_core_g1),
     .rst_n         (rst_core_n),
     .test_mode     (test_mode),
     .smp_valid     (smp_valid),
@@ -310,7 +329,7 @@ module acq_core #(
   logic [63:0] cap_rd_data;
 
   acq_capture u_capture (
-    .clk        (clk_core_g2),
+    .clk        (clk_core_g3),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .rot_valid  (rot_valid),
@@ -331,7 +350,7 @@ module acq_core #(
   logic        fine_valid;
 
   acq_xcorr #(.CORR_TAPS(CORR_TAPS)) u_xcorr (
-    .clk          (clk_core_g1),
+    .clk          (clk_core_g2),
     .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .rot_valid    (rot_valid),
@@ -368,7 +387,7 @@ module acq_core #(
   logic [63:0] fft_rd_data;
 
   acq_fft u_fft (
-    .clk        (clk_core_g1),
+    .clk        (clk_core_g0),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .ld_valid   (ld_valid),
@@ -470,7 +489,7 @@ module acq_core #(
   logic        host_stop_core;
 
   acq_spi u_spi (
-    .clk       (clk_host_g0),
+    .clk       (clk_host_g1),
     .rst_n     (rst_host_n),
     .spi_sck   (spi_sck),
     .spi_csn   (spi_csn),
@@ -485,7 +504,7 @@ module acq_core #(
 
   acq_regs u_regs (
     .test_mode       (test_mode),
-    .clk_host        (clk_host_g0),
+    .clk_host        (clk_host_g1),
     .rst_host_n      (rst_host_n),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
@@ -520,13 +539,13 @@ module acq_core #(
 
   // sample host_stop and pass each rising edge to the core
   acq_sync_bit u_host_stop_sync (
-    .clk   (clk_host_g0),
+    .clk   (clk_host_g1),
     .rst_n (rst_host_n),
     .d     (host_stop),
     .q     (host_stop_sync)
   );
 
-  always_ff @(posedge clk_host_g0 or negedge rst_host_n)
+  always_ff @(posedge clk_host_g1 or negedge rst_host_n)
     if (!rst_host_n)
       host_stop_last <= 1'b0;
     else
@@ -535,7 +554,7 @@ module acq_core #(
   assign host_stop_request = host_stop_sync & ~host_stop_last;
 
   acq_pulse_sync u_host_stop_pulse (
-    .clk_s     (clk_host_g0),
+    .clk_s     (clk_host_g1),
     .rst_s_n   (rst_host_n),
     .pulse_in  (host_stop_request),
     .clk_d     (clk_core_g1),
@@ -545,7 +564,7 @@ module acq_core #(
 
   // frame sequence
   acq_control u_control (
-    .clk               (clk_core_g0),
+    .clk               (clk_core_g3),
     .rst_n             (rst_core_n),
     .rx_enable         (rx_enable),
     .adc_reset         (adc_reset_core),
@@ -626,7 +645,7 @@ module acq_core #(
     .wr_valid  (out_valid),
     .wr_data   (out_data),
     .wr_space  (out_space),
-    .rd_clk    (clk_host_g0),
+    .rd_clk    (clk_host_g1),
     .rd_rst_n  (rst_host_n),
     .rd_clear  (core_soft_reset),
     .rd_req    (out_rd_req),
@@ -636,7 +655,7 @@ module acq_core #(
   );
 
   acq_host_port u_host_port (
-    .clk        (clk_host_g0),
+    .clk        (clk_host_g1),
     .rst_n      (rst_host_n),
     .clear      (core_soft_reset),
     .rd_empty   (out_rd_empty),

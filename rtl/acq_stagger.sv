@@ -13,13 +13,17 @@ module acq_stagger #(
 
   // build the group's share of the shift stagger
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_delay
+    (* keep *)
     sg13g2_dlygate4sd3_1 u_delay (
       .A (chain[stage]),
       .X (chain[stage+1])
     );
   end
 
-  // select the delayed clock for the whole of every test mode
+  // Select the delayed clock for the whole of every test mode. The cells
+  // are kept because the port clock has no load until the chains are
+  // stitched.
+  (* keep *)
   sg13g2_mux2_1 u_select (
     .A0 (clk_in),
     .A1 (chain[STAGES]),

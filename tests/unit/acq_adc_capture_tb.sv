@@ -24,6 +24,7 @@ module acq_adc_capture_tb;
 
   acq_adc_capture dut (
     .clk         (clk),
+    .clk_port    (clk),
     .rst_n       (rst_n),
     .adc_data    (adc_data),
     .adc_frame   (adc_frame),
