@@ -1032,99 +1032,109 @@ through a mux selected by ``test_mode``. In test modes ``gain_freeze``,
 
 Each group is one subtree of the clock, rooted at an ``acq_stagger`` wrapper
 that adds the group's index times one step of delay in test modes. A step is
-three ``sg13g2_dlygate4sd3_1`` cells (``STAGGER_STEP`` = 3 in ``acq_core``),
-about 0.8 ns at the fast corner and 1.8 ns at the slow corner, so group 3
-clocks about 2.4 ns (fast) to 5.4 ns (slow) after group 0. Each shift edge
-therefore clocks one group, never more than 30% of the scan flops. A group's
-window runs from its earliest clock arrival with the 5% early derate to its
-latest with the 5% late derate, so the step must exceed one group's own
-clock spread plus a tenth of its arrival time. With the trees of run 31, one
-cell a step leaves the windows overlapping by up to 0.24 ns at the fast
-corner, and two cells leave groups 1 and 2 about 0.02 ns short. The stagger
-check measures each group's clock window on the routed layout, and the Test
-note gives the figures. No chain crosses a group. Where a chain passes from
-one clock tree to another inside a group, a lockup latch
-(``sg13g2_dllrq_1``) is inserted.
+three ``sg13g2_dlygate4sd3_1`` cells (``STAGGER_STEP`` = 3 in ``acq_core``).
+Run 33 measured 0.26 ns a cell at the fast corner and 0.60 ns at the slow
+corner, so a step is about 0.8 ns (fast) to 1.8 ns (slow), and group 3
+clocks about 2.4 ns to 5.4 ns after group 0. Each shift edge therefore
+clocks one group, never more than 30% of the scan flops. A group's window
+runs from its earliest clock arrival with the 5% early derate to its latest
+with the 5% late derate, so the step must exceed one group's own clock
+spread plus a tenth of its arrival time. With the trees of run 31, one cell
+a step leaves the windows overlapping by up to 0.24 ns at the fast corner,
+and two cells leave groups 1 and 2 about 0.02 ns short. The stagger check
+measures each group's clock window on the routed layout, and the Test note
+gives the figures. No chain crosses a group. Where a chain passes from one
+clock tree to another inside a group, a lockup latch (``sg13g2_dllrq_1``)
+is inserted.
+
+The scan flop's D and scan-data hold arcs hold whatever ``scan_en`` is, so in
+both test modes every functional path between groups is a hold check, not
+only the chains. A path launched in group a and captured in group b clocks
+b − a steps late at the capture flop when b > a, and it must be repaired for
+hold by that many steps, about 2.5 ns a step at the slow corner once the
+groups' own spread is added. The delay cells that give it stay in the path
+in ``func``, where most of these paths are single-cycle paths at 7.30 ns.
+Paths from a later group to an earlier one have their hold check relaxed by
+the stagger and lose only test-mode setup, of which the 40 ns period leaves
+plenty. The groups are therefore numbered against the data flow, so that
+the ADC end clocks last and most paths run from a later group to an earlier
+one.
 
 The group of each unit is set by its clock connection in ``acq_core``:
 
 =====  ==================  ==========================================================
 group  stagger             contents
 =====  ==================  ==========================================================
-0      none, clocks first  host domain (``acq_spi``, the host side of ``acq_regs``,
-                           the ``host_stop`` synchronizer, ``acq_host_port``, the
-                           output FIFO read side), ``acq_control`` but for three
-                           flip-flops (group 3), ``acq_equalizer``, the output
-                           FIFO write side, the core side of ``acq_regs``
-1      one step            ``acq_xcorr``, ``acq_cordic``, ``acq_fft``, the core
-                           reset control, the core side of the ``host_stop`` pulse
-                           synchronizer
-2      two steps           ``acq_autocorr``, ``acq_capture``
-3      three steps, last   ADC domain (``acq_adc_capture``, ``acq_halfband``, the
-                           ADC reset control, the input FIFO write side), the input
-                           FIFO read side, ``acq_derotator``, and the
-                           ``acq_control`` flip-flops of ``nco_clear``,
-                           ``fine_set`` and ``coarse_set``
+0      none, clocks first  ``acq_fft``, ``acq_equalizer``, the output FIFO write
+                           side, the core side of ``acq_regs``
+1      one step            ``acq_autocorr``, ``acq_cordic``, the host domain
+                           (``acq_spi``, the host side of ``acq_regs``, the
+                           ``host_stop`` synchronizer, ``acq_host_port``, the
+                           output FIFO read side), the core side of the
+                           ``host_stop`` pulse synchronizer, the ADC input
+                           registers of ``acq_adc_capture``
+2      two steps           ``acq_xcorr``
+3      three steps, last   the rest of the ADC domain (``acq_adc_capture`` after
+                           its input registers, ``acq_halfband``, the ADC reset
+                           control, the input FIFO write side), the input FIFO
+                           read side, ``acq_derotator``, ``acq_capture``,
+                           ``acq_control``, the core reset control
 =====  ==================  ==========================================================
 
-The ADC and host domains have stagger wrappers of their own behind their
-clock muxes, with the delay of group 3 and group 0. With whole units the
-groups cannot be equal, and two chains in each group need equal groups for
-chains within 2%. The group balance step of the flow (commit c19d7b3)
-therefore moves core flip-flops at the boundary between two neighbouring
-groups from one group clock net to the other until the groups are equal. It
-never moves ADC or host flip-flops, synchronizer stages, the reset controls,
-the pulse synchronizer or flip-flops behind a clock gate. In ``func`` every
+Whole units leave the groups unequal (group 3 holds about 31% of the scan
+flops), and two chains in each group need equal groups for chains within 2%.
+``acq_control`` exchanges wide buses with ``acq_derotator`` in both
+directions and drives ``acq_fft``, ``acq_equalizer`` and ``acq_autocorr``,
+so no order of whole units keeps all of its paths forward. The group
+balance step of the flow therefore chooses core flip-flops to move between
+group clock nets with ``group_assign.py``. It traces every data input of
+every clocked cell back through the logic to the flip-flops and SRAM ports
+that launch it, and counts for each endpoint the steps by which its
+capturing group follows the earliest of its launching groups. It moves one
+flip-flop at a time while that lowers the sum and keeps each group within
+3% of the scan flops of its target, then levels the groups exactly with the
+moves that add least to the sum. It never moves ADC or host flip-flops,
+synchronizer stages, the reset controls, the pulse synchronizer or
+flip-flops behind a clock gate, inverter or delay cell. In ``func`` every
 core group clock is ``clk_core`` through one mux, so the function and the
-``func`` timing do not change.
+``func`` timing do not change. The flow log gives the endpoints and steps
+before and after, and the run record lists the paths that stay backward.
 
-Before it balances, the same step hangs the ``acq_control`` flip-flops of
-``nco_clear``, ``fine_set`` and ``coarse_set`` on group 3's clock. Their
-paths into ``acq_derotator``'s ``step`` register ran three steps forward,
-with 0.16 to 0.56 ns of ``func`` setup slack at the flip-flops' outputs and
-too little at the endpoints for a delay cell, and missed test-mode hold by
-0.566 ns at slow in run 27. The three flip-flops drive only
-``acq_derotator``, so from group 3 their paths into it stay in group 3, or
-run backward to the derotator flip-flops that the balance step moves to
-group 2. The three steps then fall on the flip-flops' own inputs, which had
-2.51 to 4.16 ns of ``func`` setup slack before repair (run 30's placement).
+Sign-off holds the registers on port paths of each mode within 3% of the
+period (1.2 ns in the test modes) of the mean clock arrival of all registers
+of that clock. With four equal groups the mean lies about one and a half
+steps after group 0, so a pin register in group 0 or group 3 would be about
+2.7 ns off at the slow corner. The registers on test-mode pin paths are the
+ADC input registers (``i_fall``, ``frame_fall`` and ``cap_q``), the
+synchronizer first stages of the SPI and ``host_stop`` pins, and the chain
+heads and tails. They are placed near the mean:
 
-The scan flop's D and scan-data hold arcs hold whatever ``scan_en`` is, so in
-both test modes every functional path between groups is a hold check, not
-only the chains. A path launched in group a and captured in group b clocks
-b − a steps late at the capture flop when b > a, and it must be repaired for
-hold by that many steps. Paths from a later group to an earlier one have
-their hold check relaxed by the stagger. These paths run from an earlier to
-a later group:
-
-=====  ==================================================================
-steps  paths
-=====  ==================================================================
-3      ``acq_control`` to ``acq_derotator`` (``smp_index``, ``fine_ref``,
-       ``rep_start``, ``rep_index``, ``rep_valid``, ``rep_data``), the
-       logic of ``acq_control`` to its ``nco_clear``, ``fine_set`` and
-       ``coarse_set`` flip-flops, the soft reset bits of the host registers
-       to the ADC reset control
-2      ``acq_control`` to ``acq_autocorr`` (``detect_en``,
-       ``det_threshold``, ``det_plateau``, ``freeze_clear``) and to
-       ``acq_capture`` (``capture_en``, ``cap_rd_req``, ``cap_rd_index``),
-       ``fine_freq`` from ``acq_xcorr`` to ``acq_derotator``, the ADC reset
-       flag of the core reset control to the input FIFO read side
-1      ``acq_control`` to ``acq_fft`` (load port, ``fft_start``) and to
-       ``acq_xcorr`` (``search_en``, ``xc_threshold``), ``acq_equalizer``
-       to the FFT read port and to CORDIC port 2, CORDIC results to
-       ``acq_autocorr``, ``coarse_freq`` from ``acq_autocorr`` to
-       ``acq_derotator``, ``det`` and ``coarse_valid`` of ``acq_autocorr``
-       to ``coarse_set``, ``fine_valid`` of ``acq_xcorr`` to ``fine_set``,
-       the soft reset bits to the core reset control, the ``host_stop``
-       pulse synchronizer, and every path that the group balance step turns
-       into one from an earlier to a later group
-=====  ==================================================================
+* The ADC input registers run on their own wrapper with one step
+  (``clk_port`` of ``acq_adc_capture``, ``u_stagger_g1_adc``), which is
+  ``clk_adc`` in ``func``. The falling-edge registers clock about 0.85 ns
+  after the rising ones at the slow corner (run 33), so one step puts both
+  kinds within about 0.9 ns of the mean. ``cap_q`` then reaches
+  ``acq_halfband`` two steps forward, on 12 nets, each a 25 ns path in
+  ``func``. The falling-edge registers reach ``cap_i`` and ``cap_antenna``
+  half a period before those capture, so they need no hold delay.
+* The host domain's wrapper has one step (``u_stagger_g1_host``). Its paths
+  from group 0 are the output FIFO's Gray pointer and the register
+  handshake's data, which are crossings bounded by 7.30 ns in ``func``, so
+  delay cells on them cost no ``func`` setup.
+* Each chain starts and ends at a latch (``scan_lockup_head_N`` and
+  ``scan_lockup_tail_N``, ``sg13g2_dllrq_1``) on a port clock with four
+  delay cells (``u_stagger_port``, one and a half steps rounded down),
+  placed beside the scan-in gate and the scan-out mux. The latch is open
+  while that clock is low, like a lockup latch, so it adds no shift cycle,
+  and the head and tail flops of every group reach it with at least half a
+  period of hold margin or one step of repair.
 
 The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the
-pins, so their paths into the later groups, up to three steps into group 3,
-are repaired in the same way, after the ``test_mode`` gate of each scan
-input, which carries no ``func`` path.
+pins, so their paths into the head latches and into the ADC input
+registers, one and a half steps and one step from group 0, are repaired for
+hold by delay cells. A scan input path is gated by ``test_mode`` and
+carries no ``func`` path. The ADC data path carries the ``func`` capture
+too, whose setup at 12.5 ns a half period leaves room for that delay.
 
 The tester changes ``scan_en`` 1.0 to 8.0 ns after a rising edge of the
 test clock. Its new value must not reach a scan enable pin before the edge
@@ -1139,15 +1149,12 @@ period. The own scan enable check measures both on the routed layout, and
 the Test note gives the figures.
 
 In test modes ``rst_n`` reaches every flip-flop directly through the reset
-controls, so the reset nets carry no path between groups. The crossings in
-the table (soft reset bits, ``host_stop``) are bounded by 7.30 ns in
-``func`` and not timed for setup to a capture edge, so delay cells on them
-cost no ``func`` setup. The others are single-cycle paths in ``func`` and
-must keep their ``func`` setup slack after the repair. Three steps need up
-to about 2.4 ns of added delay at the fast corner on a short path, and the
-delay cells that give it take about 5.4 ns at the slow corner, so a single-cycle
-path from group 0 to group 3 with less ``func`` setup slack than that keeps a
-test-mode hold miss. The repair must not reduce ``func`` setup slack or IR
+controls, so the reset nets carry no path between groups. The crossings
+(soft reset bits, ``host_stop``, the host domain's inputs from the core)
+are bounded by 7.30 ns in ``func`` and not timed for setup to a capture
+edge, so delay cells on them cost no ``func`` setup. The others are
+single-cycle paths in ``func`` and must keep their ``func`` setup slack
+after the repair. The repair must not reduce ``func`` setup slack or IR
 margin, and the run records show both before and after.
 
 SRAM enables are held off in test modes by the wrappers. The shift timing

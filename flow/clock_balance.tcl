@@ -95,7 +95,7 @@ proc origin_latencies {} {
       set inst_name [get_full_name [$pin instance]]
       if {![dict exists $::register_origin $inst_name]} continue
       set master [get_property [get_cells $inst_name] ref_name]
-      if {[string match RM_* $master] || [string match sg13g2_dl* $master]} continue
+      if {[string match RM_* $master] || [string match sg13g2_dlygate* $master]} continue
       dict lappend sums [dict get $::register_origin $inst_name] [expr {[lindex [dict values $corners] 0] * 1e9}]
     }
   }
@@ -196,11 +196,17 @@ estimate_parasitics -placement
 
 # the root cell and register mean of every group tree
 label_origins
-set groups {}
+# Every select of one domain is levelled in func, the port clock's with
+# the core groups and the ADC input registers' with the rest of the ADC
+# domain, since sign-off holds pin registers to their clock's mean.
+set groups [dict create]
 set means [origin_latencies]
 dict for {origin entry} $means {
-  if {[string match *u_stagger_*_core.u_select $origin]} {
-    lappend groups $origin
+  if {[regexp {u_stagger_(?:g[0-9]+_([a-z]+)|port)\.u_select$} $origin -> domain]} {
+    if {$domain eq ""} {
+      set domain core
+    }
+    dict lappend groups $domain $origin
     puts [format "group %s mean latency %.3f ns over %d registers" $origin {*}$entry]
   }
 }
@@ -320,18 +326,20 @@ if {$moved > 0 || [dict size $targets] > 0} {
 # delay of the latest group.
 estimate_parasitics -placement
 set means [origin_latencies]
-set latest 0.0
-foreach group $groups {
-  set latest [expr {max($latest, [lindex [dict get $means $group] 0])}]
-}
-foreach group $groups {
-  set late [expr {$latest - [lindex [dict get $means $group] 0]}]
-  set added 0
-  while {$late > $clock_balance_step_ns / 2 && $added < 24} {
-    add_clock_delay [get_pins -of_objects [get_nets -of_objects [get_pins $group/X]] -filter "direction==input"]
-    incr added
-    estimate_parasitics -placement
-    set late [expr {$latest - [lindex [dict get [origin_latencies] $group] 0]}]
+dict for {domain members} $groups {
+  set latest 0.0
+  foreach group $members {
+    set latest [expr {max($latest, [lindex [dict get $means $group] 0])}]
   }
-  puts [format "group %s: %d delay buffers, %.3f ns before the latest group" $group $added $late]
+  foreach group $members {
+    set late [expr {$latest - [lindex [dict get $means $group] 0]}]
+    set added 0
+    while {$late > $clock_balance_step_ns / 2 && $added < 24} {
+      add_clock_delay [get_pins -of_objects [get_nets -of_objects [get_pins $group/X]] -filter "direction==input"]
+      incr added
+      estimate_parasitics -placement
+      set late [expr {$latest - [lindex [dict get [origin_latencies] $group] 0]}]
+    }
+    puts [format "group %s: %d delay buffers, %.3f ns before the latest %s group" $group $added $late $domain]
+  }
 }
