@@ -24,7 +24,7 @@ module acq_frame_loop_tb;
   localparam int ROT_LATENCY = 5;
   localparam int REPLAY_LATENCY = 3;
   localparam int FFT_CYCLES = 300;
-  localparam int MAX_SYMBOL = 1100;
+  localparam int MAX_SYMBOL = 1200;
 
   // legacy long training L(-26..26), from the 802.11 OFDM PHY clause
   localparam int LTF [53] = '{1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 0,
@@ -444,7 +444,10 @@ module acq_frame_loop_tb;
   int  ngv_first;
   int  ngv_period;
   int  stop_symbol;
+  bit  stop_by_host = 1'b1;
   int  config_symbol;
+  int  limit_symbol = -1;
+  int  limit_value;
   int  late_first;
   int  late_last;
   real phase_step;
@@ -558,6 +561,8 @@ module acq_frame_loop_tb;
   // Transform on request, and raise the host requests tied to a symbol:
   // FRAME_CONFIG when the window of config_symbol has been loaded, host_stop
   // when that of stop_symbol - 1 has, so the frame ends after stop_symbol.
+  // MAX_SYMBOLS written when the window of limit_symbol has been loaded
+  // applies at the boundary after limit_symbol + 1.
   initial begin
     forever begin
       @(posedge clk);
@@ -577,10 +582,15 @@ module acq_frame_loop_tb;
           frame_config_load <= 1'b1;
           frame_config <= {8'(ngv_first), 5'd0, 2'd0, 1'b1};
         end
-        if (t >= 1 && t - 1 == stop_symbol - 1)
+        if (stop_by_host && t >= 1 && t - 1 == stop_symbol - 1)
           host_stop <= 1'b1;
+        if (limit_symbol >= 0 && t - 1 == limit_symbol) begin
+          settings[89:80] <= 10'(limit_value);
+          settings_load <= 1'b1;
+        end
         @(posedge clk);
         frame_config_load <= 1'b0;
+        settings_load <= 1'b0;
         host_stop <= 1'b0;
         repeat (FFT_CYCLES - 1) @(posedge clk);
         fft_busy <= 1'b0;
@@ -596,6 +606,7 @@ module acq_frame_loop_tb;
   int          expected_words = 0;
   int          last_symbol;
   int          records;
+  int          last_index;
   real         record_evm [MAX_SYMBOL];
   bit          record_seen [MAX_SYMBOL];
   real         bound;
@@ -624,6 +635,7 @@ module acq_frame_loop_tb;
     kind = int'(header[7:6]);
     n = last_symbol + 1 + ((index - (last_symbol + 1)) % 1024 + 1024) % 1024;
     records++;
+    last_index = index;
     if (n >= stop_symbol + 1 || n >= MAX_SYMBOL) begin
       check(1'b0, $sformatf("record with index %0d after the last symbol %0d", index, stop_symbol));
       return;
@@ -710,6 +722,22 @@ module acq_frame_loop_tb;
       end
     end
 
+  // Count samples as smp_index does, but without its wrap at 65,536, since a
+  // frame past 1,024 symbols is longer than that.
+  int samples = 0;
+  int ltf_sample;
+  int freeze_sample = -1;
+  int rearm_sample = -1;
+
+  always @(posedge clk) begin
+    if (smp_valid)
+      samples <= samples + 1;
+    if (freeze_clear)
+      freeze_sample = samples;
+    if (nco_clear)
+      rearm_sample = samples;
+  end
+
   // run one frame from detection to re-arm
   task automatic run_frame(input string name);
     int  start_index;
@@ -732,6 +760,7 @@ module acq_frame_loop_tb;
     start_index = int'(smp_index);
     plan_det = start_index + 5;
     plan_ltf = start_index + 255;
+    ltf_sample = samples + 255;
 
     // wait for the frame to start, then for its end and the re-arm
     limit = (stop_symbol + 10) * 80 * SAMPLE_PERIOD + 20000;
@@ -817,6 +846,44 @@ module acq_frame_loop_tb;
                     late_worst, MIDAMBLE_RATIO * in_time_worst + MIDAMBLE_SLACK));
   endtask
 
+  // MAX_SYMBOLS lowered once the frame is past 1,024 symbols
+  task automatic test_max_symbols();
+    int boundary_sample;
+    int end_symbol;
+    new_channel(3);
+    phase_step = 0.002;
+    late_first = -1;
+    late_last = -1;
+    ngv_frame = 1'b0;
+    config_symbol = -1;
+
+    // The write applies at the boundary after symbol 1,032, so the frame
+    // ends at the next one, with 1,034 records.
+    stop_by_host = 1'b0;
+    limit_symbol = 1031;
+    limit_value = 120;
+    stop_symbol = 1033;
+    run_frame("legacy QPSK, MAX_SYMBOLS 120 from symbol 1,033");
+
+    // wait out a frame that did not end, to show where it did
+    for (int c = 0; c < 200 * 80 * SAMPLE_PERIOD && !(status_state == 3'd1 && expected_words == 0); c++)
+      @(posedge clk);
+    repeat (2) @(posedge clk);
+
+    // The boundary after symbol m is the derotator's output of sample
+    // ltf_end + 13 + 80 m + 63.
+    boundary_sample = ltf_sample + 13 + 80 * stop_symbol + 63;
+    end_symbol = (freeze_sample - ltf_sample - 13 - 63 + 40) / 80;
+    $display("  freeze_clear at sample %0d, the boundary after symbol %0d; expected near sample %0d, after symbol %0d",
+             freeze_sample, end_symbol, boundary_sample, stop_symbol);
+    $display("  %0d records in all, the last with index %0d; re-armed at sample %0d", records, last_index, rearm_sample);
+    check(freeze_sample >= boundary_sample - 8 && freeze_sample <= boundary_sample + 8,
+          $sformatf("freeze_clear at the boundary after symbol %0d, not after symbol %0d", stop_symbol, end_symbol));
+    check(rearm_sample >= freeze_sample && rearm_sample <= freeze_sample + 80,
+          $sformatf("detection re-armed within a symbol of the frame end, at sample %0d", rearm_sample));
+    check(records == stop_symbol + 1, $sformatf("%0d records, expected %0d", records, stop_symbol + 1));
+  endtask
+
   string test;
 
   initial begin
@@ -830,6 +897,7 @@ module acq_frame_loop_tb;
     case (test)
       "wrap":        test_wrap();
       "late_config": test_late_config();
+      "max_symbols": test_max_symbols();
       default:       check(1'b0, $sformatf("unknown test %s", test));
     endcase
     $display("%0d passed, %0d failed", passed, failed);

@@ -96,6 +96,7 @@ run_bench acq_frame_loop_tb "+test=wrap" "$RTL_DIR/acq_control.sv" "$RTL_DIR/acq
   "$RTL_DIR/acq_recip.sv" "$RTL_DIR/acq_sram_1p_64x64.sv" \
   "$SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 rerun_bench acq_frame_loop_tb acq_frame_loop_tb_late_config "+test=late_config"
+rerun_bench acq_frame_loop_tb acq_frame_loop_tb_max_symbols "+test=max_symbols"
 
 # build the chip bench on the RTL of the design's file list
 build_chip() {
