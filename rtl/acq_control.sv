@@ -125,6 +125,8 @@ module acq_control (
   logic        early_end;
   logic        live_end;
   logic        end_at_boundary;
+  logic [10:0] symbol_count;
+  logic        limit_reached;
   logic        drained;
   logic [9:0]  symbol;
   logic        symbol_wrapped;
@@ -239,9 +241,14 @@ module acq_control (
   // once and host_stop waits for the next boundary.
   assign early_end = stop_request || !enabled;
   assign live_end = !enabled || overrun;
-  assign end_at_boundary = boundary
-                           && (stop_pending || stop_request
-                               || (max_symbols != 10'd0 && symbol + 10'd1 >= max_symbols));
+
+  // compare MAX_SYMBOLS with the full count
+  // Once the header index has wrapped the count is past every 10-bit limit,
+  // so the index alone is compared only before the wrap, and in 11 bits.
+  assign symbol_count = {1'b0, symbol} + 11'd1;
+  assign limit_reached = max_symbols != 10'd0
+                         && (symbol_wrapped || symbol_count >= {1'b0, max_symbols});
+  assign end_at_boundary = boundary && (stop_pending || stop_request || limit_reached);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
