@@ -846,24 +846,16 @@ module acq_frame_loop_tb;
                     late_worst, MIDAMBLE_RATIO * in_time_worst + MIDAMBLE_SLACK));
   endtask
 
-  // MAX_SYMBOLS lowered once the frame is past 1,024 symbols
-  task automatic test_max_symbols();
+  // run a frame that MAX_SYMBOLS ends after stop_symbol, from a write
+  // while the window of stop_symbol - 1 loads
+  task automatic run_limited_frame(input string name, input int value);
     int boundary_sample;
     int end_symbol;
-    new_channel(3);
-    phase_step = 0.002;
-    late_first = -1;
-    late_last = -1;
-    ngv_frame = 1'b0;
-    config_symbol = -1;
-
-    // The write applies at the boundary after symbol 1,032, so the frame
-    // ends at the next one, with 1,034 records.
-    stop_by_host = 1'b0;
-    limit_symbol = 1031;
-    limit_value = 120;
-    stop_symbol = 1033;
-    run_frame("legacy QPSK, MAX_SYMBOLS 120 from symbol 1,033");
+    settings[89:80] <= 10'd0;
+    repeat (2) @(posedge clk);
+    limit_symbol = stop_symbol - 2;
+    limit_value = value;
+    run_frame(name);
 
     // wait out a frame that did not end, to show where it did
     for (int c = 0; c < 200 * 80 * SAMPLE_PERIOD && !(status_state == 3'd1 && expected_words == 0); c++)
@@ -882,6 +874,24 @@ module acq_frame_loop_tb;
     check(rearm_sample >= freeze_sample && rearm_sample <= freeze_sample + 80,
           $sformatf("detection re-armed within a symbol of the frame end, at sample %0d", rearm_sample));
     check(records == stop_symbol + 1, $sformatf("%0d records, expected %0d", records, stop_symbol + 1));
+  endtask
+
+  // MAX_SYMBOLS lowered once the frame is past 1,024 symbols, and reached
+  // at the symbol whose index is 1,023
+  task automatic test_max_symbols();
+    new_channel(3);
+    phase_step = 0.002;
+    late_first = -1;
+    late_last = -1;
+    ngv_frame = 1'b0;
+    config_symbol = -1;
+    stop_by_host = 1'b0;
+
+    stop_symbol = 1033;
+    run_limited_frame("legacy QPSK, MAX_SYMBOLS 120 from symbol 1,033", 120);
+
+    stop_symbol = 1023;
+    run_limited_frame("legacy QPSK, MAX_SYMBOLS 5 from symbol 1,023", 5);
   endtask
 
   string test;
