@@ -1184,6 +1184,11 @@ samples of each ``spi_sck`` level for an SPI read.
        at 1,124 by the second, which is what the RTL does (it compares
        with the 10-bit index).
      - minor
-     - State the comparison with the header index in the register table.
-     - none yet
-     - open
+     - ``acq_control`` compares the full count (commit d96dec5). Every
+       limit is reached once the header index has wrapped, and before that
+       the count is compared in 11 bits. The documents already read the
+       limit as a full count and are unchanged.
+     - unit bench ``acq_frame_loop_tb +test=max_symbols`` (limits that
+       apply after symbols 1,032 and 1,022), which fails on the RTL of
+       8ae7dc0
+     - closed
