@@ -196,16 +196,13 @@ estimate_parasitics -placement
 
 # the root cell and register mean of every group tree
 label_origins
-# Every select of one domain is levelled in func, the port clock's with
-# the core groups and the ADC input registers' with the rest of the ADC
-# domain, since sign-off holds pin registers to their clock's mean.
+# Every select of one domain is levelled in func, the port clocks' with
+# their domain's groups and the ADC input registers' with the rest of the
+# ADC domain, since sign-off holds pin registers to their clock's mean.
 set groups [dict create]
 set means [origin_latencies]
 dict for {origin entry} $means {
-  if {[regexp {u_stagger_(?:g[0-9]+_([a-z]+)|port)\.u_select$} $origin -> domain]} {
-    if {$domain eq ""} {
-      set domain core
-    }
+  if {[regexp {u_stagger_(?:g[0-9]+|port)_([a-z]+)\.u_select$} $origin -> domain]} {
     dict lappend groups $domain $origin
     puts [format "group %s mean latency %.3f ns over %d registers" $origin {*}$entry]
   }

@@ -106,8 +106,8 @@ proc place_clock_entry {block cells pad} {
 }
 
 set clock_entries {
-  {u_host_clock_mux\.u_mux$ u_stagger_g1_host\.g_delay.*u_delay$ u_stagger_g1_host\.u_select$}
-  {u_adc_clock_mux\.u_mux$ u_stagger_g1_adc\.g_delay.*u_delay$ u_stagger_g1_adc\.u_select$ u_stagger_g3_adc\.g_delay.*u_delay$ u_stagger_g3_adc\.u_select$}
+  {u_host_clock_mux\.u_mux$ u_stagger_g1_host\.g_delay.*u_delay$ u_stagger_g1_host\.u_select$ u_stagger_port_host\.g_delay.*u_delay$ u_stagger_port_host\.u_select$}
+  {u_adc_clock_mux\.u_mux$ u_stagger_g1_adc\.g_delay.*u_delay$ u_stagger_g1_adc\.u_select$ u_stagger_port_adc\.g_delay.*u_delay$ u_stagger_port_adc\.u_select$ u_stagger_g3_adc\.g_delay.*u_delay$ u_stagger_g3_adc\.u_select$}
 }
 foreach patterns $clock_entries {
   set cells [clock_entry_cells $block $patterns]

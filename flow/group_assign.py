@@ -144,17 +144,29 @@ step(f"{len(fanin)} endpoints, {sum(len(v) for v in fanin.values())} links")
 
 
 # A link runs backward when its capturing group clocks after its launching
-# group, and then needs hold delay for every step between them.
+# group, and then needs hold delay for every step between them. The cost
+# grows with the square of the steps, because a single-cycle func path can
+# take the delay of one or two steps but hardly of three, and a climb of
+# three steps split over three flip-flops then costs less than one hop.
 def group(key):
     return group_of_pin[key]
 
 
-def endpoint_cost(capture):
+def endpoint_steps(capture):
     target = group(capture)
     worst = 0
     for launch in fanin.get(capture, ()):
         worst = max(worst, target - group(launch))
     return worst
+
+
+def endpoint_cost(capture):
+    return endpoint_steps(capture) ** 2
+
+
+def steps_histogram():
+    counts = collections.Counter(endpoint_steps(capture) for capture in fanin)
+    return ", ".join(f"{counts[steps]} at {steps}" for steps in range(1, group_count) if counts[steps])
 
 
 def total_cost():
@@ -186,7 +198,7 @@ targets = [round(total * (g + 1) / group_count) - round(total * g / group_count)
 start_cost = total_cost()
 start_endpoints = backward_endpoints()
 step(f"{total} scan flip-flops, {len(movable)} movable, groups {[sizes[g] for g in range(group_count)]}, targets {targets}")
-step(f"before: {start_endpoints} endpoints behind a later group, {start_cost} steps in all")
+step(f"before: {start_endpoints} endpoints behind a later group ({steps_histogram()} steps), cost {start_cost}")
 
 # Move single flip-flops while that lowers the cost and keeps each group
 # within 3% of the scan flip-flops of its target.
@@ -210,7 +222,7 @@ for sweep in range(6):
             sizes[current] -= 1
             sizes[best_group] += 1
             moved += 1
-    step(f"sweep {sweep}: {moved} moved, {backward_endpoints()} endpoints behind, {total_cost()} steps, groups {[sizes[g] for g in range(group_count)]}")
+    step(f"sweep {sweep}: {moved} moved, {backward_endpoints()} endpoints behind, cost {total_cost()}, groups {[sizes[g] for g in range(group_count)]}")
     if moved == 0:
         break
 
@@ -244,11 +256,34 @@ while any(sizes[g] != targets[g] for g in range(group_count)):
         sizes[new_group] += 1
         taken.add(name)
         budget -= 1
-step(f"levelled: groups {[sizes[g] for g in range(group_count)]}")
+step(f"levelled: groups {[sizes[g] for g in range(group_count)]}, {backward_endpoints()} endpoints behind, cost {total_cost()}")
+
+# Swap pairs between two groups while a pair lowers the sum, which keeps
+# the groups level.
+for sweep in range(4):
+    swapped = 0
+    for first in range(group_count):
+        for second in range(first + 1, group_count):
+            outgoing = sorted((move_delta(name, second), name) for name in movable if group_of_pin[(name, "CLK")] == first)
+            incoming = sorted((move_delta(name, first), name) for name in movable if group_of_pin[(name, "CLK")] == second)
+            for (gain_out, name_out), (gain_in, name_in) in zip(outgoing, incoming):
+                if gain_out + gain_in >= 0:
+                    break
+                delta = move_delta(name_out, second)
+                group_of_pin[(name_out, "CLK")] = second
+                delta += move_delta(name_in, first)
+                if delta < 0:
+                    group_of_pin[(name_in, "CLK")] = first
+                    swapped += 1
+                else:
+                    group_of_pin[(name_out, "CLK")] = first
+    step(f"swap sweep {sweep}: {swapped} pairs, {backward_endpoints()} endpoints behind, cost {total_cost()}")
+    if swapped == 0:
+        break
 
 end_cost = total_cost()
 end_endpoints = backward_endpoints()
-step(f"after: {end_endpoints} endpoints behind a later group, {end_cost} steps in all")
+step(f"after: {end_endpoints} endpoints behind a later group ({steps_histogram()} steps), cost {end_cost}")
 
 # write the flip-flops whose group changed
 original = {}
@@ -258,7 +293,7 @@ for line in open(sinks_file):
         original[fields[0]] = int(fields[2])
 changed = [(name, original[name], group_of_pin[(name, "CLK")]) for name in movable if group_of_pin[(name, "CLK")] != original[name]]
 with open(moves_file, "w") as out:
-    out.write(f"# {len(changed)} moves, backward endpoints {start_endpoints} to {end_endpoints}, steps {start_cost} to {end_cost}\n")
+    out.write(f"# {len(changed)} moves, backward endpoints {start_endpoints} to {end_endpoints} ({steps_histogram()} steps), cost {start_cost} to {end_cost}\n")
     for name, old, new in changed:
         out.write(f"{name} {old} {new}\n")
 step(f"{len(changed)} flip-flops change group")

@@ -26,6 +26,21 @@ if {[dict size $root_nets] != $scan_group_count} {
 # Walk every group tree to its clocked pins: flip-flops, SRAM clocks and
 # latches. A flip-flop may move when it sits on a core tree with no gate,
 # inverter or delay cell in front of it.
+# An SRAM pin register stays with its SRAM's group, since the SRAM's own
+# input hold and its short read path leave no room for a step.
+proc beside_sram {inst} {
+  foreach pin_name {D Q} {
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set sinks_file $build_dir/group_assign_sinks.txt
 set sinks [open $sinks_file w]
 puts $sinks "# instance pin group movable"
@@ -53,7 +68,8 @@ foreach inst [$block getInsts] {
         lset counts $group [expr {[lindex $counts $group] + 1}]
         set d_net [[$load findITerm D] getNet]
         if {$domain eq "core" && !$gated && ![regexp {sync_stage|u_reset_|_pulse\.} $name]
-            && !($d_net ne "NULL" && [string match {*sync_stage*} [$d_net getName]])} {
+            && !($d_net ne "NULL" && [string match {*sync_stage*} [$d_net getName]])
+            && ![beside_sram $load]} {
           set can_move 1
           incr movable_count
         }
@@ -80,6 +96,13 @@ if {[catch {exec $python flow/group_assign.py $netlist_file $sinks_file $moves_f
 }
 
 # reconnect the moved flip-flops to their new group's root net
+proc unit_of {name} {
+  set parts [split [string map {\\ {}} $name] .]
+  if {[lindex $parts 0] eq "u_core" && [llength $parts] > 2} {
+    return [lindex $parts 1]
+  }
+  return [lindex $parts 0]
+}
 set moves {}
 set moves_in [open $moves_file r]
 while {[gets $moves_in line] >= 0} {
@@ -109,13 +132,6 @@ close $moves_in
 puts "group sizes after balance: $counts"
 
 # moved flip-flops by unit
-proc unit_of {name} {
-  set parts [split [string map {\\ {}} $name] .]
-  if {[lindex $parts 0] eq "u_core" && [llength $parts] > 2} {
-    return [lindex $parts 1]
-  }
-  return [lindex $parts 0]
-}
 set move_counts [dict create]
 foreach move $moves {
   dict incr move_counts [join $move " "]

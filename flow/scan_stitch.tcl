@@ -89,8 +89,10 @@ source flow/group_balance.tcl
 
 set group_of [dict create]
 set tree_of [dict create]
+set domain_of [dict create]
 dict for {name entry} [clock_groups $block] {
   dict set group_of $name [lindex $entry 0]
+  dict set domain_of $name [lindex $entry 1]
   dict set tree_of $name [lindex $entry 2]
 }
 
@@ -234,28 +236,32 @@ proc place_beside {inst x y} {
 }
 
 # The chain heads and tails sit in every group, so on their own they would
-# put the test-mode pin registers up to four steps apart. A latch on the port
+# put the test-mode pin registers up to four steps apart. A latch on a port
 # clock at each end gives the pins one edge near the middle of the stagger.
 # It is open while that clock is low, like the lockup latches, so it adds no
-# shift cycle.
-set port_select [$block findInst u_core.u_stagger_port.u_select]
-if {$port_select eq "NULL"} {
-  fail "no port clock select u_core.u_stagger_port.u_select"
+# shift cycle. Each domain has its own port clock, and a latch takes the one
+# of the flop beside it, so that it adds no crossing in func.
+set port_nets [dict create]
+foreach domain {core adc host} {
+  set select [$block findInst u_core.u_stagger_port_$domain.u_select]
+  if {$select eq "NULL"} {
+    fail "no port clock select u_core.u_stagger_port_$domain.u_select"
+  }
+  set net [[$select findITerm X] getNet]
+  if {$net eq "NULL"} {
+    fail "the $domain port clock select drives no net"
+  }
+  dict set port_nets $domain $net
 }
-set port_clock_net [[$port_select findITerm X] getNet]
-if {$port_clock_net eq "NULL"} {
-  fail "the port clock select drives no net"
-}
-set port_tree [$port_clock_net getName]
-proc port_latch {block name d_net beside} {
-  global latch_master tie_high port_clock_net latch_count
+proc port_latch {block name d_net beside clock_net} {
+  global latch_master tie_high latch_count
   set latch [odb::dbInst_create $block $latch_master $name]
   set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
   set tie_net [new_net $block "${name}_reset"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $d_net
-  [$latch findITerm GATE_N] connect $port_clock_net
+  [$latch findITerm GATE_N] connect $clock_net
   set q_net [new_net $block "${name}_q"]
   [$latch findITerm Q] connect $q_net
   lassign [centre $beside] x y
@@ -278,8 +284,9 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
 
   # latch the head beside the scan-in gate
   set head_name scan_lockup_head_$chain
-  set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst]]
-  lappend lines "lockup $head_name [string map {\\ {}} $port_tree]"
+  set head_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered 0] getName]]]
+  set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock]
+  lappend lines "lockup $head_name [string map {\\ {}} [$head_clock getName]]"
   incr lockups
   foreach inst $ordered {
     set tree [dict get $tree_of [$inst getName]]
@@ -325,8 +332,9 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   # place of the multiplexer's tie.
   set mux_pin [scan_out_pin $block $chain $test_mode_net]
   set tail_name scan_lockup_tail_$chain
-  set previous_net [port_latch $block $tail_name $previous_net [$mux_pin getInst]]
-  lappend lines "lockup $tail_name [string map {\\ {}} $port_tree]"
+  set tail_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered end] getName]]]
+  set previous_net [port_latch $block $tail_name $previous_net [$mux_pin getInst] $tail_clock]
+  lappend lines "lockup $tail_name [string map {\\ {}} [$tail_clock getName]]"
   incr lockups
   set tie_net [$mux_pin getNet]
   $mux_pin disconnect

@@ -38,6 +38,8 @@ module acq_core #(
   logic clk_core_g2;
   logic clk_core_g3;
   logic clk_core_port;
+  logic clk_adc_port;
+  logic clk_host_port;
   logic clk_host_g1;
   logic clk_adc_g1;
   logic clk_adc_g3;
@@ -90,8 +92,9 @@ module acq_core #(
 
   // Registers on the test-mode pin paths (ADC input registers, host domain,
   // chain head and tail latches) clock near the mean of all groups, so that
-  // the tester sees one edge for them. The flow hangs the chain latches on
-  // clk_core_port, which the RTL itself leaves unloaded.
+  // the tester sees one edge for them. The flow hangs each chain's head and
+  // tail latch on the port clock of the domain of the flop beside it, so no
+  // latch adds a crossing in func. The RTL leaves the port clocks unloaded.
   acq_stagger #(.STAGES(STAGGER_STEP)) u_stagger_g1_host (
     .clk_in    (clk_host_root),
     .test_mode (test_mode),
@@ -104,10 +107,22 @@ module acq_core #(
     .clk_out   (clk_adc_g1)
   );
 
-  acq_stagger #(.STAGES((3 * STAGGER_STEP) / 2)) u_stagger_port (
+  acq_stagger #(.STAGES((3 * STAGGER_STEP) / 2)) u_stagger_port_core (
     .clk_in    (clk_core),
     .test_mode (test_mode),
     .clk_out   (clk_core_port)
+  );
+
+  acq_stagger #(.STAGES((3 * STAGGER_STEP) / 2)) u_stagger_port_adc (
+    .clk_in    (clk_adc_root),
+    .test_mode (test_mode),
+    .clk_out   (clk_adc_port)
+  );
+
+  acq_stagger #(.STAGES((3 * STAGGER_STEP) / 2)) u_stagger_port_host (
+    .clk_in    (clk_host_root),
+    .test_mode (test_mode),
+    .clk_out   (clk_host_port)
   );
 
   // resets: the pin reset on each clock, soft resets from the registers
@@ -557,7 +572,7 @@ module acq_core #(
     .clk_s     (clk_host_g1),
     .rst_s_n   (rst_host_n),
     .pulse_in  (host_stop_request),
-    .clk_d     (clk_core_g1),
+    .clk_d     (clk_core_g3),
     .rst_d_n   (rst_core_n),
     .pulse_out (host_stop_core)
   );
