@@ -1106,12 +1106,11 @@ samples of each ``spi_sck`` level for an SPI read.
        slack keeps a test-mode hold miss. The Scan and test section still
        priced a step at one cell.
      - serious
-     - The section gives the three-cell figures and says such a path keeps
-       a miss. Regrouping so that no single-cycle path runs more than one
-       step forward (``acq_control`` beside the derotator) would remove
-       the cost, and is not made.
-     - test-mode hold in the sign-off (run 33)
-     - open
+     - The units were regrouped against the data flow with ``acq_control``
+       beside the derotator, and the group balance step now chooses its
+       moves by connectivity (see the review of the scan groups below).
+     - test-mode hold in the sign-off (run 34)
+     - see D30
    * - D21
      - ``X`` of the cross-correlator reaches ±896 in levels, over its 10
        bits.
@@ -1192,3 +1191,117 @@ samples of each ``spi_sck`` level for an SPI read.
        apply after symbols 1,032 and 1,022), which fails on the RTL of
        8ae7dc0
      - closed
+
+Review of the scan groups by connectivity
+-----------------------------------------
+
+The units were regrouped against the data flow, the group balance step was
+changed to choose the flip-flops it moves by connectivity
+(``group_assign.py``), and the registers on test-mode pin paths were moved
+to the middle of the stagger: the ADC input registers and the host domain
+one step in, and a latch at each chain's head and tail on a port clock of
+four delay cells. The change was reviewed by a reviewer given only the
+requirements, the specification and the Chip interface, who worked cases by
+hand with steps of 0.60 ns (slow) and 0.26 ns (fast) a delay cell and
+group 0 at 3.4 ns (slow) and 1.5 ns (fast) after the pad edge.
+
+These cases hold: the pin registers within 0.9 ns of the mean at slow and
+0.4 ns at fast (ADC rising and falling, host synchronizers, latches); one
+bit through a head latch and a tail latch over two shift cycles for group 0
+and group 3 flops with the input change at 1.0 and 8.0 ns, with no added
+shift cycle; the capture cycle with the ``scan_en`` chain of about 10 ns;
+the falling-edge ADC registers into ``cap_i`` and ``cap_antenna`` with at
+least 18.8 ns of hold margin; ``cap_q`` into the decimator with about 5 ns
+of delay on a 25 ns path; equal groups under 30% with the ADC domain
+(about 17%) fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D30
+     - A cost of one per step is the same wherever the middle flop of a
+       climb sits, so the assignment can keep three-step hops such as
+       ``acq_fft`` (group 0) into ``acq_control`` (group 3). Such a
+       single-cycle path needs at least 6.38 ns of path delay for hold at
+       slow and allows at most 6.46 ns for ``func`` setup.
+     - serious
+     - The cost of an endpoint is the square of its steps, so a climb split
+       over flip-flops costs less than one hop. The flow log gives the
+       endpoints left at one, two and three steps.
+     - the group balance log and test-mode hold in the sign-off (run 34)
+     - open until run 34's sign-off
+   * - D31
+     - ``scan_en`` reaches every scan enable pin, and groups 0 and 3 lie
+       2.7 ns from the mean at slow, if sign-off counts those pins as
+       registers on a pin path.
+     - serious if counted
+     - Not counted: both test modes hold ``scan_en`` by case analysis, so
+       it has no timed path, and run 33's clocks check counted 44 pin
+       registers in each test mode.
+     - the clocks check
+     - closed
+   * - D32
+     - The core side of the ``host_stop`` pulse synchronizer in group 1
+       feeds ``acq_control`` in group 3 on a single-cycle path.
+     - moderate
+     - Its core side is on group 3's clock, so the delay falls on the
+       crossing, which is bounded by 7.30 ns.
+     - test-mode hold in the sign-off (run 34)
+     - closed in the RTL
+   * - D33
+     - The falling-edge ADC input registers clock about 0.85 ns after the
+       rising ones at slow, against 3% of 25 ns (0.75 ns) of the ``clk_adc``
+       mean in ``func``.
+     - moderate
+     - The clock balance step levels the ADC input registers' select with
+       the rest of the ADC domain in ``func``, so the two kinds lie on either
+       side of the mean.
+     - the ``func`` port skew in the sign-off (run 34)
+     - open until run 34's sign-off
+   * - D34
+     - The group balance step may move an SRAM pin register one step away
+       from its SRAM, whose enable pins have under 1 ns of setup slack.
+     - moderate
+     - SRAM pin registers never move.
+     - the group balance log
+     - closed
+   * - D35
+     - The hold delay that one step needs on the ADC data pins lowers the
+       ``func`` ADC setup margin from about 3.8 ns to about 2.4 ns.
+     - minor
+     - Accepted, since the pin registers must sit near the mean. The scan
+       input delay lies after the ``test_mode`` gate and costs ``func``
+       nothing.
+     - ``func`` setup in the sign-off (run 34)
+     - accepted
+   * - D36
+     - A port clock on ``clk_core`` in ``func`` makes a head or tail latch
+       beside a host or ADC flop a crossing with edges 0.1 ns apart.
+     - minor
+     - Each domain has its own port clock, and each latch takes the one of
+       the flop beside it.
+     - the crossings check (run 34)
+     - closed in the flow
+   * - D37
+     - The shift timing gives no high time for the test clock, and the tail
+       latch opens on the falling edge.
+     - minor
+     - The Chip interface gives the test clock's high time.
+     - the Chip interface
+     - closed
+   * - D38
+     - "At least half a period of hold margin or one step of repair" is
+       wrong for tails: a group 2 tail has about 0.19 ns at fast and a
+       group 0 tail needs 1.33 steps.
+     - minor
+     - The specification says the hold stage repairs every head and tail
+       path at both corners.
+     - test-mode hold in the sign-off (run 34)
+     - closed in the text

@@ -396,6 +396,7 @@ clock stopped, scan data enters on ``adc_data[7:0]`` and leaves on
 shift timing at the pins                    value
 ==========================================  =========================
 ``clk_core`` period                         40 ns
+``clk_core`` high time                      19 to 21 ns
 scan inputs and ``scan_en`` change after    1.0 to 8.0 ns
 each rising ``clk_core`` edge
 scan outputs valid                          from 32 ns after a rising

@@ -1070,15 +1070,15 @@ group  stagger             contents
 1      one step            ``acq_autocorr``, ``acq_cordic``, the host domain
                            (``acq_spi``, the host side of ``acq_regs``, the
                            ``host_stop`` synchronizer, ``acq_host_port``, the
-                           output FIFO read side), the core side of the
-                           ``host_stop`` pulse synchronizer, the ADC input
-                           registers of ``acq_adc_capture``
+                           output FIFO read side), the ADC input registers
+                           of ``acq_adc_capture``
 2      two steps           ``acq_xcorr``
 3      three steps, last   the rest of the ADC domain (``acq_adc_capture`` after
                            its input registers, ``acq_halfband``, the ADC reset
                            control, the input FIFO write side), the input FIFO
                            read side, ``acq_derotator``, ``acq_capture``,
-                           ``acq_control``, the core reset control
+                           ``acq_control``, the core reset control, the core
+                           side of the ``host_stop`` pulse synchronizer
 =====  ==================  ==========================================================
 
 Whole units leave the groups unequal (group 3 holds about 31% of the scan
@@ -1089,13 +1089,19 @@ so no order of whole units keeps all of its paths forward. The group
 balance step of the flow therefore chooses core flip-flops to move between
 group clock nets with ``group_assign.py``. It traces every data input of
 every clocked cell back through the logic to the flip-flops and SRAM ports
-that launch it, and counts for each endpoint the steps by which its
-capturing group follows the earliest of its launching groups. It moves one
-flip-flop at a time while that lowers the sum and keeps each group within
-3% of the scan flops of its target, then levels the groups exactly with the
-moves that add least to the sum. It never moves ADC or host flip-flops,
-synchronizer stages, the reset controls, the pulse synchronizer or
-flip-flops behind a clock gate, inverter or delay cell. In ``func`` every
+that launch it, and finds for each endpoint the steps by which its
+capturing group follows the earliest of its launching groups. The cost of
+an endpoint is the square of those steps, because a single-cycle ``func``
+path can take the delay of one or two steps but hardly of three (it needs
+at least 6.4 ns of path for hold at slow against at most 6.5 ns for
+``func`` setup), and a climb split over flip-flops then costs less than one
+hop. The step moves one flip-flop at a time while that lowers the sum and
+keeps each group within 3% of the scan flops of its target, levels the
+groups exactly with the moves that add least to the sum, and then swaps
+pairs between groups while a pair lowers it. It never moves ADC or host
+flip-flops, synchronizer stages, the reset controls, the pulse
+synchronizer, SRAM pin registers or flip-flops behind a clock gate,
+inverter or delay cell. In ``func`` every
 core group clock is ``clk_core`` through one mux, so the function and the
 ``func`` timing do not change. The flow log gives the endpoints and steps
 before and after, and the run record lists the paths that stay backward.
@@ -1113,7 +1119,9 @@ heads and tails. They are placed near the mean:
   (``clk_port`` of ``acq_adc_capture``, ``u_stagger_g1_adc``), which is
   ``clk_adc`` in ``func``. The falling-edge registers clock about 0.85 ns
   after the rising ones at the slow corner (run 33), so one step puts both
-  kinds within about 0.9 ns of the mean. ``cap_q`` then reaches
+  kinds within about 0.9 ns of the mean. In ``func`` the clock balance step
+  levels this wrapper's registers with the rest of the ADC domain, so the
+  two kinds lie on either side of the ``clk_adc`` mean. ``cap_q`` then reaches
   ``acq_halfband`` two steps forward, on 12 nets, each a 25 ns path in
   ``func``. The falling-edge registers reach ``cap_i`` and ``cap_antenna``
   half a period before those capture, so they need no hold delay.
@@ -1124,17 +1132,20 @@ heads and tails. They are placed near the mean:
 * Each chain starts and ends at a latch (``scan_lockup_head_N`` and
   ``scan_lockup_tail_N``, ``sg13g2_dllrq_1``) on a port clock with four
   delay cells (``u_stagger_port``, one and a half steps rounded down),
-  placed beside the scan-in gate and the scan-out mux. The latch is open
-  while that clock is low, like a lockup latch, so it adds no shift cycle,
-  and the head and tail flops of every group reach it with at least half a
-  period of hold margin or one step of repair.
+  placed beside the scan-in gate and the scan-out mux. Each domain has a
+  port clock (``u_stagger_port_core``, ``u_stagger_port_adc`` and
+  ``u_stagger_port_host``), and a latch takes the one of the flop beside
+  it, so that no latch adds a crossing in ``func``. The latch is open while
+  that clock is low, like a lockup latch, so it adds no shift cycle. The
+  hold stage repairs every head and tail path at both corners.
 
 The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the
 pins, so their paths into the head latches and into the ADC input
 registers, one and a half steps and one step from group 0, are repaired for
 hold by delay cells. A scan input path is gated by ``test_mode`` and
 carries no ``func`` path. The ADC data path carries the ``func`` capture
-too, whose setup at 12.5 ns a half period leaves room for that delay.
+too, whose setup at 12.5 ns a half period leaves room for that delay, at
+the cost of about 1.4 ns of its margin.
 
 The tester changes ``scan_en`` 1.0 to 8.0 ns after a rising edge of the
 test clock. Its new value must not reach a scan enable pin before the edge
