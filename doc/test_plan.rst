@@ -399,8 +399,9 @@ bit-exact and test-mode unit benches         FFT bins, every derotator sine and 
                                              the counters under the core soft reset, SPI
                                              reads at the minimum ``spi_sck`` timing, the
                                              control and equalizer past 1,024 symbols and
-                                             with a late FRAME_CONFIG; a missing vector
-                                             file fails
+                                             with a late FRAME_CONFIG, MAX_SYMBOLS lowered
+                                             after the header index wraps and reached at
+                                             index 1,023; a missing vector file fails
 acquisition runs of the chip bench           ``false_lock`` (echoes that lift the partial
 (``make unit-exact``)                        peak at the end of GI2), ``plateau_low``
                                              (DET_PLATEAU 1 to 9 after exact zeros),

@@ -104,6 +104,8 @@ reason:
 | STATUS and the counters read their reset values while the core soft reset is held | 0c0f626 | `acq_status_reset_tb` |
 | `spi_miso` takes bit 15 from the read data in the load cycle (SPI read at the minimum `spi_sck` timing) | 9faad97 | `acq_spi_edge_tb` |
 | stagger step of three delay cells (the stagger check with the sign-off derates) | 89b459a | `make stagger-check` on run 31 |
+| MAX_SYMBOLS compared with the full symbol count, so a limit lowered past 1,024 symbols ends the frame at the next boundary | d96dec5 | `acq_frame_loop_tb +test=max_symbols` |
+| scan groups renumbered by unit against the data flow, the ADC input registers on a one-step clock of their own (`clk_port`), the host domain one step in, and port clocks for the chain head and tail latches (test-mode hold of 503 endpoints and clk_core port skew of 4.226 ns in run 33's sign-off) | 505d754, 34e0e1f | test-mode hold and clocks in run 34's sign-off |
 
 The `acq_tb` runs above are built by `tests/unit/run_exact.sh` from the
 chip testbench, because the sign-off bench takes at most 12 runs.
