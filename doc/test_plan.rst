@@ -415,6 +415,6 @@ survivor check (``make unit-mutants``)       each answered survivor, applied by 
                                              copy of the RTL, fails its unit bench
 ===========================================  ================================================
 
-The scan shift simulation is not written yet, so nothing shows yet that the
-chains shift, and the cases that name it (M1, M4, C3, C5) rest on the RTL
-and the flow's own checks until it is.
+The scan shift simulation (``tests/scan_shift``, run by ``make signoff``)
+flushes every chain of the final netlist and covers the cases that name it
+(M1, M4, C3, C5).
