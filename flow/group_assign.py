@@ -241,7 +241,9 @@ while any(sizes[g] != targets[g] for g in range(group_count)):
     if not candidates:
         fail(f"no movable flip-flop can level groups {[sizes[g] for g in range(group_count)]}")
     candidates.sort()
-    budget = min(min(sizes[g] - targets[g] for g in over), min(targets[g] - sizes[g] for g in under))
+    # Take few moves between new estimates, since each changes its
+    # neighbours' costs.
+    budget = min(25, min(sizes[g] - targets[g] for g in over), min(targets[g] - sizes[g] for g in under))
     taken = set()
     for delta, distance, name, new_group in candidates:
         if budget == 0:

@@ -46,6 +46,7 @@ set sinks [open $sinks_file w]
 puts $sinks "# instance pin group movable"
 set counts [lrepeat $scan_group_count 0]
 set movable_count 0
+set inst_of [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {(^|\.)u_stagger_g([0-9])_([a-z]+)\.u_select$} [$inst getName] -> prefix group domain]} continue
   set pending [list [[$inst findITerm X] getNet] 0]
@@ -74,7 +75,9 @@ foreach inst [$block getInsts] {
           incr movable_count
         }
       }
-      puts $sinks "[string map {\\ {}} $name] $pin_name $group $can_move"
+      set plain_name [string map {\\ {}} $name]
+      dict set inst_of $plain_name $load
+      puts $sinks "$plain_name $pin_name $group $can_move"
     }
   }
 }
@@ -114,10 +117,10 @@ while {[gets $moves_in line] >= 0} {
     fail "unparsed line in $moves_file: $line"
   }
   lassign $line name from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    fail "group assign names $name, which is not in the design"
+  if {![dict exists $inst_of $name]} {
+    fail "group assign names $name, which is on no group tree"
   }
+  set inst [dict get $inst_of $name]
   set clock_pin [$inst findITerm CLK]
   if {[$clock_pin getNet] ne [dict get $root_nets $from]} {
     fail "$name is not on the group $from root net"
@@ -126,7 +129,7 @@ while {[gets $moves_in line] >= 0} {
   $clock_pin connect [dict get $root_nets $to]
   lset counts $from [expr {[lindex $counts $from] - 1}]
   lset counts $to [expr {[lindex $counts $to] + 1}]
-  lappend moves [list $from $to [unit_of $name]]
+  lappend moves [list $from $to [unit_of [$inst getName]]]
 }
 close $moves_in
 puts "group sizes after balance: $counts"
