@@ -1091,11 +1091,11 @@ group clock nets with ``group_assign.py``. It traces every data input of
 every clocked cell back through the logic to the flip-flops and SRAM ports
 that launch it, and finds for each endpoint the steps by which its
 capturing group follows the earliest of its launching groups. The cost of
-an endpoint is the square of those steps, because a single-cycle ``func``
-path can take the delay of one or two steps but hardly of three (it needs
-at least 6.4 ns of path for hold at slow against at most 6.5 ns for
-``func`` setup), and a climb split over flip-flops then costs less than one
-hop. The step moves one flip-flop at a time while that lowers the sum and
+an endpoint is the square of those steps, so that a climb split over
+flip-flops costs less than one hop, and three steps cost 1,000, because a
+single-cycle ``func`` path can take the delay of one or two steps but
+hardly of three (it needs at least 6.4 ns of path for hold at slow against
+at most 6.5 ns for ``func`` setup). The step moves one flip-flop at a time while that lowers the sum and
 keeps each group within 3% of the scan flops of its target, levels the
 groups exactly with the moves that add least to the sum, and then swaps
 pairs between groups while a pair lowers it. It never moves ADC or host

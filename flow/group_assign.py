@@ -145,9 +145,10 @@ step(f"{len(fanin)} endpoints, {sum(len(v) for v in fanin.values())} links")
 
 # A link runs backward when its capturing group clocks after its launching
 # group, and then needs hold delay for every step between them. The cost
-# grows with the square of the steps, because a single-cycle func path can
-# take the delay of one or two steps but hardly of three, and a climb of
-# three steps split over three flip-flops then costs less than one hop.
+# grows with the square of the steps, so a climb split over flip-flops costs
+# less than one hop. Three steps need about 6.4 ns of path at slow for hold,
+# against at most 6.5 ns that a single-cycle func path allows, so they cost
+# so much that only flip-flops that cannot move are left with them.
 def group(key):
     return group_of_pin[key]
 
@@ -160,8 +161,11 @@ def endpoint_steps(capture):
     return worst
 
 
+STEP_COST = (0, 1, 4, 1000)
+
+
 def endpoint_cost(capture):
-    return endpoint_steps(capture) ** 2
+    return STEP_COST[endpoint_steps(capture)]
 
 
 def steps_histogram():
