@@ -323,9 +323,12 @@ if {$moved > 0 || [dict size $targets] > 0} {
 # delay of the latest group.
 estimate_parasitics -placement
 set means [origin_latencies]
+# A port clock carries only the chain latches, and is delayed to its
+# domain's groups but never sets their level.
 dict for {domain members} $groups {
   set latest 0.0
   foreach group $members {
+    if {[string match *u_stagger_port_* $group]} continue
     set latest [expr {max($latest, [lindex [dict get $means $group] 0])}]
   }
   foreach group $members {
