@@ -1233,8 +1233,12 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
        slow and allows at most 6.46 ns for ``func`` setup.
      - serious
      - The cost of an endpoint is the square of its steps, so a climb split
-       over flip-flops costs less than one hop. The flow log gives the
-       endpoints left at one, two and three steps.
+       over flip-flops costs less than one hop, and three steps cost 1,000.
+       With the square alone, run 34's stitch kept 26 endpoints at three
+       steps inside ``acq_derotator`` (operand registers behind the replay
+       buffer); with the added weight the same netlist kept none (358 at one
+       step, 95 at two). The flow log gives the endpoints left at one, two
+       and three steps.
      - the group balance log and test-mode hold in the sign-off (run 34)
      - open until run 34's sign-off
    * - D31
