@@ -239,8 +239,11 @@ proc place_beside {inst x y} {
 # put the test-mode pin registers up to four steps apart. A latch on a port
 # clock at each end gives the pins one edge near the middle of the stagger.
 # It is open while that clock is low, like the lockup latches, so it adds no
-# shift cycle. Each domain has its own port clock, and a latch takes the one
-# of the flop beside it, so that it adds no crossing in func.
+# shift cycle. The tail latch is open while the clock is high instead, so
+# that the tail's new bit reaches its pin in the first half of the cycle; a
+# latch opening on the falling edge missed the tester strobe at 32 ns by
+# 0.39 ns at slow (run 34). Each domain has its own port clock, and a latch
+# takes the one of the flop beside it, so that it adds no crossing in func.
 set port_nets [dict create]
 foreach domain {core adc host} {
   set select [$block findInst u_core.u_stagger_port_$domain.u_select]
@@ -253,15 +256,16 @@ foreach domain {core adc host} {
   }
   dict set port_nets $domain $net
 }
-proc port_latch {block name d_net beside clock_net} {
-  global latch_master tie_high latch_count
-  set latch [odb::dbInst_create $block $latch_master $name]
+set tail_master [$db findMaster $tail_latch]
+proc port_latch {block name d_net beside clock_net master gate_pin} {
+  global tie_high latch_count
+  set latch [odb::dbInst_create $block $master $name]
   set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
   set tie_net [new_net $block "${name}_reset"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $d_net
-  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm $gate_pin] connect $clock_net
   set q_net [new_net $block "${name}_q"]
   [$latch findITerm Q] connect $q_net
   lassign [centre $beside] x y
@@ -285,7 +289,7 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   # latch the head beside the scan-in gate
   set head_name scan_lockup_head_$chain
   set head_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered 0] getName]]]
-  set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock]
+  set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock $latch_master GATE_N]
   lappend lines "lockup $head_name [string map {\\ {}} [$head_clock getName]]"
   incr lockups
   foreach inst $ordered {
@@ -333,7 +337,7 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   set mux_pin [scan_out_pin $block $chain $test_mode_net]
   set tail_name scan_lockup_tail_$chain
   set tail_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered end] getName]]]
-  set previous_net [port_latch $block $tail_name $previous_net [$mux_pin getInst] $tail_clock]
+  set previous_net [port_latch $block $tail_name $previous_net [$mux_pin getInst] $tail_clock $tail_master GATE]
   lappend lines "lockup $tail_name [string map {\\ {}} [$tail_clock getName]]"
   incr lockups
   set tie_net [$mux_pin getNet]

@@ -87,6 +87,7 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set scan_chain_count 8
 set scan_group_count 4
 set lockup_latch sg13g2_dllrq_1
+set tail_latch sg13g2_dlhrq_1
 
 # repair
 set fanout_leaf_buffer sg13g2_buf_4

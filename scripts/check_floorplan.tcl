@@ -326,7 +326,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
           lappend groups none
         }
         set next [[$load findITerm Q] getNet]
-      } elseif {$pin_name eq "D" && $master_name eq $lockup_latch} {
+      } elseif {$pin_name eq "D" && $master_name in [list $lockup_latch $tail_latch]} {
         set next [[$load findITerm Q] getNet]
       } elseif {$pin_name eq "A1" && [string match {sg13g2_mux2_*} $master_name] && [string match {*u_scan_out_mux*} [$load getName]]} {
         set reached_out 1

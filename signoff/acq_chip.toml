@@ -53,7 +53,7 @@ reason = "scan flops are swapped in before placement and the chains are stitched
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches (sg13g2_dllrq_1, reset tied high) that the stitch step places where a chain passes from one clock tree to another inside a group, open while the launching tree's clock is low"
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied high) that the stitch step places where a chain passes from one clock tree to another inside a group, open while the launching tree's clock is low, and the latches at each chain's head (sg13g2_dllrq_1, open while the port clock is low) and tail (sg13g2_dlhrq_1, open while it is high) that give the test-mode pins one clock edge near the middle of the stagger"
 
 # modes
 [[mode]]

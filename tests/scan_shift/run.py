@@ -191,7 +191,7 @@ def check_chain_cells(chains, instances):
             master = instances.get(name, (None, None))[0]
             if master is None:
                 raise ScanError(f"chain {chain}: {name} is not in the netlist")
-            wanted = r"^sg13g2_dll" if kind == "lockup" else r"^sg13g2_sdf"
+            wanted = r"^sg13g2_dl[lh]r" if kind == "lockup" else r"^sg13g2_sdf"
             if not re.match(wanted, master):
                 raise ScanError(f"chain {chain}: {name} is a {master}, not a {kind}")
             if name in listed:
