@@ -1135,9 +1135,13 @@ heads and tails. They are placed near the mean:
   placed beside the scan-in gate and the scan-out mux. Each domain has a
   port clock (``u_stagger_port_core``, ``u_stagger_port_adc`` and
   ``u_stagger_port_host``), and a latch takes the one of the flop beside
-  it, so that no latch adds a crossing in ``func``. The latch is open while
-  that clock is low, like a lockup latch, so it adds no shift cycle. The
-  hold stage repairs every head and tail path at both corners.
+  it, so that no latch adds a crossing in ``func``. The head latch is open
+  while that clock is low, like a lockup latch, and the tail latch
+  (``sg13g2_dlhrq_1``) while it is high, so that the tail's new bit reaches
+  its pin in the first half of the cycle. Neither adds a shift cycle. A
+  tail latch open while the clock was low passed its bit at the falling
+  edge and missed the 32 ns strobe by 0.39 ns at slow (run 34's shift hold
+  stage). The hold stage repairs every head and tail path at both corners.
 
 The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the
 pins, so their paths into the head latches and into the ADC input
