@@ -74,7 +74,9 @@ run                     content                                                 
                         during acquisition (no record, ``gain_freeze`` low
                         within 250 ns, ABORT_COUNT unchanged), then the enable
                         bit cleared half way through a symbol and a good frame
-                        after it is set again
+                        after it is set again, and cleared once more early in
+                        a frame's first symbol window, followed by a frame
+                        that must arrive whole
 ``test=overflow``       slower ``clk_host`` so records are dropped (DROP_COUNT,    FIFO full rules
                         STATUS[4]), slower ``clk_core`` so the input FIFO
                         overflows (STATUS[3])
@@ -116,6 +118,13 @@ record.
 A frame whose enable bit is cleared in a symbol ends at once, as the Chip
 interface and Unit interfaces pages state, so the bench clears it half way
 through a symbol and expects no record of that symbol.
+
+The second disable of ``test=stop`` reaches the core after the first symbol
+window has opened and before the replayed long training has been loaded, so
+both FFT pairs are in use when the frame ends. That frame sends no record,
+FRAME_COUNT must already count it, and the next frame must arrive whole with
+the frame number after it. A pair that stayed taken across the frame end
+would make the next frame overrun at its first window.
 
 The weak frame of ``test=mixed`` has almost no noise and no clipping, so its
 EVM shows the rounding of the datapath. Its allowance of 0.013 is what the

@@ -241,7 +241,8 @@ def cases(size):
     # resets in traffic
     table["resets"] = [Item(p(data_symbols=6, carrier_hz=offset()), gap_before=200) for _ in range(6)]
 
-    # host_stop early, late, twice, during a midamble and in acquisition, then a disable in a frame
+    # host_stop early, late, twice, during a midamble and in acquisition, then a disable in a
+    # frame's fifth symbol and one in a frame's first symbol, each followed by a whole frame
     table["stop"] = [
         Item(bd(data_symbols=8, midamble_period=4, carrier_hz=offset())),
         Item(bd(data_symbols=8, midamble_period=4, carrier_hz=offset())),
@@ -250,6 +251,8 @@ def cases(size):
         Item(p(data_symbols=6, carrier_hz=offset())),
         Item(p(data_symbols=6, carrier_hz=25e3)),
         Item(p(data_symbols=6, carrier_hz=-40e3)),
+        Item(p(data_symbols=6, carrier_hz=-15e3)),
+        Item(p(data_symbols=6, carrier_hz=45e3)),
     ]
 
     # sampling-clock drift over a long 802.11p frame, then an 802.11bd frame

@@ -49,6 +49,12 @@ module acq_tb;
   // a register write reaches the core 250 ns after spi_csn rises (Chip interface, When requests meet)
   localparam real SETTINGS_ARRIVAL_NS = 250.0;
 
+  // A disable whose spi_csn rises 4.9 us before the pins of the last sample of
+  // symbol 0's window reaches the core after that window has opened and before
+  // the replayed long training is fully loaded, so both FFT pairs are loading
+  // when the frame ends.
+  localparam real FIRST_WINDOW_DISABLE_NS = 4900.0;
+
   // gain_freeze falls within 250 ns of an abort in acquisition (Chip interface, gain_freeze)
   localparam real ACQUISITION_ABORT_NS = 250.0;
 
@@ -392,6 +398,7 @@ module acq_tb;
   int  stop_high   [MAX_FRAMES] = '{default: 1023};
   bit  stopped     [MAX_FRAMES];
   bit  may_lose    [MAX_FRAMES];
+  bit  counted_silent [MAX_FRAMES] = '{default: 1'b0};
   int  config_rule [MAX_FRAMES] = '{default: 1};
   real record_evm  [MAX_RECORDS];
   bit  after_midamble [MAX_RECORDS];
@@ -459,6 +466,7 @@ module acq_tb;
   function automatic void check_record(input int count);
     logic [31:0] header;
     int number;
+    int skipped;
     int symbol;
     int tones;
     int f;
@@ -481,10 +489,16 @@ module acq_tb;
         return;
       end
       finish_frame(current_frame);
-      for (int g = current_frame + 1; g < f; g++)
+      skipped = 0;
+      for (int g = current_frame + 1; g < f; g++) begin
         if (fr_flags[g][0] && !may_lose[g] && !(stopped[g] && stop_high[g] < 0))
           fail($sformatf("frame %0d was not received", g));
-      if (number_known && number != ((last_number + 1) & 255))
+        if (counted_silent[g])
+          skipped++;
+      end
+
+      // frames counted without a record take their numbers too
+      if (number_known && number != ((last_number + 1 + skipped) & 255))
         fail($sformatf("frame number %0d follows %0d", number, last_number));
       current_frame = f;
       current_record = 0;
@@ -1289,11 +1303,22 @@ module acq_tb;
         disable_in_frame(5);
         wait_cycle(fr_start[6] - 400);
         spi_write(REG_CONTROL, CONTROL_ENABLE);
+
+        // Clear the enable early in symbol 0 of frame 7 and set it again before
+        // frame 8. Frame 7 sends no record but is counted, and frame 8 must
+        // arrive whole, since every pair is free again once a frame has ended.
+        while ($realtime < window_end_time(7, 0) - FIRST_WINDOW_DISABLE_NS - 50.0 * spi_half)
+          @(posedge clk_host);
+        disable_in_frame(7);
+        expect_register(REG_FRAME_COUNT, 16'h00FF, 16'd7, "FRAME_COUNT after the disable in frame 7");
+        counted_silent[7] = 1'b1;
+        wait_cycle(fr_start[8] - 400);
+        spi_write(REG_CONTROL, CONTROL_ENABLE);
       end
     join
     drain(2000);
     final_checks(1'b1);
-    expect_register(REG_FRAME_COUNT, 16'h00FF, 16'd6, "FRAME_COUNT");
+    expect_register(REG_FRAME_COUNT, 16'h00FF, 16'd8, "FRAME_COUNT");
   endtask
 
   task automatic run_overflow();
