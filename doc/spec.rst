@@ -1132,7 +1132,8 @@ heads and tails. They are placed near the mean:
 * Each chain starts and ends at a latch (``scan_lockup_head_N`` and
   ``scan_lockup_tail_N``, ``sg13g2_dllrq_1``) on a port clock with four
   delay cells (``u_stagger_port``, one and a half steps rounded down),
-  placed beside the scan-in gate and the scan-out mux. Each domain has a
+  the head latch placed beside the scan-in gate and the tail latch beside
+  the tail flop. Each domain has a
   port clock (``u_stagger_port_core``, ``u_stagger_port_adc`` and
   ``u_stagger_port_host``), and a latch takes the one of the flop beside
   it, so that no latch adds a crossing in ``func``. The head latch is open
@@ -1141,7 +1142,10 @@ heads and tails. They are placed near the mean:
   its pin in the first half of the cycle. Neither adds a shift cycle. A
   tail latch open while the clock was low passed its bit at the falling
   edge and missed the 32 ns strobe by 0.39 ns at slow (run 34's shift hold
-  stage). The hold stage repairs every head and tail path at both corners.
+  stage). In ``func`` the tail latch's setup falls on the falling edge,
+  half a cycle after the tail flop launches, which is why it sits at the
+  flop; placed at the scan-out mux it missed ``func`` setup (run 35's
+  first pass). The hold stage repairs every head and tail path at both corners.
 
 The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the
 pins, so their paths into the head latches and into the ADC input

@@ -332,12 +332,15 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
     set previous_inst $inst
   }
 
-  # Latch the tail beside the scan-out multiplexer, and join it there in
-  # place of the multiplexer's tie.
+  # Latch the tail beside the tail flop, and join it to the scan-out
+  # multiplexer in place of the multiplexer's tie. In func the latch's
+  # setup falls on the clock's falling edge, half a cycle after the tail
+  # launches, so the latch sits at the flop and the long wire runs from its
+  # output, which only the test modes time.
   set mux_pin [scan_out_pin $block $chain $test_mode_net]
   set tail_name scan_lockup_tail_$chain
   set tail_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered end] getName]]]
-  set previous_net [port_latch $block $tail_name $previous_net [$mux_pin getInst] $tail_clock $tail_master GATE]
+  set previous_net [port_latch $block $tail_name $previous_net $previous_inst $tail_clock $tail_master GATE]
   lappend lines "lockup $tail_name [string map {\\ {}} [$tail_clock getName]]"
   incr lockups
   set tie_net [$mux_pin getNet]
