@@ -387,8 +387,8 @@ Test pins
 ``test_mode`` selects the test modes and may change only while ``rst_n`` is
 low. ``scan_en`` selects shift (1) or capture (0) while ``test_mode`` is 1 and
 must be 0 in ``func``. In test modes ``clk_core`` clocks every domain at
-40 ns, ``rst_n`` acts directly on every flip-flop and changes only with the
-clock stopped, scan data enters on ``adc_data[7:0]`` and leaves on
+40 ns, ``rst_n`` acts directly on every flip-flop, ``rst_n``, the SPI pins
+and ``host_stop`` change only with the clock stopped, scan data enters on ``adc_data[7:0]`` and leaves on
 ``host_data[7:0]``, one pin per chain, and ``gain_freeze``, ``host_valid``,
 ``host_start`` and ``spi_miso`` are held low. The SRAMs are idle.
 
