@@ -68,6 +68,10 @@ proc label_sinks {origin net} {
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
       label_sinks $origin [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      # falling-edge registers count towards their select's mean, so
+      # that the ADC input registers of both edges straddle the domain mean
+      label_sinks $origin [[$inst findITerm Y] getNet]
     } else {
       dict set ::register_origin [string map {\\ ""} [$inst getName]] $origin
     }
