@@ -31,12 +31,17 @@ clock       net at the cell's clock pin (for a latch, the launching clock)
 A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) is inserted
 wherever a chain passes from one clock tree to another inside its group. It
 is open while the launching flip-flop's clock is low, so it adds no shift
-cycle. Chains never cross a group, and a synchronizer's first stage is never
-on a chain.
+cycle. Every chain also starts at a head latch (``scan_lockup_head_N``,
+``sg13g2_dllrq_1``) and ends at a tail latch (``scan_lockup_tail_N``,
+``sg13g2_dlhrq_1``, open while its clock is high), each on the port clock
+of the domain of the flop beside it. They are listed as ``lockup`` lines
+with that port clock and counted among the lockups. Chains never cross a
+group, and a synchronizer's first stage is never on a chain.
 
 Example::
 
-   chain 2 1 812 1 u_core.scan_in[2] u_core.u_fft.bank_addr[3]
-     flop u_core.u_fft.bank_addr[0]$_DFF_PN0_ u_core.clk_core_g1
+   chain 2 1 1389 5 u_core.scan_in[2] scan_lockup_tail_2_q
+     lockup scan_lockup_head_2 u_core.clk_core_port
+     flop u_core.u_autocorr.angle[0]$_DFFE_PN0P_ u_core.clk_core_g1
      lockup scan_lockup_2_0 u_core.clk_core_g1
-     flop u_core.u_fft.u_lane0.sum[5]$_DFF_P_ u_core.u_fft.clk_lane
+     flop u_core.u_autocorr.sum[5]$_DFF_P_ u_core.u_autocorr.clk_gated
