@@ -38,10 +38,8 @@ of the domain of the flop beside it. They are listed as ``lockup`` lines
 with that port clock and counted among the lockups. Chains never cross a
 group, and a synchronizer's first stage is never on a chain.
 
-Example::
+Example, the head of chain 4 in run 35::
 
-   chain 2 1 1389 5 u_core.scan_in[2] scan_lockup_tail_2_q
-     lockup scan_lockup_head_2 u_core.clk_core_port
-     flop u_core.u_autocorr.angle[0]$_DFFE_PN0P_ u_core.clk_core_g1
-     lockup scan_lockup_2_0 u_core.clk_core_g1
-     flop u_core.u_autocorr.sum[5]$_DFF_P_ u_core.u_autocorr.clk_gated
+   chain 4 2 1389 3 u_core.scan_in[4] scan_lockup_tail_4_q
+     lockup scan_lockup_head_4 u_core.clk_core_port
+     flop u_core.u_xcorr.lag_code[5]$_DFFE_PP_ u_core.clk_core_g2
