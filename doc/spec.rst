@@ -1133,7 +1133,9 @@ heads and tails. They are placed near the mean:
   ``scan_lockup_tail_N``, ``sg13g2_dllrq_1``) on a port clock with four
   delay cells (``u_stagger_port``, one and a half steps rounded down),
   the head latch placed beside the scan-in gate and the tail latch beside
-  the tail flop. Each domain has a
+  the tail flop. A chain that starts or ends on a falling-edge ADC input
+  register, which is one step in already, has no latch at that end, since
+  a latch there would open on the register's capturing edge. Each domain has a
   port clock (``u_stagger_port_core``, ``u_stagger_port_adc`` and
   ``u_stagger_port_host``), and a latch takes the one of the flop beside
   it, so that no latch adds a crossing in ``func``. The head latch is open

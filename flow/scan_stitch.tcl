@@ -286,12 +286,17 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   set lines {}
   set lockups 0
 
-  # latch the head beside the scan-in gate
-  set head_name scan_lockup_head_$chain
-  set head_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered 0] getName]]]
-  set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock $latch_master GATE_N]
-  lappend lines "lockup $head_name [string map {\\ {}} [$head_clock getName]]"
-  incr lockups
+  # Latch the head beside the scan-in gate. A falling-edge head or tail is
+  # an ADC input register, one step into the stagger already, and a latch
+  # beside it would open on its capturing edge.
+  set head [lindex $ordered 0]
+  if {![falling_tree $block [dict get $tree_of [$head getName]]]} {
+    set head_name scan_lockup_head_$chain
+    set head_clock [dict get $port_nets [dict get $domain_of [$head getName]]]
+    set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock $latch_master GATE_N]
+    lappend lines "lockup $head_name [string map {\\ {}} [$head_clock getName]]"
+    incr lockups
+  }
   foreach inst $ordered {
     set tree [dict get $tree_of [$inst getName]]
 
@@ -338,11 +343,13 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   # launches, so the latch sits at the flop and the long wire runs from its
   # output, which only the test modes time.
   set mux_pin [scan_out_pin $block $chain $test_mode_net]
-  set tail_name scan_lockup_tail_$chain
-  set tail_clock [dict get $port_nets [dict get $domain_of [[lindex $ordered end] getName]]]
-  set previous_net [port_latch $block $tail_name $previous_net $previous_inst $tail_clock $tail_master GATE]
-  lappend lines "lockup $tail_name [string map {\\ {}} [$tail_clock getName]]"
-  incr lockups
+  if {![falling_tree $block $previous_tree]} {
+    set tail_name scan_lockup_tail_$chain
+    set tail_clock [dict get $port_nets [dict get $domain_of [$previous_inst getName]]]
+    set previous_net [port_latch $block $tail_name $previous_net $previous_inst $tail_clock $tail_master GATE]
+    lappend lines "lockup $tail_name [string map {\\ {}} [$tail_clock getName]]"
+    incr lockups
+  }
   set tie_net [$mux_pin getNet]
   $mux_pin disconnect
   $mux_pin connect $previous_net
