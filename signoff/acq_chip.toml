@@ -75,6 +75,14 @@ from = ["spi_sck", "spi_csn", "spi_mosi", "host_stop"]
 modes = ["func"]
 reason = "outside pins, asynchronous to every clock, each taken through its own two-stage synchronizer on clk_host (the SPI slave's pin synchronizers and the host_stop synchronizer)"
 
+# In capture mode the tester pins reach their synchronizers on the test
+# clock, which the tester holds still while it changes them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_csn", "spi_mosi", "host_stop"]
+modes = ["capture"]
+reason = "outside pins that the tester changes only with the test clock stopped, each taken through its own two-stage synchronizer, as in func"
+
 # pin reset
 [[crossing]]
 scheme = "reset"
