@@ -74,25 +74,40 @@ Groups and stagger
 
 Each group is one subtree of the clock, rooted at its own stagger wrapper.
 The groups clock in the order 0, 1, 2, 3 on every rising edge of
-``clk_core``, in shift and in capture. Each step is one
-``sg13g2_dlygate4sd3_1``, 0.24 to 0.29 ns at the fast corner and 0.54 to
-0.66 ns at the slow corner, so group 3 clocks about 0.8 to 1.8 ns after
-group 0.
+``clk_core``, in shift and in capture. Each step is three
+``sg13g2_dlygate4sd3_1`` cells, about 0.26 ns each at the fast corner and
+0.60 ns at the slow corner, so group 3 clocks about 2.4 to 5.4 ns after
+group 0. The groups are numbered against the data flow, so that most paths
+between groups run from a later group to an earlier one.
 
 =====  =====================  ======  =====================================================
-group  delay                  chains  contents
+group  delay                  chains  contents by unit
 =====  =====================  ======  =====================================================
-0      none, first            0, 1    host domain, ``acq_control``, ``acq_equalizer``,
-                                      output FIFO write side, core side of the registers
-1      one step               2, 3    ``acq_xcorr``, ``acq_cordic``, ``acq_fft``, core
-                                      reset control
-2      two steps              4, 5    ``acq_autocorr``, ``acq_capture``
-3      three steps, last      6, 7    ADC domain, input FIFO read side, ``acq_derotator``
+0      none, first            0, 1    ``acq_fft``, ``acq_equalizer``, output FIFO write
+                                      side, core side of the registers
+1      one step               2, 3    ``acq_autocorr``, ``acq_cordic``, host domain, ADC
+                                      input registers
+2      two steps              4, 5    ``acq_xcorr``
+3      three steps, last      6, 7    rest of the ADC domain, input FIFO read side,
+                                      ``acq_derotator``, ``acq_capture``,
+                                      ``acq_control``, core reset control, core side of
+                                      the ``host_stop`` pulse synchronizer
 =====  =====================  ======  =====================================================
 
-The group balance step of the flow moves core flip-flops between
-neighbouring groups until the groups are equal, so a unit at a group
-boundary can have flip-flops in two groups.
+The group balance step of the flow then moves core flip-flops between the
+groups by connectivity (``group_assign.py``, see the specification's Scan
+and test section) until the groups are equal, so a unit can have
+flip-flops in several groups. In run 35 it moved 289 ``acq_control``
+flip-flops to group 0, 42 to group 1 and 213 to group 2, 117
+``acq_derotator`` flip-flops to group 2 and 51 ``acq_autocorr`` flip-flops
+to group 2, among 748 moves, and left 453 endpoints behind a later group,
+358 by one step and 95 by two, against 655 (169 of them by three steps)
+with whole units.
+
+Each chain starts at a head latch and ends at a tail latch on the port
+clock of its domain, four delay cells in, so that the pins of the test
+modes see their registers near the mean of all groups. A chain whose end is
+a falling-edge ADC input register has no latch at that end.
 
 The clock tree stage (``flow/cts.tcl``) builds the trees on the functional
 clocks, with ``test_mode`` at 0, from the three clock pads through the
@@ -177,30 +192,30 @@ stagger. It passes only if the check then fails on overlapping windows.
 Note that this self-test proves little while the real layout fails in the
 same way.
 
-These figures are from ``make stagger-check`` in run 33's ``make
-signoff`` (stages of 4a8922c, ECO and sign-off of 0ca5591) on its routed
-database and SPEF. Times are in ns after the rising edge at the
-``clk_core`` pin, each window from the earliest arrival with the early
-derate to the latest with the late derate.
+These figures are from ``make stagger-check`` in run 35's ``make
+signoff`` (stages of 9a0d46b) on its routed database and SPEF. Times are in
+ns after the rising edge at the ``clk_core`` pin, each window from the
+earliest arrival with the early derate to the latest with the late derate.
 
 =====  =====  =====  =====  ==============  ======  ==============  ======
 group  edge   flops  share  slow window     spread  fast window     spread
 =====  =====  =====  =====  ==============  ======  ==============  ======
-0      rise   2,778  25.0%  2.89 to 3.95    1.05    1.27 to 1.86    0.59
-1      rise   2,777  25.0%  4.90 to 5.84    0.94    2.16 to 2.67    0.51
-2      rise   2,778  25.0%  6.24 to 7.50    1.26    2.75 to 3.45    0.69
-3      rise   2,764  24.9%  8.19 to 9.82    1.63    3.57 to 4.31    0.74
-3      fall   13     0.1%   29.79 to 30.99  1.20    24.17 to 24.70  0.53
+0      rise   2,778  25.0%  3.52 to 4.38    0.86    1.57 to 2.00    0.44
+1      rise   2,764  24.9%  4.91 to 6.35    1.44    2.17 to 2.79    0.62
+1      fall   13     0.1%   26.81 to 27.67  0.86    22.91 to 23.29  0.38
+2      rise   2,777  25.0%  6.94 to 8.32    1.38    3.04 to 3.68    0.64
+3      rise   2,778  25.0%  8.56 to 10.18   1.62    3.71 to 4.47    0.75
 =====  =====  =====  =====  ==============  ======  ==============  ======
 
-A step is three delay cells, 0.600 ns each at the slow corner and 0.261 ns
-at the fast corner. Every window is apart at both corners, and each edge
-clocks at most 25.0% of the scan flops, so the check passes at both. The
-smallest gaps are 0.398 ns at slow (groups 1 and 2) and 0.085 ns at fast
-(groups 1 and 2), so a group step could be that much shorter with the same
-trees. On run 31's layout,
-with one cell a step, the same check failed at both corners (overlaps of up
-to 0.239 ns at fast).
+A step is three delay cells, 0.615 ns each at the slow corner on average.
+Every window is apart at both corners, and each edge clocks at most 25.0%
+of the scan flops, so the check passes at both. The smallest gaps are
+0.243 ns at slow and 0.038 ns at fast, both between groups 2 and 3, so the
+fast corner leaves little room. Group 1 holds three trees (core, host and
+the ADC input registers), which widens its window at slow to 1.44 ns. In
+run 33, with the old groups, the smallest gaps were 0.398 ns at slow and
+0.085 ns at fast. On run 31's layout, with one cell a step, the same check
+failed at both corners (overlaps of up to 0.239 ns at fast).
 
 In run 25 (trees of 3e90a61) the fast windows of groups 0 and 1, 1 and 2,
 and 2 and 3 overlapped by 0.045, 0.054 and 0.109 ns, and merged made one
