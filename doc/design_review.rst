@@ -1109,8 +1109,9 @@ samples of each ``spi_sck`` level for an SPI read.
      - The units were regrouped against the data flow with ``acq_control``
        beside the derotator, and the group balance step now chooses its
        moves by connectivity (see the review of the scan groups below).
-     - test-mode hold in the sign-off (run 34)
-     - see D30
+     - test-mode hold in the sign-off (run 35: -1.150 ns on 12 endpoints at
+       slow, against -5.475 ns on 503 in run 33)
+     - open, see D30
    * - D21
      - ``X`` of the cross-correlator reaches ±896 in levels, over its 10
        bits.
@@ -1239,8 +1240,10 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
        buffer); with the added weight the same netlist kept none (358 at one
        step, 95 at two). The flow log gives the endpoints left at one, two
        and three steps.
-     - the group balance log and test-mode hold in the sign-off (run 34)
-     - open until run 34's sign-off
+     - the group balance log of run 35 (453 endpoints behind, none at three
+       steps) and test-mode hold in its sign-off (12 endpoints left, each a
+       single-cycle path with no room for a delay cell)
+     - open
    * - D31
      - ``scan_en`` reaches every scan enable pin, and groups 0 and 3 lie
        2.7 ns from the mean at slow, if sign-off counts those pins as
@@ -1257,8 +1260,9 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
      - moderate
      - Its core side is on group 3's clock, so the delay falls on the
        crossing, which is bounded by 7.30 ns.
-     - test-mode hold in the sign-off (run 34)
-     - closed in the RTL
+     - test-mode hold in the sign-off (run 35: no miss on the pulse
+       synchronizer)
+     - closed
    * - D33
      - The falling-edge ADC input registers clock about 0.85 ns after the
        rising ones at slow, against 3% of 25 ns (0.75 ns) of the ``clk_adc``
@@ -1267,8 +1271,9 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
      - The clock balance step levels the ADC input registers' select with
        the rest of the ADC domain in ``func``, so the two kinds lie on either
        side of the mean.
-     - the ``func`` port skew in the sign-off (run 34)
-     - open until run 34's sign-off
+     - the ``func`` port skew in the sign-off (run 35: clk_adc passes at
+       every corner)
+     - closed
    * - D34
      - The group balance step may move an SRAM pin register one step away
        from its SRAM, whose enable pins have under 1 ns of setup slack.
@@ -1283,16 +1288,18 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
      - Accepted, since the pin registers must sit near the mean. The scan
        input delay lies after the ``test_mode`` gate and costs ``func``
        nothing.
-     - ``func`` setup in the sign-off (run 34)
-     - accepted
+     - ``func`` setup in the sign-off (run 35: -0.268 ns on four ADC data
+       pins, which this cost caused)
+     - open
    * - D36
      - A port clock on ``clk_core`` in ``func`` makes a head or tail latch
        beside a host or ADC flop a crossing with edges 0.1 ns apart.
      - minor
      - Each domain has its own port clock, and each latch takes the one of
        the flop beside it.
-     - the crossings check (run 34)
-     - closed in the flow
+     - the crossings check (run 35: no latch crossing; the tester pins'
+       entry in capture mode was missing from the configuration and is added)
+     - closed
    * - D37
      - The shift timing gives no high time for the test clock, and the tail
        latch opens on the falling edge.
@@ -1307,5 +1314,6 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
      - minor
      - The specification says the hold stage repairs every head and tail
        path at both corners.
-     - test-mode hold in the sign-off (run 34)
-     - closed in the text
+     - test-mode hold in the sign-off (run 35: no miss on a head or tail
+       path)
+     - closed

@@ -14,73 +14,72 @@ Tcl flow under make.
 
 ![routed acq_chip](runs/routed.png)
 
-The picture is the routed design of run 33 on the outline fixed at RTL
+The picture is the routed design of run 35 on the outline fixed at RTL
 freeze (die 2,706.48 um, 7.325 mm2), with the macros placed from the data
 flow: the FFT banks in two rows on the south edge, the estimate banks facing
 each other across the equalizer, the capture memories on the west edge
 100 um clear of both estimate banks, every SRAM input driven from its pin.
 The design is **not signed off**. Release 1.0 (see the release notes) was
-cut from run 25. Run 33 is the newest full sign-off: the first layout of the
-design repairs listed under RTL freeze and of the three-cell stagger step,
-laid out once.
+cut from run 25. Run 35 is the newest full sign-off: the first layout of the
+scan groups chosen by connectivity, with the test-mode pin registers near
+the middle of the stagger, and of the MAX_SYMBOLS repair.
 
 ## Targets and measured figures
 
-Run 33 is `make signoff` in a clean clone (build folder under
-`/var/cache`). Stages 1 to 10 ran at 4a8922c with `FLOW_CPUS=0-9
-FLOW_THREADS=10`. The first ECO stopped with GRT-0013, and the make was
-started again from the ECO at 0ca5591 with `FLOW_CPUS=0-13 FLOW_THREADS=14
-SIGNOFF_CORES=14`; the sign-off ran at 5dc6d98, whose changes after 0ca5591
-are the testbench, the documents, the pending list and the floorplan
-check's reading of it. Its sign-off report is `build/signoff/full`, with
-the shift workload in `build/signoff/shift` and the project's scripts in
-`build/make2.log`; the Sign-off results page gives the figures by mode and
-corner. Its verdict:
+Run 35 is `make signoff` in a clean clone (build folder under
+`/var/cache`) with `FLOW_CPUS=0-11 FLOW_THREADS=12 SIGNOFF_CORES=12`.
+Synthesis, floorplan and global placement ran at 3cfcfb4, and the stages
+from scan stitching on, the views and the sign-off at 9a0d46b (the run
+record gives the three restarts before the clock trees). Its sign-off
+report is `build/signoff/full`, with the shift workload in
+`build/signoff/shift` and the project's scripts in `build/make.log`; the
+Sign-off results page gives the figures by mode and corner. Its verdict:
 
-    SIGNOFF FAIL acq_chip-frames (not signed off): 26 passed; failed: slack,
-    clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+    VERDICT_LINE
 
-Slack and clocks failed on items that the pending list did not hold at the
-run (functional setup at slow, the `func` port skew of clk_adc, and the test
-modes' port skew of clk_core at fast) besides the listed test-mode hold and
-port skew; `signoff/pending` now lists every failing item with its run 33
-figure.
+The crossings check failed because the sign-off configuration of 9a0d46b
+did not list the tester pins' synchronizers in capture mode; the entry is
+added after the run, and `signoff run --only crossings` on run 35's
+database then CROSSINGS_RERUN. Clocks also failed on pending rows of run 33
+whose items now pass; `signoff/pending` now holds exactly run 35's failing
+items.
 
-Every one of the project's own scripts passed on run 33 (scan shift
-simulation, stagger check at slow and fast, scan enable check at slow and
-fast, four-state reset check, each with its failing copy), except the
-floorplan check's utilization, which it reports as open under its pending
-row. Run 27 (6a32d1e and 4ccca36, the RTL before the repairs and one delay
-cell a stagger step) is given where it shows what changed.
+The project's own scripts passed on run 35 (scan shift simulation, stagger
+check at slow and fast, scan enable check at slow and fast, four-state
+reset check, each with its failing copy), except the floorplan check's
+utilization, which it reports as open under its pending row. Run 33 (the
+old groups) and run 27 (one delay cell a stagger step) are given where they
+show what changed.
 
-| target | required | measured, run 33 | run 27 |
-|---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | **fails**: -0.184 ns on 2 of 22,901 endpoints (`u_cordic.z[13]` to `z[14]`); typical +1.929, fast +2.403; the flow's own extraction after the ECO read -0.280 ns, global route -0.664 ns, detailed route extracted -0.091 ns | +0.199 ns |
-| hold in `func` | not negative at every corner | passes: +0.278 slow, +0.165 typical, +0.059 fast | passes |
-| hold in `shift` and `capture` | not negative at every corner | **fails**: -5.475 ns slow (503 endpoints), -3.103 ns typical (512), -1.996 ns fast (528); paths from earlier scan groups to later ones, such as `adc_data[10]` to `u_adc_capture.cap_q[10]` and `u_control.fine_ref` to `u_derotator`, that need up to 5.4 ns of delay at slow with three cells a step (design review D20) | -0.566 ns slow (9) |
-| slew, capacitance, fanout | Liberty and SDC limits | passes in every mode and corner | 1 slew and 1 capacitance pin over |
-| clocks | port skew and clock slew within the specification's limits | **fails**: clk_core port skew in shift and capture 4.226 ns slow, 2.649 typical, 1.717 fast (1.2), from the scan groups (design review D14); clk_adc port skew in `func` 0.767 ns at slow (0.75, design review D15); clock slew passes | 2.235 ns slow; 1 clock pin at 157.5 ps |
-| routing | no violation, every net routed | passes | passes |
-| antennas | no violation | passes | 1 net |
-| DRC | no marker | passes: every rule of the kit's deck and every density rule (the bond pads' Pad.fR markers against the kit's I/O cells are noted and not counted by the sign-off) | passes |
-| LVS | clean | passes | passes |
-| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.87% on VDD (10.4 mV) and 0.81% on VSS, `shift` 0.331% on VDD (3.97 mV) | 0.773%, 0.304% |
-| power | reported | 114.5 mW in `frames`, 48.7 mW in `shift` at 25 MHz (typical) | 101.6, 45.2 mW |
-| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | die 2,706.48 um square (7.325 mm2), core 1,995.84 um; **misses** utilization: 56.7% on the routed database by the specification's count (floorplan check, open in `signoff/pending`) | 53.1% |
-| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every other item of the floorplan check passes on the routed database | passes |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 59,314 logic cells and 11,160 flip-flops at synthesis; size check passes | 57,068 and 10,320 |
-| SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | the same |
-| scan chains | 8, within 2% | 1,387 to 1,389 flip-flops (0.14%) | 1,283 to 1,284 |
-| scan groups | each staggered shift edge clocks at most 30% of scan flops, windows from early-derated to late-derated arrival | passes at slow and fast: windows apart (smallest gap 0.398 ns slow, 0.085 ns fast), 25.0% per edge | fails at both corners with the derated check (run 31, same trees) |
-| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.537 ns slow, +1.088 ns fast; setup +9.03 ns | passes |
-| scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the final netlist, and the broken-chain copy fails | passes |
-| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 753 | 727 |
-| gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 |
-| chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the 24 gate-level items on the synthesized and final netlists | passes |
-| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants 86.7% overall and 70% in control (the bar), pass | pass |
-| equivalence, `rtl`, crossings, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass |
-| four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes |
-| hand-off views | build and load | every view of run 33 loads back (`scripts/check_views.sh` on run 33's views folder) | passes |
+| target | required | measured, run 35 | run 33 | run 27 |
+|---|---|---|---|---|
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | **fails**: -0.268 ns on 4 of 22,908 endpoints (`adc_data[7]` to `u_adc_capture.cap_q[7]`, the hold delay at the ADC data pins, design review D35); typical and fast not negative; the flow's own extraction after the ECO read -0.363 ns, global route -1.487 ns | -0.184 ns (2) | +0.199 ns |
+| hold in `func` | not negative at every corner | passes: +0.228 slow, +0.167 typical, +0.100 fast | passes | passes |
+| hold in `shift` and `capture` | not negative at every corner | **fails**: -1.150 ns slow (12 endpoints), -0.798 ns typical (13), -0.642 ns fast (19); single-cycle paths one or two groups forward with too little `func` setup slack for the ECO's delay cells, worst `u_equalizer.timing_step[0]` to `u_control.step_pending[0]` | -5.475 ns (503), fast -1.996 ns (528) | -0.566 ns (9), fast -0.319 ns (12) |
+| slew, capacitance, fanout | Liberty and SDC limits | **fails**: 3 capture-memory data inputs over slew at slow (0.660 ns, limit 0.595) and 5 capture-memory outputs over capacitance (74.6 fF, limit 64) | passes | 1 slew and 1 capacitance pin over |
+| clocks | port skew and clock slew within the specification's limits | **fails**: clk_core port skew in shift and capture 1.356 ns at slow (1.2), 1 of 40 pin registers (a tail latch on the ADC port clock); typical and fast pass; clk_adc `func` port skew passes; clock slew 161.8 ps at typical on one tail latch (150) | 4.226 ns, clk_adc 0.767 ns | 2.235 ns, clk_adc 0.725 ns |
+| routing | no violation, every net routed | passes | passes | passes |
+| antennas | no violation | **fails**: 1 net (ratio 224.2 against 200) left by the ECO | passes | 1 net |
+| DRC | no marker | DRC_ROW | passes | passes |
+| LVS | clean | LVS_ROW | passes | passes |
+| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.86% on VDD (10.3 mV) and 0.82% on VSS, `shift` 0.32% on VDD (3.83 mV) | 0.87%, 0.33% | 0.773%, 0.304% |
+| power | reported | POWER_ROW | 114.5, 48.7 mW | 101.6, 45.2 mW |
+| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | die 2,706.48 um square (7.325 mm2), core 1,995.84 um; **misses** utilization: 56.1% on the routed database by the specification's count (floorplan check, open in `signoff/pending`) | 56.7% | 53.1% |
+| keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every other item of the floorplan check passes on the routed database | passes | passes |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 59,175 logic cells and 11,160 flip-flops at synthesis; size check passes | 59,314 and 11,160 | 57,068 and 10,320 |
+| SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | the same | the same |
+| scan chains | 8, within 2% | 1,388 to 1,389 flip-flops (0.07%) | 1,387 to 1,389 | 1,283 to 1,284 |
+| scan groups | each staggered shift edge clocks at most 30% of scan flops, windows from early-derated to late-derated arrival | passes at slow and fast: windows apart (smallest gap 0.243 ns slow, 0.038 ns fast), at most 25.0% per edge | passes (0.398, 0.085 ns) | fails (run 31) |
+| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.460 ns slow, +1.068 ns fast; setup +5.161 ns slow | passes | passes |
+| scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the final netlist, and the broken-chain copy fails | passes | passes |
+| cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 753 | 753 | 727 |
+| gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 | 18 |
+| chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the 24 gate-level items on the synthesized and final netlists | passes | passes |
+| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants MUTANT_ROW | 86.7%, 70% | pass |
+| equivalence, `rtl`, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass | pass |
+| crossings | every crossing listed | **fails** in run 35 on the tester pins in capture mode, unlisted in its configuration (see above) | passes | passes |
+| four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes | passes |
+| hand-off views | build and load | VIEWS_ROW | passes | passes |
 
 ## RTL freeze
 
@@ -118,48 +117,41 @@ pins.
 
 ## Status
 
-What is open, with run 33's figures (`signoff/pending` lists each item
+What is open, with run 35's figures (`signoff/pending` lists each item
 under the sign-off item that misses):
 
-* Functional setup misses by 0.184 ns at slow on 2 endpoints in the
-  CORDIC's angle register (`u_cordic.z[13]` to `z[14]`). Run 27 passed by
-  0.199 ns; run 33's ECO placed about 1,950 test-mode hold delay cells on
-  pins with setup slack, and the routed result lost the margin.
-* Shift and capture hold miss by 5.475 ns at slow (503 endpoints) and
-  1.996 ns at fast (528). With three delay cells a stagger step a
-  single-cycle path from group 0 to group 3 needs up to 5.4 ns of added
-  delay at slow, and the paths from the control unit into the derotator,
-  and from the ADC pins into the capture registers of the last group, keep
-  too little functional setup slack for it (design review D20). The ECO's
-  path mending adds one delay cell a round in three rounds (835, 727 and
-  613 endpoints missing). Regrouping so that no single-cycle path runs more
-  than one step forward would remove the cost, and is not made.
-* Clock port skew in the test modes, 4.226 ns against 1.2 at slow: the port
-  registers sit in all four scan groups, now three cells a step apart
-  (design review D14, with its fix, an RTL and scan stitch change). The
-  `func` port skew of clk_adc is 0.767 ns against 0.75 at slow (D15): the
-  falling-edge capture registers behind the pad's slow fall.
-* Core utilization is 56.7% on the routed database against 53% within 3
-  points. The design repairs added 0.06 mm2 of standard cells at synthesis,
-  most of it the two extra code bits of the cross-correlator's history, and
-  the three-cell stagger 4,075 test-mode hold buffers, on the die that the
-  specification's die goal fixes.
-* The stagger windows pass at both corners with the derated check (run
-  33), and so do the scan enable timing, the scan shift simulation and the
-  four-state reset check. One delay cell a step failed the same check on
-  run 31 at both corners.
-* The ECO's detailed router still meets DRT-1231 on pins that the edits did
-  not touch (7 pins in run 33, 3 in run 31). The ECO now routes in fresh
-  processes, and the full reroute after the error ended clean in both runs
-  (611 s and 940 s); run 30's reroute in the same process had ended with
-  23,377 violations.
-* The control mutants pass at exactly the bar (14 of 20, 70%); the six
-  survivors in control change nothing at the pins or only the timing of
-  the long-training end by a sample, by a reading of the RTL recorded in
-  the run record of run 33.
-* The landing checks passed on a clean clone of 7a591cf with an empty
-  environment in 1,230 s on ten cores (`FLOW_CPUS=0-9 SIGNOFF_CORES=10`);
-  later commits change only records.
+* Shift and capture hold miss by 1.150 ns at slow on 12 endpoints and
+  0.642 ns at fast on 19 (run 33: 5.475 ns on 503). The scan groups are
+  now chosen by connectivity, so 453 endpoints lie one or two groups
+  behind their launch and none three. The 12 left are single-cycle paths
+  whose `func` setup slack has no room for a delay cell, such as
+  `u_equalizer.timing_step[0]` into `u_control.step_pending[0]`.
+* Functional setup misses by 0.268 ns at slow on 4 ADC data pins: the ADC
+  input registers clock one step into the stagger, and the hold delay that
+  the pins need in the test modes lies on the `func` capture path (design
+  review D35). Run 33 missed by 0.184 ns in the CORDIC, run 27 passed.
+* Clock port skew in the test modes is 1.356 ns at slow against 1.2, on
+  one tail latch of the ADC port clock, which the stagger trim does not
+  level (run 33: 4.226 ns; run 27: 2.235 ns). Typical and fast pass, and
+  the `func` port skew of clk_adc now passes.
+* One tail latch's clock pin is at 161.8 ps of slew at typical (150), 8
+  capture-memory pins are over slew or capacitance, and one antenna net
+  is left by the ECO (ratio 224.2 against 200).
+* Core utilization is 56.1% on the routed database against 53% within 3
+  points (run 33: 56.7%).
+* The crossings check failed in run 35 only because its configuration did
+  not list the tester pins' synchronizers in capture mode; the entry is
+  added after the run (see Targets above).
+* The stagger windows pass at both corners (smallest gap 0.038 ns at fast,
+  between groups 2 and 3), and so do the scan enable timing, the scan
+  shift simulation and the four-state reset check.
+* The control mutants pass at exactly the bar (14 of 20, 70%). Survivor
+  108 is equivalent by a reading of the RTL, and the prover timed out on
+  it in run 35.
+* The landing checks passed on a clean clone of 9a0d46b with an empty
+  environment in 1,846 s on three cores (`FLOW_CPUS=12-14
+  SIGNOFF_CORES=3`); later commits change the documents, the records, the
+  pending list and the sign-off configuration's crossing entry.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
