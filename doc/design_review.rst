@@ -975,8 +975,14 @@ register that sign-off's port skew check lists), not by a review.
        group-3 stagger wrapper of its own for the host port registers (an
        RTL change), and the chains' head and tail flops on group 3's
        clock with a lockup latch toward their chain (a scan stitch
-       change), so that the groups' stagger stays as it is.
-     - sign-off ``clocks`` (port skew in ``shift`` and ``capture``)
+       change), so that the groups' stagger stays as it is. Made
+       instead near the middle of the stagger, since sign-off measures
+       from the mean of all registers: the ADC input registers and the
+       host domain one step in, and a head and a tail latch on a port
+       clock of four delay cells for every chain (see the review of the
+       scan groups by connectivity).
+     - sign-off ``clocks`` (port skew in ``shift`` and ``capture``; run 35:
+       1.356 ns at slow on one tail latch, passes at typical and fast)
      - open
    * - D15
      - The falling-edge ADC capture flops (``i_fall``, ``frame_fall``)
@@ -990,8 +996,9 @@ register that sign-off's port skew check lists), not by a review.
        difference, or start the falling-edge flops' subtree nearer the
        pad, so that both sit within the limit of the mean.
      - sign-off ``clocks`` (port skew of clk_adc in ``func``)
-     - open: run 27 passes with 0.725 ns against 0.75 at slow, with no
-       fix, so the margin is 0.025 ns
+     - closed: the clock balance counts the falling-edge flops towards
+       their select's mean, so both kinds straddle the domain mean, and
+       run 35 passes at every corner
 
 Review of the late launch flip-flops
 ------------------------------------
