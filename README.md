@@ -35,14 +35,18 @@ report is `build/signoff/full`, with the shift workload in
 `build/signoff/shift` and the project's scripts in `build/make.log`; the
 Sign-off results page gives the figures by mode and corner. Its verdict:
 
-    VERDICT_LINE
+    SIGNOFF FAIL acq_chip-frames (not signed off): 23 passed; failed:
+    crossings, antenna, clocks, electrical; open: slack; not applicable:
+    lock, frozen, rebuilt, levels, faults, record
 
 The crossings check failed because the sign-off configuration of 9a0d46b
 did not list the tester pins' synchronizers in capture mode; the entry is
 added after the run, and `signoff run --only crossings` on run 35's
-database then CROSSINGS_RERUN. Clocks also failed on pending rows of run 33
-whose items now pass; `signoff/pending` now holds exactly run 35's failing
-items.
+database then passes (`SIGNOFF PARTIAL ... 1 passed`). Clocks also failed on pending rows of run 33
+whose items now pass. `signoff/pending` now holds exactly run 35's failing
+items: with it, `signoff run --only
+parasitics,slack,clocks,electrical,antenna` on run 35's database ends
+`SIGNOFF PARTIAL ... 1 passed; open: antenna, slack, clocks, electrical`.
 
 The project's own scripts passed on run 35 (scan shift simulation, stagger
 check at slow and fast, scan enable check at slow and fast, four-state
@@ -60,10 +64,10 @@ show what changed.
 | clocks | port skew and clock slew within the specification's limits | **fails**: clk_core port skew in shift and capture 1.356 ns at slow (1.2), 1 of 40 pin registers (a tail latch on the ADC port clock); typical and fast pass; clk_adc `func` port skew passes; clock slew 161.8 ps at typical on one tail latch (150) | 4.226 ns, clk_adc 0.767 ns | 2.235 ns, clk_adc 0.725 ns |
 | routing | no violation, every net routed | passes | passes | passes |
 | antennas | no violation | **fails**: 1 net (ratio 224.2 against 200) left by the ECO | passes | 1 net |
-| DRC | no marker | DRC_ROW | passes | passes |
-| LVS | clean | LVS_ROW | passes | passes |
+| DRC | no marker | passes: every rule of the kit's deck and every density rule (the bond pads' Pad.fR markers against the kit's I/O cells are noted and not counted by the sign-off) | passes | passes |
+| LVS | clean | passes | passes | passes |
 | static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.86% on VDD (10.3 mV) and 0.82% on VSS, `shift` 0.32% on VDD (3.83 mV) | 0.87%, 0.33% | 0.773%, 0.304% |
-| power | reported | POWER_ROW | 114.5, 48.7 mW | 101.6, 45.2 mW |
+| power | reported | 115.6 mW in `frames`, 48.3 mW in `shift` at 25 MHz (typical) | 114.5, 48.7 mW | 101.6, 45.2 mW |
 | die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | die 2,706.48 um square (7.325 mm2), core 1,995.84 um; **misses** utilization: 56.1% on the routed database by the specification's count (floorplan check, open in `signoff/pending`) | 56.7% | 53.1% |
 | keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every other item of the floorplan check passes on the routed database | passes | passes |
 | standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 59,175 logic cells and 11,160 flip-flops at synthesis; size check passes | 59,314 and 11,160 | 57,068 and 10,320 |
@@ -75,11 +79,11 @@ show what changed.
 | cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 753 | 753 | 727 |
 | gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 | 18 |
 | chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the 24 gate-level items on the synthesized and final netlists | passes | passes |
-| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants MUTANT_ROW | 86.7%, 70% | pass |
+| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants 86.7% overall and 70% in control (the bar), pass | 86.7%, 70% | pass |
 | equivalence, `rtl`, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass | pass |
 | crossings | every crossing listed | **fails** in run 35 on the tester pins in capture mode, unlisted in its configuration (see above) | passes | passes |
 | four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes | passes |
-| hand-off views | build and load | VIEWS_ROW | passes | passes |
+| hand-off views | build and load | every view of run 35 loads back (`make views-check` on run 35's views folder) | passes | passes |
 
 ## RTL freeze
 
@@ -148,10 +152,10 @@ under the sign-off item that misses):
 * The control mutants pass at exactly the bar (14 of 20, 70%). Survivor
   108 is equivalent by a reading of the RTL, and the prover timed out on
   it in run 35.
-* The landing checks passed on a clean clone of 9a0d46b with an empty
+* The landing checks passed on a clean clone of 6a5daf4 with an empty
   environment in 1,846 s on three cores (`FLOW_CPUS=12-14
-  SIGNOFF_CORES=3`); later commits change the documents, the records, the
-  pending list and the sign-off configuration's crossing entry.
+  SIGNOFF_CORES=3`); later commits change only the documents and the
+  records.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
