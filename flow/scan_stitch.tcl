@@ -257,7 +257,8 @@ foreach domain {core adc host} {
   dict set port_nets $domain $net
 }
 set tail_master [$db findMaster $tail_latch]
-proc port_latch {block name d_net beside clock_net master gate_pin} {
+# a latch with its reset tied off, beside a cell, on a chain link
+proc chain_latch {block name d_net beside clock_net master gate_pin} {
   global tie_high latch_count
   set latch [odb::dbInst_create $block $master $name]
   set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
@@ -293,7 +294,7 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   if {![falling_tree $block [dict get $tree_of [$head getName]]]} {
     set head_name scan_lockup_head_$chain
     set head_clock [dict get $port_nets [dict get $domain_of [$head getName]]]
-    set previous_net [port_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock $latch_master GATE_N]
+    set previous_net [chain_latch $block $head_name $previous_net [[$previous_net getFirstOutput] getInst] $head_clock $latch_master GATE_N]
     lappend lines "lockup $head_name [string map {\\ {}} [$head_clock getName]]"
     incr lockups
   }
@@ -306,22 +307,9 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
     # hold margin, and a latch there would open on the capturing edge.
     if {$previous_tree ne "" && $tree ne $previous_tree && ![falling_tree $block $previous_tree] && ![falling_tree $block $tree]} {
       set latch_name "scan_lockup_${chain}_$lockups"
-      set latch [odb::dbInst_create $block $latch_master $latch_name]
-      set tie [odb::dbInst_create $block $tie_high "${latch_name}_tie"]
-      set tie_net [new_net $block "${latch_name}_reset"]
-      [$tie findITerm L_HI] connect $tie_net
-      [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm D] connect $previous_net
-      [$latch findITerm GATE_N] connect [$block findNet $previous_tree]
-      set latch_net [new_net $block "${latch_name}_q"]
-      [$latch findITerm Q] connect $latch_net
-      lassign [centre $previous_inst] x y
-      place_beside $latch $x $y
-      place_beside $tie $x $y
+      set previous_net [chain_latch $block $latch_name $previous_net $previous_inst [$block findNet $previous_tree] $latch_master GATE_N]
       lappend lines "lockup $latch_name [string map {\\ {}} $previous_tree]"
-      set previous_net $latch_net
       incr lockups
-      incr latch_count
     }
 
     [$inst findITerm SCD] connect $previous_net
@@ -346,7 +334,7 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
   if {![falling_tree $block $previous_tree]} {
     set tail_name scan_lockup_tail_$chain
     set tail_clock [dict get $port_nets [dict get $domain_of [$previous_inst getName]]]
-    set previous_net [port_latch $block $tail_name $previous_net $previous_inst $tail_clock $tail_master GATE]
+    set previous_net [chain_latch $block $tail_name $previous_net $previous_inst $tail_clock $tail_master GATE]
     lappend lines "lockup $tail_name [string map {\\ {}} [$tail_clock getName]]"
     incr lockups
   }
