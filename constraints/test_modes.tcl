@@ -36,7 +36,7 @@ set_output_delay -clock clk_core -min 0.0 $scan_outputs
 # runs and changes them only with it stopped, like rst_n. They get a bound
 # of one core period and no hold check, because their synchronizers clock
 # one step into the stagger, and the hold delay that a change 1.0 ns after
-# the edge would need there overran the func bound of 7.30 ns (run 35).
+# the edge would need there does not fit the func bound of 7.30 ns.
 set tester_inputs [get_ports {spi_sck spi_csn spi_mosi host_stop}]
 set_input_delay -clock clk_core 0.0 $tester_inputs
 set_max_delay 7.30 -ignore_clock_latency -from $tester_inputs

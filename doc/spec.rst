@@ -1130,24 +1130,21 @@ heads and tails. They are placed near the mean:
   handshake's data, which are crossings bounded by 7.30 ns in ``func``, so
   delay cells on them cost no ``func`` setup.
 * Each chain starts and ends at a latch (``scan_lockup_head_N`` and
-  ``scan_lockup_tail_N``, ``sg13g2_dllrq_1``) on a port clock with four
-  delay cells (``u_stagger_port``, one and a half steps rounded down),
-  the head latch placed beside the scan-in gate and the tail latch beside
-  the tail flop. A chain that starts or ends on a falling-edge ADC input
-  register, which is one step in already, has no latch at that end, since
-  a latch there would open on the register's capturing edge. Each domain has a
-  port clock (``u_stagger_port_core``, ``u_stagger_port_adc`` and
+  ``scan_lockup_tail_N``) on a port clock with four delay cells (one and a
+  half steps rounded down). Each domain has a port clock
+  (``u_stagger_port_core``, ``u_stagger_port_adc`` and
   ``u_stagger_port_host``), and a latch takes the one of the flop beside
-  it, so that no latch adds a crossing in ``func``. The head latch is open
-  while that clock is low, like a lockup latch, and the tail latch
-  (``sg13g2_dlhrq_1``) while it is high, so that the tail's new bit reaches
-  its pin in the first half of the cycle. Neither adds a shift cycle. A
-  tail latch open while the clock was low passed its bit at the falling
-  edge and missed the 32 ns strobe by 0.39 ns at slow (run 34's shift hold
-  stage). In ``func`` the tail latch's setup falls on the falling edge,
-  half a cycle after the tail flop launches, which is why it sits at the
-  flop; placed at the scan-out mux it missed ``func`` setup (run 35's
-  first pass). The hold stage repairs every head and tail path at both corners.
+  it, so that no latch adds a crossing in ``func``. The head latch
+  (``sg13g2_dllrq_1``) is placed beside the scan-in gate and is open while
+  its clock is low, like a lockup latch. The tail latch (``sg13g2_dlhrq_1``)
+  is open while its clock is high, so that the tail's new bit reaches its
+  pin in the first half of the cycle, before the strobe at 32 ns. It is
+  placed beside the tail flop, because in ``func`` its setup falls on the
+  falling edge, half a cycle after the tail launches. Neither latch adds a
+  shift cycle. A chain that starts or ends on a falling-edge ADC input
+  register, which is one step in already, has no latch at that end, since
+  a latch there would open on the register's capturing edge. The hold
+  stage repairs every head and tail path at both corners.
 
 The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the
 pins, so their paths into the head latches and into the ADC input

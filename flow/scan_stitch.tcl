@@ -240,10 +240,10 @@ proc place_beside {inst x y} {
 # clock at each end gives the pins one edge near the middle of the stagger.
 # It is open while that clock is low, like the lockup latches, so it adds no
 # shift cycle. The tail latch is open while the clock is high instead, so
-# that the tail's new bit reaches its pin in the first half of the cycle; a
-# latch opening on the falling edge missed the tester strobe at 32 ns by
-# 0.39 ns at slow (run 34). Each domain has its own port clock, and a latch
-# takes the one of the flop beside it, so that it adds no crossing in func.
+# that the tail's new bit reaches its pin in the first half of the cycle,
+# well before the tester strobe at 32 ns. Each domain has its own port
+# clock, and a latch takes the one of the flop beside it, so that it adds
+# no crossing in func.
 set port_nets [dict create]
 foreach domain {core adc host} {
   set select [$block findInst u_core.u_stagger_port_$domain.u_select]
