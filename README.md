@@ -152,10 +152,9 @@ under the sign-off item that misses):
 * The control mutants pass at exactly the bar (14 of 20, 70%). Survivor
   108 is equivalent by a reading of the RTL, and the prover timed out on
   it in run 35.
-* The landing checks passed on a clean clone of 6a5daf4 with an empty
-  environment in 1,846 s on three cores (`FLOW_CPUS=12-14
-  SIGNOFF_CORES=3`); later commits change only the documents and the
-  records.
+* The landing checks passed on a clean clone of 07f89dc with an empty
+  environment in 1,381 s on ten cores (`FLOW_CPUS=0-9 SIGNOFF_CORES=10`);
+  later commits change only the documents, the records and comments.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
