@@ -25,9 +25,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 # scan data in and out
+# The tester drives the scan inputs 10.0 to 17.0 ns after the rising edge,
+# while the clock is high. The head latches and the ADC input registers clock
+# up to about 8 ns after the pad edge at the slow corner, one step and more
+# into the stagger, and a change after that needs no hold delay on the ADC
+# data paths that carry the func capture.
 set scan_inputs [get_ports {adc_data[*] adc_frame}]
-set_input_delay -clock clk_core -max 8.0 $scan_inputs
-set_input_delay -clock clk_core -min 1.0 $scan_inputs
+set_input_delay -clock clk_core -max 17.0 $scan_inputs
+set_input_delay -clock clk_core -min 10.0 $scan_inputs
 set scan_outputs [get_ports {host_data[*] host_valid host_start gain_freeze spi_miso}]
 set_output_delay -clock clk_core -max 8.0 $scan_outputs
 set_output_delay -clock clk_core -min 0.0 $scan_outputs

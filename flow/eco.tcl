@@ -40,7 +40,13 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set hold_delay_cell sg13g2_dlygate4sd3_1
 # delay of one hold cell at the slow corner, with margin
 set hold_cell_delay_ns 0.70
+# path mend cells, longest first, with their slow delay and margin
+set mend_delay_cells {{sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd1_1 0.33}}
+set mend_rounds 8
 set modes {func shift capture}
+set design_margin_pct 20
+set clock_repeater sg13g2_buf_8
+set clock_pin_slew_ns 0.150
 
 # extract
 if {!$route_phase} {
@@ -389,6 +395,35 @@ if {!$route_phase} {
   step "starting the incremental global router"
   global_route -start_incremental
 
+  # Split the long clock wires into register clock pins whose slew at the
+  # slow corner is over the typical corner's limit of 150 ps. A repeater goes
+  # halfway between the pin and its driver. The latches at the chain ends sit
+  # apart from the rest of their port clock's tree (run 35: 162 ps at
+  # scan_lockup_tail_0 at the typical corner).
+  set clock_repeaters 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $clock_pin_slew_ns} continue
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set driver [[[$load findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "clock pin [get_full_name $pin] has no driver"
+    }
+    incr clock_repeaters
+    set cell [insert_buffer -buffer_cell $clock_repeater -load_pins $pin \
+      -buffer_name eco_clock_$clock_repeaters -net_name eco_clock_net_$clock_repeaters]
+    set repeater [$block findInst [get_full_name $cell]]
+    lassign [centre $load] load_x load_y
+    lassign [centre [$driver getInst]] driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    $repeater setLocation [expr {round(($load_x + $driver_x) * $dbu / 2)}] [expr {round(($load_y + $driver_y) * $dbu / 2)}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock repeater %s for %s at %.0f ps" [$repeater getName] [get_full_name $pin] [expr {$slew * 1000}]]
+  }
+  if {$clock_repeaters > 0} {
+    time_mode $timing_mode
+  }
+
   # Repair hold in the test modes, with the mode still loaded first.
   set delay_cells 0
   set test_states [cell_states]
@@ -415,8 +450,11 @@ if {!$route_phase} {
   if {[drive_macro_crossings $macro_crossing_buffer] > 0} {
     time_mode func
   }
+  # The margins cover the spread between this stage's extraction and
+  # sign-off's at the slow corner (run 35: capture SRAM pins at 74.6 fF
+  # against 64 and 0.66 ns against 0.595 after this repair).
   step "repairing slew and capacitance in func"
-  repair_design
+  repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
   measure design
 
   # The scan input gates drive their chain heads only in the test modes, and
@@ -424,7 +462,7 @@ if {!$route_phase} {
   # 26: u_scan_in_gate outputs at 405 and 503 fF against 300).
   time_mode [lindex $modes 1]
   step "repairing slew and capacitance in [lindex $modes 1]"
-  repair_design
+  repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
   time_mode func
 
   # Repair functional setup, then hold at both corners.
@@ -441,7 +479,7 @@ if {!$route_phase} {
   source flow/buffer_chains.tcl
   if {[remove_buffer_chains 4] > 0} {
     time_mode func
-    repair_design
+    repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
   }
   step "repairing hold in func"
   repair_hold
@@ -453,9 +491,14 @@ if {!$route_phase} {
   # 291 such cells cost functional setup and came out). Each delay cell goes
   # on the input pin of the hold path nearest the endpoint whose functional
   # setup slack can take it, so it delays only the paths through that pin.
+  # A pin whose setup slack cannot take the full delay cell takes a shorter
+  # one (run 35: u_control.state[0] and u_replay.point[6] kept missing, since
+  # no pin on their hold paths had the slack for sg13g2_dlygate4sd3_1). A
+  # round adds one cell per endpoint, so a miss of several cells needs as
+  # many rounds (run 35: three rounds left step_pending[0] 1.15 ns short).
   set mend_cells {}
   set test_mode [lindex $modes 1]
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= $mend_rounds} {incr round} {
     time_mode $test_mode
     set candidates [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -480,22 +523,26 @@ if {!$route_phase} {
     set unplaced 0
     dict for {end pins} $candidates {
       set found 0
-      foreach pin [concat [list $end] $pins] {
-        set slack [get_property [get_pins $pin] slack_max]
-        if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $hold_cell_delay_ns} {
-          dict set chosen $pin 1
-          set found 1
-          break
+      foreach size $mend_delay_cells {
+        lassign $size master delay
+        foreach pin [concat [list $end] $pins] {
+          set slack [get_property [get_pins $pin] slack_max]
+          if {![string is double -strict $slack] || $slack >= $setup_margin_ns + $delay} {
+            dict set chosen $pin $master
+            set found 1
+            break
+          }
         }
+        if {$found} break
       }
       if {!$found} {
         incr unplaced
         puts "no pin with setup slack for a hold cell on the path to $end: [llength $pins] input pins"
       }
     }
-    foreach pin [dict keys $chosen] {
+    dict for {pin master} $chosen {
       incr delay_cells
-      set cell [insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
+      set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
         -buffer_name eco_path_hold_$delay_cells -net_name eco_path_hold_net_$delay_cells]
       lappend mend_cells [get_full_name $cell]
     }
@@ -565,7 +612,8 @@ source $build_dir/11_eco_state.tcl
 
 # Repair antennas on the routed wires, and route the nets of diodes that
 # legalization moved globally again. A round that changed nothing keeps the
-# routing it read.
+# routing it read. The ratio margin of 20 follows run 35, whose rounds at 10
+# left one net at 224 against sign-off's 200.
 set route_arguments [list -output_drc $build_dir/11_eco_drc.rpt \
   -verbose 1 -drc_report_iter_step 10 -droute_end_iter 9]
 set first_round 0
@@ -581,7 +629,7 @@ for {set round $first_round} {$round <= $antenna_rounds} {incr round} {
   }
   set states [cell_states]
   set pins [net_pins]
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 -allow_congestion
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 20 -allow_congestion
   global_route -start_incremental
   legalize $states
   set unrouted [unroute_changed $pins $states]

@@ -217,6 +217,148 @@ foreach tree $trees {
   }
 }
 
+# Port clocks
+# Sign-off holds the registers on the test-mode pin paths within 1.2 ns of
+# their mean clock arrival, and the ADC input registers that sample on the
+# falling edge come about 1.3 ns after those on the rising edge, mostly from
+# the clock pad's slower fall. Only the latches on the port clocks can move,
+# so each port clock is delayed until its latches reach the middle of the
+# other port registers at the slow corner, where the spread is widest.
+proc port_register_pins {} {
+  set names [dict create]
+  foreach port [get_ports {adc_data[*] adc_frame}] {
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+      dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+  }
+  foreach port [get_ports {host_data[*] host_valid host_start gain_freeze spi_miso}] {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 10] {
+      dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    foreach clock_pin {CLK GATE GATE_N} {
+      set pin [get_pins -quiet $name/$clock_pin]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# slow arrival of the active edge at a clock pin, in ns, midway between
+# early and late
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge ne ""} {
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+      if {[dict exists $corners slow]} {
+        return [expr {[dict get $corners slow] * 1e9}]
+      }
+    }
+  }
+  fail "stagger trim: no slow clock arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [slow_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set port_pins [port_register_pins]
+set port_selects {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_stagger_port_[a-z]+\.u_select$} [$inst getName]]} {
+    lappend port_selects $inst
+  }
+}
+if {[llength $port_selects] != 3 || [llength $port_pins] == 0} {
+  fail "stagger trim: found [llength $port_selects] port clock selects and [llength $port_pins] port registers"
+}
+
+# latches behind each port clock select
+set latch_pins [dict create]
+foreach select $port_selects {
+  set pins {}
+  set queue [list [[$select findITerm X] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^sg13g2_dl[lh]rq} $master]} {
+        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      } elseif {[regexp {^sg13g2_buf} $master]} {
+        lappend queue [[$load findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "stagger trim: no latch behind [$select getName]"
+  }
+  dict set latch_pins [$select getName] $pins
+}
+
+# middle of the port registers that no port clock drives
+set latch_names [dict create]
+dict for {select pins} $latch_pins {
+  foreach pin $pins {
+    dict set latch_names [get_full_name $pin] 1
+  }
+}
+set earliest 1e9
+set latest -1e9
+foreach pin $port_pins {
+  if {[dict exists $latch_names [get_full_name $pin]]} continue
+  set arrival [slow_arrival $pin]
+  set earliest [expr {min($earliest, $arrival)}]
+  set latest [expr {max($latest, $arrival)}]
+}
+if {$latest < $earliest} {
+  fail "stagger trim: every port register is a latch on a port clock"
+}
+set port_target [expr {($earliest + $latest) / 2.0}]
+puts [format "stagger trim: %d port registers, others from %.3f to %.3f ns slow, latches aimed at %.3f ns" \
+  [llength $port_pins] $earliest $latest $port_target]
+
+# Delay each port clock in front of its select's delayed input until its
+# latches are within half a buffer of the middle.
+foreach select $port_selects {
+  set name [$select getName]
+  set pins [dict get $latch_pins $name]
+  set input [get_pins $name/A1]
+  set mean [mean_arrival $pins]
+  set step 0.0
+  set added 0
+  while {$port_target - $mean > 0.5 * $step && $added < $trim_limit} {
+    set buffer stagger_trim_[incr trim_count]
+    insert_buffer -buffer_cell $trim_buffer -load_pins $input -buffer_name $buffer -net_name ${buffer}_net
+    set nets [get_nets -quiet ${buffer}_net*]
+    if {[llength $nets] != 1} {
+      fail "stagger trim: expected one net ${buffer}_net* after insert_buffer, found [llength $nets]"
+    }
+    set input [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $nets -filter "direction==output"]]]/A]
+    incr added
+    set before $mean
+    set mean [mean_arrival $pins]
+    if {$mean <= $before} {
+      fail "stagger trim: a buffer in front of $name did not delay its latches"
+    }
+    set step [expr {$mean - $before}]
+  }
+  puts [format "stagger trim: %-34s %2d buffers, %d latches at a mean of %.3f ns slow" $name $added [llength $pins] $mean]
+}
+
 # Legalize the trim buffers before the hold repair. They crowd the edge row
 # of the ADC select, and moved there only after the repair they cost the
 # shift hold at the ADC data pins 0.13 ns.

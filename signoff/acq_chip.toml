@@ -189,7 +189,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "adc_*"
 modes = ["shift", "capture"]
-input_ns = [1.0, 8.0]
+input_ns = [10.0, 17.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

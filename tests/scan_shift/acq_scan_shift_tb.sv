@@ -8,7 +8,7 @@ module acq_scan_shift_tb;
   localparam int MARGIN = 256;
   localparam int MIN_WINDOW = 128;
   localparam real PERIOD = 40.0;
-  localparam real INPUT_DELAY = 4.0;
+  localparam real INPUT_DELAY = 12.0;
   localparam real STROBE = 36.0;
 
   logic [11:0] adc_data;
