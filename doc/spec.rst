@@ -1146,13 +1146,21 @@ heads and tails. They are placed near the mean:
   a latch there would open on the register's capturing edge. The hold
   stage repairs every head and tail path at both corners.
 
-The scan inputs may change 1.0 ns after the rising ``clk_core`` edge at the
-pins, so their paths into the head latches and into the ADC input
-registers, one and a half steps and one step from group 0, are repaired for
-hold by delay cells. A scan input path is gated by ``test_mode`` and
-carries no ``func`` path. The ADC data path carries the ``func`` capture
-too, whose setup at 12.5 ns a half period leaves room for that delay, at
-the cost of about 1.4 ns of its margin.
+The tester drives the scan inputs 10.0 to 17.0 ns after the rising
+``clk_core`` edge at the pins, while the clock is high. The head latches and
+the ADC input registers, one and a half steps and one step from group 0,
+have clocked by then at every corner, so the ADC data paths, which carry the
+``func`` capture, need no hold delay for the test modes. A change at 1.0 ns
+would need about 7 ns of delay cells on them at the slow corner, which the
+``func`` half period of 12.5 ns cannot take after the input delay of 5.6 ns.
+
+The port clocks are trimmed like the group trees. The shift hold stage
+delays each port clock until the mean arrival of its latches lies midway
+between the earliest and the latest of the other registers on test-mode pin
+paths at the slow corner. The falling-edge ADC input registers come about
+1.3 ns after the rising-edge ones there, mostly because the clock pad passes
+a falling edge more slowly, and the port skew limit of 1.2 ns is counted
+from the mean of all of them.
 
 The tester changes ``scan_en`` 1.0 to 8.0 ns after a rising edge of the
 test clock. Its new value must not reach a scan enable pin before the edge

@@ -300,10 +300,12 @@ The tester drives ``clk_core`` at 25 MHz (40 ns). The test-mode constraints
 
    * - pin
      - budget
-   * - ``adc_data``, ``adc_frame``, SPI inputs, ``host_stop``
-     - change 1.0 to 8.0 ns after a rising edge
+   * - ``adc_data``, ``adc_frame``
+     - change 10.0 to 17.0 ns after a rising edge
    * - ``scan_en``
-     - as the scan inputs
+     - changes 1.0 to 8.0 ns after a rising edge
+   * - SPI inputs, ``host_stop``
+     - change only with the clock stopped
    * - ``host_data``, ``host_valid``, ``host_start``, ``gain_freeze``,
        ``spi_miso``
      - valid from 32 ns after a rising edge to the next rising edge
@@ -469,7 +471,7 @@ holds ``rst_n`` low for 400 ns with ``clk_core`` stopped, and then shifts
 with ``rst_n`` high. In the test modes ``rst_n`` reaches every flip-flop
 directly, so it must stay high during the shift. ``clk_core`` runs at
 40 ns. Each ``adc_data[N]`` takes the next bit of its own pseudo-random
-pattern 4 ns after every rising edge, and ``host_data[N]`` is strobed 36 ns
+pattern 12 ns after every rising edge, and ``host_data[N]`` is strobed 36 ns
 after it. The run lasts as many cycles as the longest chain plus 256.
 
 ==================  ==========================================================
