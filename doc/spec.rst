@@ -1154,13 +1154,15 @@ have clocked by then at every corner, so the ADC data paths, which carry the
 would need about 7 ns of delay cells on them at the slow corner, which the
 ``func`` half period of 12.5 ns cannot take after the input delay of 5.6 ns.
 
-The port clocks are trimmed like the group trees. The shift hold stage
-delays each port clock until the mean arrival of its latches lies midway
-between the earliest and the latest of the other registers on test-mode pin
-paths at the slow corner. The falling-edge ADC input registers come about
-1.3 ns after the rising-edge ones there, mostly because the clock pad passes
-a falling edge more slowly, and the port skew limit of 1.2 ns is counted
-from the mean of all of them.
+The port clocks are trimmed like the group trees. The registers on
+test-mode pin paths are the head and tail latches and the ADC input
+registers, and the port skew limit of 1.2 ns holds each of them to the mean
+arrival of all of them. The falling-edge ADC input registers clock about
+1.3 ns after the rising-edge ones at the slow corner (6.43 and 7.74 ns in
+the flow's timing of run 35's final database), mostly because the clock pad
+passes a falling edge more slowly. The shift hold stage therefore delays
+each port clock until the mean arrival of its latches lies midway between
+the earliest and the latest ADC input register at the slow corner.
 
 The tester changes ``scan_en`` 1.0 to 8.0 ns after a rising edge of the
 test clock. Its new value must not reach a scan enable pin before the edge

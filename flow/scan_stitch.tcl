@@ -118,6 +118,16 @@ if {$orphans > 0} {
   fail "$orphans scan flip-flops are outside every stagger group"
 }
 
+# a clock net that an inverter drives clocks its flops on the falling edge
+proc falling_tree {block net_name} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Order cells in a serpentine over bands of 20 rows, so that each link is short.
 proc serpentine {insts} {
   set band_height [expr {20 * 3.78}]
@@ -175,8 +185,19 @@ for {set group 0} {$group < $scan_group_count} {incr group} {
     foreach inst [lindex $parts $part] {
       dict lappend by_tree [dict get $tree_of [$inst getName]] $inst
     }
-    set ordered {}
+    # Put the falling-edge trees first, so that no chain ends on a
+    # falling-edge register, whose bit would reach its pin after the strobe.
+    set falling {}
+    set rising {}
     foreach tree [lsort [dict keys $by_tree]] {
+      if {[falling_tree $block $tree]} {
+        lappend falling $tree
+      } else {
+        lappend rising $tree
+      }
+    }
+    set ordered {}
+    foreach tree [concat $falling $rising] {
       lappend ordered {*}[serpentine [dict get $by_tree $tree]]
     }
     dict set chains [expr {2 * $group + $part}] [list $group $ordered]
@@ -204,16 +225,6 @@ proc scan_out_pin {block chain test_mode_net} {
     return [$mux findITerm A1]
   }
   fail "host_data\[$chain\] has no output pad"
-}
-
-# a clock net that an inverter drives clocks its flops on the falling edge
-proc falling_tree {block net_name} {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
 }
 
 # a tie cell for each lockup latch's reset
