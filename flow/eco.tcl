@@ -46,6 +46,8 @@ set mend_rounds 8
 set modes {func shift capture}
 set design_margin_pct 20
 set clock_repeater sg13g2_buf_8
+# clock delay cells, longest first, with their slow delay and margin
+set skew_cells_by_delay {{sg13g2_dlygate4sd1_1 0.30} {sg13g2_buf_2 0.12}}
 set clock_pin_slew_ns 0.150
 
 # extract
@@ -481,6 +483,69 @@ if {!$route_phase} {
     time_mode func
     repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
   }
+
+  # Delay the clock of each register that still misses setup, where the
+  # paths that it launches and its hold and removal can take the delay. The
+  # FFT lanes' ripple subtractors have no faster cells, and the lane gate's
+  # tree clocks them about 0.66 ns before the SRAM data registers that
+  # launch into them (run 35: -0.156 ns at u_fft.g_lane[1].u_lane.diff_i[15]).
+  # A register on a port path keeps its clock, since its pin timing and port
+  # skew count from it.
+  step "delaying the clocks of registers that miss setup"
+  set late_registers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    if {[get_property [get_property $path startpoint] is_port]} continue
+    lappend late_registers [get_full_name [get_property $path endpoint]]
+  }
+  set skew_cells 0
+  foreach end_name $late_registers {
+    set inst_name [file dirname $end_name]
+    set clock_pin [get_pins -quiet $inst_name/CLK]
+    set output [get_pins -quiet $inst_name/Q]
+    if {[llength $clock_pin] != 1 || [llength $output] != 1} continue
+    set hold_pins [get_pins -quiet [list $end_name $inst_name/RESET_B]]
+    set added 0
+    set room none
+    while {$added < 4} {
+      set slack [get_property [get_pins $end_name] slack_max]
+      if {$slack >= $setup_margin_ns} break
+      set room [get_property $output slack_max]
+      if {![string is double -strict $room]} {
+        set room 1e9
+      }
+      foreach pin $hold_pins {
+        set hold [get_property $pin slack_min]
+        if {[string is double -strict $hold]} {
+          set room [expr {min($room, $hold - $hold_margin_ns + $setup_margin_ns)}]
+        }
+      }
+      set master ""
+      foreach size $skew_cells_by_delay {
+        if {$room >= $setup_margin_ns + [lindex $size 1]} {
+          set master [lindex $size 0]
+          break
+        }
+      }
+      if {$master eq ""} break
+      incr skew_cells
+      incr added
+      insert_buffer -buffer_cell $master -load_pins [get_pins $inst_name/CLK] \
+        -buffer_name eco_skew_$skew_cells -net_name eco_skew_net_$skew_cells
+    }
+    puts [format "clock delay %d cells at %s, setup slack %.3f ns, room %s ns" $added $inst_name \
+      [get_property [get_pins $end_name] slack_max] $room]
+  }
+  measure skewed
+
+  # Repair setup again around the moved clock edges.
+  if {$skew_cells > 0} {
+    step "repairing setup in func after the clock delays"
+    keep_clock_path 1
+    repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_passes 100 -skip_buffer_removal
+    keep_clock_path 0
+    measure skewed
+  }
+
   step "repairing hold in func"
   repair_hold
   measure repaired
