@@ -1146,11 +1146,14 @@ heads and tails. They are placed near the mean:
   a latch there would open on the register's capturing edge. The hold
   stage repairs every head and tail path at both corners.
 
-The tester drives the scan inputs 10.0 to 17.0 ns after the rising
-``clk_core`` edge at the pins, while the clock is high. The head latches and
-the ADC input registers, one and a half steps and one step from group 0,
-have clocked by then at every corner, so the ADC data paths, which carry the
-``func`` capture, need no hold delay for the test modes. A change at 1.0 ns
+The tester drives ``adc_data[11:0]`` and ``adc_frame`` 10.0 to 17.0 ns
+after the rising ``clk_core`` edge at the pins, while the clock is high. The
+head latches and the rising-edge ADC input registers, one and a half steps
+and one step from group 0, have clocked by then at every corner, so the ADC
+data paths, which carry the ``func`` capture, need no hold delay for the
+test modes. The falling-edge ADC input registers take the new value at the
+falling edge of the same cycle, 19 to 21 ns after the rising edge at the
+pin, and the test-mode constraints time that edge at 20 ns. A change at 1.0 ns
 would need about 7 ns of delay cells on them at the slow corner, which the
 ``func`` half period of 12.5 ns cannot take after the input delay of 5.6 ns.
 
