@@ -1324,3 +1324,82 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
      - test-mode hold in the sign-off (run 35: no miss on a head or tail
        path)
      - closed
+
+Review of the tester input window and the port clock trim
+---------------------------------------------------------
+
+The tester now drives ``adc_data`` and ``adc_frame`` 10.0 to 17.0 ns after
+the rising ``clk_core`` edge in the test modes, instead of 1.0 to 8.0 ns,
+and the shift hold stage delays each port clock until its latches lie
+midway between the earliest and latest ADC input register at the slow
+corner. The change was reviewed by a reviewer given only the requirements,
+the specification, the Chip interface and the test note, who worked cases
+by hand with steps of 0.60 ns (slow) and 0.26 ns (fast) a delay cell.
+
+These cases hold: the rising-edge ADC input registers clock by about
+6.4 ns at slow and 2.8 ns at fast, so a change at 10.0 ns plus the pad has
+at least 3.7 ns of hold margin and needs no delay cell; a bit through a
+head latch into a group 0 and a group 3 flop with the change at 10.0 and
+17.0 ns, at both corners, with no added shift cycle; the capture cycle of
+``cap_q``; ``scan_en``, the tail latch outputs before the strobe at 32 ns,
+and ``rst_n``, the SPI pins and ``host_stop``, which the change leaves
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D39
+     - The Chip interface gave the window to "scan inputs", which enter on
+       ``adc_data[7:0]`` only, so ``adc_data[11:8]`` and ``adc_frame``,
+       which the ADC input registers capture in capture mode, had no
+       test-mode timing there.
+     - moderate
+     - The interface row names ``adc_data[11:0]`` and ``adc_frame``, as the
+       test-mode constraints do.
+     - the Chip interface
+     - closed
+   * - D40
+     - A chain that ended on a falling-edge ADC input register has no tail
+       latch, and at slow its bit would reach the pin after the strobe
+       opens at 32 ns.
+     - moderate
+     - The stitch puts the falling-edge trees at the head of their chain by
+       rule; before, they came first only because their net names sorted
+       first. The stitch of run 36's placement with the rule gives the same
+       database, with every chain ending on its tail latch.
+     - the chain list and output timing in the test modes (run 36)
+     - closed
+   * - D41
+     - The falling-edge ADC input registers do not clock before the change.
+       They take it at the falling edge of the same cycle, and the
+       test-mode constraints time that edge at 20 ns, not at the high
+       time's minimum of 19 ns.
+     - minor
+     - The specification says so. The capture paths into the falling-edge
+       registers need about 1 ns of setup slack more than the sign-off
+       shows.
+     - test-mode setup in the sign-off (run 36)
+     - open
+   * - D42
+     - The specification gave the port skew reference twice, as the mean of
+       all registers of the clock and as the mean of the port registers,
+       and gave the falling-edge offset of 1.3 ns without a run.
+     - minor
+     - One reference, the mean of the registers on test-mode pin paths, and
+       the offset with the run whose timing gave it.
+     - clocks in the sign-off (run 36)
+     - closed
+   * - D43
+     - The test note said that chain 7 starts on the falling-edge ADC
+       registers, which lie in group 1, and chain 7 is in group 3.
+     - minor
+     - The test note names chain 2, whose head they are.
+     - the chain list (run 36)
+     - closed

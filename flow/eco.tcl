@@ -569,15 +569,20 @@ if {!$route_phase} {
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
       set end [get_full_name [get_property $path endpoint]]
       if {[string first / $end] < 0} continue
+      # The path's points start at the launching register's output or at
+      # the input port, so every input pin of a cell on it is a candidate,
+      # the first gate's too. That pin is often the only one off the
+      # setup-critical logic (run 35: u_control.enabled into state[0]
+      # through _235181_/A1, 5.1 ns of func slack, where every later pin
+      # had 0.48 to 0.75 ns).
       set pins {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "input"} {
-          set pins [linsert $pins 0 [get_full_name $pin]]
-        }
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+        if {[get_property $pin lib_pin_name] in {CLK GATE GATE_N}} continue
+        set pins [linsert $pins 0 [get_full_name $pin]]
       }
-      # The last pin is the launching register's clock pin.
-      dict set candidates $end [lrange $pins 0 end-1]
+      dict set candidates $end $pins
     }
     measure mended
     puts "path mend round $round: [dict size $candidates] endpoints missing hold in $test_mode"
