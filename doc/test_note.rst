@@ -398,46 +398,48 @@ has not been checked.
 Chains of the latest run
 ------------------------
 
-These are run 27's chains, as its floorplan check and shift simulation
-read them from the final database (run 25's were the same). The scan data of chain N enters on
-``adc_data[N]`` (head) and leaves on ``host_data[N]`` (tail).
+These are run 36's chains, as its floorplan check and shift simulation
+read them from the final database (the stitch of runs 35 and 37 gave the
+same chain list). The scan data of chain N enters on ``adc_data[N]``
+(head) and leaves on ``host_data[N]`` (tail).
 
-=====  =====  ======  ===============
-chain  group  length  lockup latches
-=====  =====  ======  ===============
-0      0      1,284   4
-1      0      1,284   7
-2      1      1,284   2
-3      1      1,283   2
-4      2      1,284   1
-5      2      1,284   1
-6      3      1,284   18
-7      3      1,283   18
-=====  =====  ======  ===============
+=====  =====  ======  =======================
+chain  group  length  lockup, head and tail
+                      latches
+=====  =====  ======  =======================
+0      0      1,389   3
+1      0      1,389   6
+2      1      1,389   4
+3      1      1,388   7
+4      2      1,389   3
+5      2      1,388   3
+6      3      1,389   7
+7      3      1,389   18
+=====  =====  ======  =======================
 
-The chains hold 10,270 scan flops and 53 lockup latches, and their lengths
-are 0.08% apart. A load or unload therefore takes 1,284 shift cycles, or
-51.4 µs at 25 MHz.
+The chains hold 11,110 scan flops and 51 latches, and their lengths are
+0.07% apart. Chain 2 starts on the 13 falling-edge ADC input registers and
+so has no head latch. A load or unload takes 1,389 shift cycles, or
+55.6 µs at 25 MHz.
 
-In run 23 the group balance step moved core flip-flops between neighbouring
-groups to give these shares of the scan flops (run 25's stage log was
-overwritten, and its floorplan check reads the same shares after balance):
+The group balance step (``group_assign.py``) moved 748 flip-flops between
+groups to give these shares of the scan flops in run 36's stitch:
 
 =====  ==============  =============  =====
 group  before balance  after balance  share
 =====  ==============  =============  =====
-0      2,649           2,568          25.0%
-1      2,727           2,567          25.0%
-2      2,263           2,568          25.0%
-3      2,631           2,567          25.0%
+0      2,479           2,778          25.0%
+1      2,788           2,777          25.0%
+2      2,389           2,777          25.0%
+3      3,454           2,778          25.0%
 =====  ==============  =============  =====
 
-The floorplan and scan check passed every item on run 27's routed database
-(``final.odb``) in its ``make signoff``, as on run 25's: 8 chains, each inside one group,
-every scan flop on exactly one chain, each group at 25.0% against the 30%
-limit, and no synchronizer first stage on a chain. The cell order of every
-chain is written to the scan chain list that the Scan chain list page
-describes.
+The floorplan and scan check passed every scan item on run 36's routed
+database (``final.odb``) in its ``make signoff``: 8 chains, each inside one
+group, every scan flop on exactly one chain, each group at 25.0% against
+the 30% limit, and no synchronizer first stage on a chain. The cell order
+of every chain is written to the scan chain list that the Scan chain list
+page describes.
 
 Scan shift simulation
 ---------------------
