@@ -1292,12 +1292,12 @@ of delay on a 25 ns path; equal groups under 30% with the ADC domain
      - The hold delay that one step needs on the ADC data pins lowers the
        ``func`` ADC setup margin from about 3.8 ns to about 2.4 ns.
      - minor
-     - Accepted, since the pin registers must sit near the mean. The scan
-       input delay lies after the ``test_mode`` gate and costs ``func``
-       nothing.
+     - The tester drives the ADC pins 10.0 to 17.0 ns after the edge in
+       the test modes, after the input registers have clocked, so the pins
+       need no hold delay (see the review of the tester input window).
      - ``func`` setup in the sign-off (run 35: -0.268 ns on four ADC data
-       pins, which this cost caused)
-     - open
+       pins, which this cost caused; run 37: passes)
+     - closed
    * - D36
      - A port clock on ``clk_core`` in ``func`` makes a head or tail latch
        beside a host or ADC flop a crossing with edges 0.1 ns apart.
@@ -1374,7 +1374,7 @@ alone.
        rule; before, they came first only because their net names sorted
        first. The stitch of run 36's placement with the rule gives the same
        database, with every chain ending on its tail latch.
-     - the chain list and output timing in the test modes (run 36)
+     - the chain list and output timing in the test modes (run 37)
      - closed
    * - D41
      - The falling-edge ADC input registers do not clock before the change.
@@ -1385,7 +1385,8 @@ alone.
      - The specification says so. The capture paths into the falling-edge
        registers need about 1 ns of setup slack more than the sign-off
        shows.
-     - test-mode setup in the sign-off (run 36)
+     - test-mode setup in the sign-off (run 37: passes at every corner;
+       the margin of these paths was not read)
      - open
    * - D42
      - The specification gave the port skew reference twice, as the mean of
@@ -1394,12 +1395,12 @@ alone.
      - minor
      - One reference, the mean of the registers on test-mode pin paths, and
        the offset with the run whose timing gave it.
-     - clocks in the sign-off (run 36)
+     - clocks in the sign-off (run 37: passes)
      - closed
    * - D43
      - The test note said that chain 7 starts on the falling-edge ADC
        registers, which lie in group 1, and chain 7 is in group 3.
      - minor
      - The test note names chain 2, whose head they are.
-     - the chain list (run 36)
+     - the chain list (run 37)
      - closed

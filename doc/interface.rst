@@ -397,8 +397,8 @@ shift timing at the pins                    value
 ==========================================  =========================
 ``clk_core`` period                         40 ns
 ``clk_core`` high time                      19 to 21 ns
-``adc_data[11:0]`` and ``adc_frame`` change  10.0 to 17.0 ns
-after each rising ``clk_core`` edge
+``adc_data[11:0]`` and ``adc_frame``        10.0 to 17.0 ns
+change after each rising ``clk_core`` edge
 ``scan_en`` changes after each rising       1.0 to 8.0 ns
 ``clk_core`` edge
 scan outputs valid                          from 32 ns after a rising

@@ -192,27 +192,27 @@ stagger. It passes only if the check then fails on overlapping windows.
 Note that this self-test proves little while the real layout fails in the
 same way.
 
-These figures are from ``make stagger-check`` in run 35's ``make
-signoff`` (stages of 9a0d46b) on its routed database and SPEF. Times are in
-ns after the rising edge at the ``clk_core`` pin, each window from the
-earliest arrival with the early derate to the latest with the late derate.
+These figures are from ``make stagger-check`` in run 37's ``make
+signoff`` on its routed database and SPEF. Times are in ns after the rising
+edge at the ``clk_core`` pin, each window from the earliest arrival with the
+early derate to the latest with the late derate.
 
 =====  =====  =====  =====  ==============  ======  ==============  ======
 group  edge   flops  share  slow window     spread  fast window     spread
 =====  =====  =====  =====  ==============  ======  ==============  ======
-0      rise   2,778  25.0%  3.52 to 4.38    0.86    1.57 to 2.00    0.44
-1      rise   2,764  24.9%  4.91 to 6.35    1.44    2.17 to 2.79    0.62
-1      fall   13     0.1%   26.81 to 27.67  0.86    22.91 to 23.29  0.38
-2      rise   2,777  25.0%  6.94 to 8.32    1.38    3.04 to 3.68    0.64
-3      rise   2,778  25.0%  8.56 to 10.18   1.62    3.71 to 4.47    0.75
+0      rise   2,778  25.0%  3.54 to 4.70    1.17    1.59 to 2.11    0.51
+1      rise   2,764  24.9%  4.89 to 6.36    1.48    2.16 to 2.80    0.64
+1      fall   13     0.1%   26.82 to 27.68  0.86    22.91 to 23.30  0.38
+2      rise   2,777  25.0%  6.89 to 8.25    1.36    3.01 to 3.62    0.62
+3      rise   2,778  25.0%  8.54 to 10.18   1.64    3.71 to 4.44    0.73
 =====  =====  =====  =====  ==============  ======  ==============  ======
 
 A step is three delay cells, 0.615 ns each at the slow corner on average.
 Every window is apart at both corners, and each edge clocks at most 25.0%
 of the scan flops, so the check passes at both. The smallest gaps are
-0.243 ns at slow and 0.038 ns at fast, both between groups 2 and 3, so the
-fast corner leaves little room. Group 1 holds three trees (core, host and
-the ADC input registers), which widens its window at slow to 1.44 ns. In
+0.186 ns at slow, between groups 0 and 1, and 0.052 ns at fast, so the fast
+corner leaves little room. Group 1 holds three trees (core, host and
+the ADC input registers), which widens its window at slow to 1.48 ns. In
 run 33, with the old groups, the smallest gaps were 0.398 ns at slow and
 0.085 ns at fast. On run 31's layout, with one cell a step, the same check
 failed at both corners (overlaps of up to 0.239 ns at fast).
@@ -398,8 +398,8 @@ has not been checked.
 Chains of the latest run
 ------------------------
 
-These are run 36's chains, as its floorplan check and shift simulation
-read them from the final database (the stitch of runs 35 and 37 gave the
+These are run 37's chains, as its floorplan check and shift simulation
+read them from the final database (the stitch of runs 35 and 36 gave the
 same chain list). The scan data of chain N enters on ``adc_data[N]``
 (head) and leaves on ``host_data[N]`` (tail).
 
@@ -423,7 +423,7 @@ so has no head latch. A load or unload takes 1,389 shift cycles, or
 55.6 µs at 25 MHz.
 
 The group balance step (``group_assign.py``) moved 748 flip-flops between
-groups to give these shares of the scan flops in run 36's stitch:
+groups to give these shares of the scan flops in run 37's stitch:
 
 =====  ==============  =============  =====
 group  before balance  after balance  share
@@ -434,7 +434,7 @@ group  before balance  after balance  share
 3      3,454           2,778          25.0%
 =====  ==============  =============  =====
 
-The floorplan and scan check passed every scan item on run 36's routed
+The floorplan and scan check passed every scan item on run 37's routed
 database (``final.odb``) in its ``make signoff``: 8 chains, each inside one
 group, every scan flop on exactly one chain, each group at 25.0% against
 the 30% limit, and no synchronizer first stage on a chain. The cell order

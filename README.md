@@ -14,76 +14,76 @@ Tcl flow under make.
 
 ![routed acq_chip](runs/routed.png)
 
-The picture is the routed design of run 35 on the outline fixed at RTL
+The picture is the routed design of run 37 on the outline fixed at RTL
 freeze (die 2,706.48 um, 7.325 mm2), with the macros placed from the data
 flow: the FFT banks in two rows on the south edge, the estimate banks facing
 each other across the equalizer, the capture memories on the west edge
 100 um clear of both estimate banks, every SRAM input driven from its pin.
 The design is **not signed off**. Release 1.0 (see the release notes) was
-cut from run 25. Run 35 is the newest full sign-off: the first layout of the
-scan groups chosen by connectivity, with the test-mode pin registers near
-the middle of the stagger, and of the MAX_SYMBOLS repair.
+cut from run 25. Run 37 is the newest full sign-off: run 35's placement and
+clock trees with the tester's scan input window after the port clocks, the
+port clock trim and the ECO's clock repeaters, clock delays and path mends.
 
 ## Targets and measured figures
 
-Run 35 is `make signoff` in a clean clone (build folder under
-`/var/cache`) with `FLOW_CPUS=0-11 FLOW_THREADS=12 SIGNOFF_CORES=12`.
-Synthesis, floorplan and global placement ran at 3cfcfb4, and the stages
-from scan stitching on, the views and the sign-off at 9a0d46b (the run
-record gives the three restarts before the clock trees). Its sign-off
-report is `build/signoff/full`, with the shift workload in
-`build/signoff/shift` and the project's scripts in `build/make.log`; the
-Sign-off results page gives the figures by mode and corner. Its verdict:
+Run 37 is `make signoff` in a clean clone (build folder under
+`/var/cache`) with `FLOW_CPUS=8-14 FLOW_THREADS=7 SIGNOFF_CORES=7`.
+Synthesis, floorplan and global placement ran at 3cfcfb4 (run 35), repair,
+detailed placement and the clock trees are run 35's (the stitch of run 37
+gave the same database), the stages from the clock tree repair to detailed
+routing ran at 2e9120a (run 36), and the ECO, the final database, the views
+and the sign-off at ce1bf8f. Its sign-off report is `build/signoff/full`,
+with the shift workload in `build/signoff/shift` and the project's scripts
+in `build/make.log`; the Sign-off results page gives the figures by mode
+and corner. Its verdict:
 
-    SIGNOFF FAIL acq_chip-frames (not signed off): 23 passed; failed:
-    crossings, antenna, clocks, electrical; open: slack; not applicable:
-    lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL acq_chip-frames (not signed off): 24 passed; failed:
+    antenna, slack, clocks; open: electrical; not applicable: lock, frozen,
+    rebuilt, levels, faults, record
 
-The crossings check failed because the sign-off configuration of 9a0d46b
-did not list the tester pins' synchronizers in capture mode; the entry is
-added after the run, and `signoff run --only crossings` on run 35's
-database then passes (`SIGNOFF PARTIAL ... 1 passed`). Clocks also failed on pending rows of run 33
-whose items now pass. `signoff/pending` now holds exactly run 35's failing
-items: with it, `signoff run --only
-parasitics,slack,clocks,electrical,antenna` on run 35's database ends
-`SIGNOFF PARTIAL ... 1 passed; open: antenna, slack, clocks, electrical`.
+The run was made with the pending list of run 35, so the antenna, clock and
+functional setup items that now pass fail on its stale rows ("nothing fails
+under the pending row"). `signoff/pending` now holds exactly run 37's
+failing items: with it, `signoff run --only
+parasitics,slack,clocks,electrical,antenna` on run 37's database ends
+`SIGNOFF PARTIAL ... 3 passed; open: slack, electrical`.
 
-The project's own scripts passed on run 35 (scan shift simulation, stagger
+The project's own scripts passed on run 37 (scan shift simulation, stagger
 check at slow and fast, scan enable check at slow and fast, four-state
 reset check, each with its failing copy), except the floorplan check's
-utilization, which it reports as open under its pending row. Run 33 (the
-old groups) and run 27 (one delay cell a stagger step) are given where they
-show what changed.
+utilization, which it reports as open under its pending row. Run 35 (the
+previous layout) and run 27 (one delay cell a stagger step) are given where
+they show what changed.
 
-| target | required | measured, run 35 | run 33 | run 27 |
+| target | required | measured, run 37 | run 35 | run 27 |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | **fails**: -0.268 ns on 4 of 22,908 endpoints (`adc_data[7]` to `u_adc_capture.cap_q[7]`, the hold delay at the ADC data pins, design review D35); typical and fast not negative; the flow's own extraction after the ECO read -0.363 ns, global route -1.487 ns | -0.184 ns (2) | +0.199 ns |
-| hold in `func` | not negative at every corner | passes: +0.228 slow, +0.167 typical, +0.100 fast | passes | passes |
-| hold in `shift` and `capture` | not negative at every corner | **fails**: -1.150 ns slow (12 endpoints), -0.798 ns typical (13), -0.642 ns fast (19); single-cycle paths one or two groups forward with too little `func` setup slack for the ECO's delay cells, worst `u_equalizer.timing_step[0]` to `u_control.step_pending[0]` | -5.475 ns (503), fast -1.996 ns (528) | -0.566 ns (9), fast -0.319 ns (12) |
-| slew, capacitance, fanout | Liberty and SDC limits | **fails**: 3 capture-memory data inputs over slew at slow (0.660 ns, limit 0.595) and 5 capture-memory outputs over capacitance (74.6 fF, limit 64) | passes | 1 slew and 1 capacitance pin over |
-| clocks | port skew and clock slew within the specification's limits | **fails**: clk_core port skew in shift and capture 1.356 ns at slow (1.2), 1 of 40 pin registers (a tail latch on the ADC port clock); typical and fast pass; clk_adc `func` port skew passes; clock slew 161.8 ps at typical on one tail latch (150) | 4.226 ns, clk_adc 0.767 ns | 2.235 ns, clk_adc 0.725 ns |
+| core clock, setup at the slow corner | 7.30 ns, WNS not negative at sign-off | passes at every corner (the worst paths end at the chain tail latches, which borrow time); the flow's own extraction after the ECO read -0.075 ns, global route -1.451 ns | -0.268 ns (4, ADC data pins) | +0.199 ns |
+| hold in `func` | not negative at every corner | passes: +0.135 slow, +0.159 typical, +0.092 fast | passes | passes |
+| hold in `shift` and `capture` | not negative at every corner | **fails**: -1.323 ns slow (5 endpoints), -0.873 ns typical (7), -0.648 ns fast (10); single-cycle paths from `u_control.enabled` (group 2) into `u_control.state` (group 3) and a few into `acq_derotator`, whose ECO delay cells the functional setup check took out again | -1.150 ns (12), fast -0.642 ns (19) | -0.566 ns (9), fast -0.319 ns (12) |
+| slew, capacitance, fanout | Liberty and SDC limits | **fails**: 1 capture-memory data input over slew at slow (`u_cap1` `A_DIN[3]` 0.630 ns, limit 0.595) and 2 capture-memory outputs over capacitance (`A_DOUT[3]` 75.3 fF, limit 64) | 3 and 5 pins | 1 slew and 1 capacitance pin over |
+| clocks | port skew and clock slew within the specification's limits | passes: clk_core port skew in shift and capture within 1.2 ns at every corner, clk_adc `func` port skew within 0.75 ns, clock slew within 150 ps at typical | 1.356 ns, 161.8 ps | 2.235 ns, clk_adc 0.725 ns |
 | routing | no violation, every net routed | passes | passes | passes |
-| antennas | no violation | **fails**: 1 net (ratio 224.2 against 200) left by the ECO | passes | 1 net |
+| antennas | no violation | passes | 1 net (ratio 224.2) | 1 net |
 | DRC | no marker | passes: every rule of the kit's deck and every density rule (the bond pads' Pad.fR markers against the kit's I/O cells are noted and not counted by the sign-off) | passes | passes |
 | LVS | clean | passes | passes | passes |
-| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.86% on VDD (10.3 mV) and 0.82% on VSS, `shift` 0.32% on VDD (3.83 mV) | 0.87%, 0.33% | 0.773%, 0.304% |
-| power | reported | 115.6 mW in `frames`, 48.3 mW in `shift` at 25 MHz (typical) | 114.5, 48.7 mW | 101.6, 45.2 mW |
-| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | die 2,706.48 um square (7.325 mm2), core 1,995.84 um; **misses** utilization: 56.1% on the routed database by the specification's count (floorplan check, open in `signoff/pending`) | 56.7% | 53.1% |
+| static IR drop per rail | 1.6% at each workload's power | passes: `frames` 0.86% on VDD (10.3 mV) and 0.82% on VSS, `shift` 0.32% on VDD (3.83 mV) | 0.86%, 0.32% | 0.773%, 0.304% |
+| power | reported | 115.5 mW in `frames`, 48.3 mW in `shift` at 25 MHz (typical) | 115.6, 48.3 mW | 101.6, 45.2 mW |
+| die and utilization | square, 53% core utilization, die 7.17 to 7.47 mm2 | die 2,706.48 um square (7.325 mm2), core 1,995.84 um; **misses** utilization: 56.04% on the routed database by the specification's count (floorplan check, open in `signoff/pending`) | 56.06% | 53.1% |
 | keep-out, pad sides, macro orientation, routing layers, chains and groups | as the specification | every other item of the floorplan check passes on the routed database | passes | passes |
-| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 59,175 logic cells and 11,160 flip-flops at synthesis; size check passes | 59,314 and 11,160 | 57,068 and 10,320 |
+| standard cells | about 32,000 (size check: 1.5 x 64,000 in the locked limits) | 59,175 logic cells and 11,160 flip-flops at synthesis (run 35's netlist); size check passes | the same | 57,068 and 10,320 |
 | SRAM macros, pads | 9, 53 | 9, 53 (35 signal, 5 VDD, 5 VSS, 4 IOVDD, 4 IOVSS) | the same | the same |
-| scan chains | 8, within 2% | 1,388 to 1,389 flip-flops (0.07%) | 1,387 to 1,389 | 1,283 to 1,284 |
-| scan groups | each staggered shift edge clocks at most 30% of scan flops, windows from early-derated to late-derated arrival | passes at slow and fast: windows apart (smallest gap 0.243 ns slow, 0.038 ns fast), at most 25.0% per edge | passes (0.398, 0.085 ns) | fails (run 31) |
-| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.460 ns slow, +1.068 ns fast; setup +5.161 ns slow | passes | passes |
+| scan chains | 8, within 2% | 1,388 to 1,389 flip-flops (0.07%) | the same | 1,283 to 1,284 |
+| scan groups | each staggered shift edge clocks at most 30% of scan flops, windows from early-derated to late-derated arrival | passes at slow and fast: windows apart (smallest gap 0.186 ns slow, 0.052 ns fast), at most 25.0% per edge | passes (0.243, 0.038 ns) | fails (run 31) |
+| scan enable timing | `scan_en` change 1.0 to 8.0 ns after the edge | passes: hold +1.480 ns slow, +1.074 ns fast; setup +5.217 ns slow | passes | passes |
 | scan shift simulation | every chain flushed, a broken chain caught | all eight chains pass on the final netlist, and the broken-chain copy fails | passes | passes |
 | cycles per symbol (`bench_symbol_cycles`) | at most 1,096 | 753 | 753 | 727 |
 | gain freeze latency (`bench_freeze_cycles`) | at most 24 | 18 | 18 | 18 |
 | chip bench, gate-level runs | every run passes | 17 of 17 on the RTL, and the 24 gate-level items on the synthesized and final netlists | passes | passes |
-| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants 86.7% overall and 70% in control (the bar), pass | 86.7%, 70% | pass |
+| coverage, mutants | 90% lines and branches; 85% of all and 70% in control | coverage passes; mutants 86.7% overall (26 of 30) and 70% in control (14 of 20, the bar), pass | 86.7%, 70% | pass |
 | equivalence, `rtl`, structure, parasitics, corners, placement, macros, grid, constraints | pass | pass on the routed layout | pass | pass |
-| crossings | every crossing listed | **fails** in run 35 on the tester pins in capture mode, unlisted in its configuration (see above) | passes | passes |
+| crossings | every crossing listed | passes | fails (configuration) | passes |
 | four-state reset check | no control output unknown after reset | passes, and its self-test catches the copy without reset | passes | passes |
-| hand-off views | build and load | every view of run 35 loads back (`make views-check` on run 35's views folder) | passes | passes |
+| hand-off views | build and load | every view of run 37 loads back (`make views-check` on run 37's views folder) | passes | passes |
 
 ## RTL freeze
 
@@ -121,40 +121,33 @@ pins.
 
 ## Status
 
-What is open, with run 35's figures (`signoff/pending` lists each item
+What is open, with run 37's figures (`signoff/pending` lists each item
 under the sign-off item that misses):
 
-* Shift and capture hold miss by 1.150 ns at slow on 12 endpoints and
-  0.642 ns at fast on 19 (run 33: 5.475 ns on 503). The scan groups are
-  now chosen by connectivity, so 453 endpoints lie one or two groups
-  behind their launch and none three. The 12 left are single-cycle paths
-  whose `func` setup slack has no room for a delay cell, such as
-  `u_equalizer.timing_step[0]` into `u_control.step_pending[0]`.
-* Functional setup misses by 0.268 ns at slow on 4 ADC data pins: the ADC
-  input registers clock one step into the stagger, and the hold delay that
-  the pins need in the test modes lies on the `func` capture path (design
-  review D35). Run 33 missed by 0.184 ns in the CORDIC, run 27 passed.
-* Clock port skew in the test modes is 1.356 ns at slow against 1.2, on
-  one tail latch of the ADC port clock, which the stagger trim does not
-  level (run 33: 4.226 ns; run 27: 2.235 ns). Typical and fast pass, and
-  the `func` port skew of clk_adc now passes.
-* One tail latch's clock pin is at 161.8 ps of slew at typical (150), 8
-  capture-memory pins are over slew or capacitance, and one antenna net
-  is left by the ECO (ratio 224.2 against 200).
-* Core utilization is 56.1% on the routed database against 53% within 3
-  points (run 33: 56.7%).
-* The crossings check failed in run 35 only because its configuration did
-  not list the tester pins' synchronizers in capture mode; the entry is
-  added after the run (see Targets above).
-* The stagger windows pass at both corners (smallest gap 0.038 ns at fast,
-  between groups 2 and 3), and so do the scan enable timing, the scan
-  shift simulation and the four-state reset check.
+* Shift and capture hold miss by 1.323 ns at slow and 0.648 ns at fast on
+  three single-cycle paths inside `acq_control`, from `enabled` (group 2)
+  into `state[0]` to `state[2]` (group 3). The other misses are at most
+  0.065 ns at slow and 0.165 ns at fast, on 2 and 7 endpoints. The ECO's
+  mending rounds found a pin with the functional setup slack for every
+  missing endpoint and took test-mode hold to -0.182 ns in the flow's
+  timing, but its final functional setup check took seven of their delay
+  cells out again, the ones on the `enabled` paths among them, because
+  cells placed in one round on different pins of one functional path
+  together took more than its slack. Run 35 missed by 1.150 ns on 12
+  endpoints.
+* One write data pin of the capture memory `u_cap1` is over slew at slow
+  (0.630 ns against 0.595), and two of its read data pins are over
+  capacitance (75.3 fF against 64). The ECO's repair with a 20% margin
+  did not reach them.
+* Core utilization is 56.04% on the routed database against 53% within 3
+  points (run 35: 56.06%).
+* Functional setup, the clock port skew and slew, the antenna rule and the
+  crossings pass. The stagger windows pass at both corners (smallest gap
+  0.052 ns at fast), and so do the scan enable timing, the scan shift
+  simulation and the four-state reset check.
 * The control mutants pass at exactly the bar (14 of 20, 70%). Survivor
-  108 is equivalent by a reading of the RTL, and the prover timed out on
-  it in run 35.
-* The landing checks passed on a clean clone of 07f89dc with an empty
-  environment in 1,381 s on ten cores (`FLOW_CPUS=0-9 SIGNOFF_CORES=10`);
-  later commits change only the documents, the records and comments.
+  108 is equivalent by a reading of the RTL.
+* The landing checks passed on a clean clone of a522e08 with an empty environment in 1,983 s on six cores (`FLOW_CPUS=1-6 SIGNOFF_CORES=6`); later commits change only the documents, the records, the picture and the figures of the pending list.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
