@@ -141,21 +141,28 @@ puts [format "stagger trim: mean step %.3f ns slow, %.3f ns fast, over %d delay 
 # the latest place that they reached.
 set trim_count 0
 set trim_each 0.0
+
+# Put a trim buffer in front of a select input pin, and return the new
+# buffer's input pin, where the next one goes.
+proc add_trim_buffer {input} {
+  global trim_buffer
+  set name stagger_trim_[incr ::trim_count]
+  insert_buffer -buffer_cell $trim_buffer -load_pins $input -buffer_name $name -net_name ${name}_net
+  set nets [get_nets -quiet ${name}_net*]
+  if {[llength $nets] != 1} {
+    fail "stagger trim: expected one net ${name}_net* after insert_buffer, found [llength $nets]"
+  }
+  return [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $nets -filter "direction==output"]]]/A]
+}
 proc trim_tree {tree target weights} {
-  global trim_buffer trim_limit trim_each scan_group_count
+  global trim_limit trim_each scan_group_count
   lassign $tree group domain inst pins
   set place [tree_place [corner_means $pins] $inst $weights]
   set input [get_pins [$inst getName]/A1]
   set added 0
   set margin [expr {$group == $scan_group_count - 1 ? 0.0 : 0.5}]
   while {$target - $place > $margin * $trim_each && $added < $trim_limit} {
-    set name stagger_trim_[incr ::trim_count]
-    insert_buffer -buffer_cell $trim_buffer -load_pins $input -buffer_name $name -net_name ${name}_net
-    set nets [get_nets -quiet ${name}_net*]
-    if {[llength $nets] != 1} {
-      fail "stagger trim: expected one net ${name}_net* after insert_buffer, found [llength $nets]"
-    }
-    set input [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $nets -filter "direction==output"]]]/A]
+    set input [add_trim_buffer $input]
     incr added
     set before $place
     set place [tree_place [corner_means $pins] $inst $weights]
@@ -341,13 +348,7 @@ foreach select $port_selects {
   set step 0.0
   set added 0
   while {$port_target - $mean > 0.5 * $step && $added < $trim_limit} {
-    set buffer stagger_trim_[incr trim_count]
-    insert_buffer -buffer_cell $trim_buffer -load_pins $input -buffer_name $buffer -net_name ${buffer}_net
-    set nets [get_nets -quiet ${buffer}_net*]
-    if {[llength $nets] != 1} {
-      fail "stagger trim: expected one net ${buffer}_net* after insert_buffer, found [llength $nets]"
-    }
-    set input [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $nets -filter "direction==output"]]]/A]
+    set input [add_trim_buffer $input]
     incr added
     set before $mean
     set mean [mean_arrival $pins]
