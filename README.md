@@ -147,7 +147,7 @@ under the sign-off item that misses):
   simulation and the four-state reset check.
 * The control mutants pass at exactly the bar (14 of 20, 70%). Survivor
   108 is equivalent by a reading of the RTL.
-* The landing checks passed on a clean clone of a522e08 with an empty environment in 1,983 s on six cores (`FLOW_CPUS=1-6 SIGNOFF_CORES=6`); later commits change only the documents, the records, the picture and the figures of the pending list.
+* The landing checks passed on a clean clone of ec18296 with an empty environment in 1,724 s on twelve cores (`FLOW_CPUS=0-11 SIGNOFF_CORES=12`). The later commit af6baaf puts the stagger trim's buffer insertion in one procedure, in a stage after placement that the checks do not run.
 * The design is about twice the planned 32,000 cells (see the
   specification). The 802.11bd clause numbers and the NGV pilot positions
   are open points in the specification.
